@@ -319,12 +319,13 @@ Throughput and the port FIFO
 ----------------------------
 
 The block sustains 8 records a cycle when each bank receives at most one record every other
-cycle. Each port FIFO holds 8 records. A port whose records meet others at one bank waits for
-its turn in round-robin order and falls behind by one record for each cycle that it waits. It
-catches up one record in each cycle in which its stream is idle. A port drops records only
-when it is more than 8 records behind. For example, a burst of one record on each of the 8
-ports to one bank costs the last-served port 7 cycles of lag, which its FIFO absorbs, and a
-stream of 8 such bursts in a row with idle cycles after them leaves no drop.
+cycle. A record is dropped when it finds its port FIFO holding 8 records. A port whose head
+waits at a bank while its stream keeps sending gains one record in its FIFO for each cycle of
+waiting, and loses one in each cycle in which its stream is idle and its head is served. Under a
+stream of one record a cycle a FIFO that never waits already holds one record, so such a port
+can wait 7 cycles in all before a record drops. For example, a burst of one record on each of
+the 8 ports to one bank makes the last-served port wait 7 cycles. Followed by idle cycles the
+burst drops nothing, and followed by records on every port in every cycle it drops one.
 
 A bank absorbs a burst of ``COALESCE_ENTRIES`` (8) records with distinct keys without holding
 a port, because it keeps a free coalescing entry for every record in flight.
@@ -349,7 +350,7 @@ Where requests meet
    * - Two end records in one cycle
      - both binned, on separate SRAMs
    * - A histogram request while ends arrive every cycle
-     - served within 10 cycles; each end that it displaces counts in ``hist_drops``
+     - served within 12 cycles; each end that it displaces counts in ``hist_drops``
    * - An event while the bank's event path is full
      - the entry's update waits; other entries of the bank keep draining; once every entry of
        the bank waits, records for that bank count in ``blocked[P]``
@@ -361,10 +362,12 @@ Where requests meet
 Costs and waits
 ---------------
 
-* A counter request at a bank under the sustained workload holds that bank's arrivals until
-  the access is done. The port that feeds the bank falls behind by that many records. The
-  figure measured by the sustained workload is recorded with the testbench results.
-* A histogram request waits at most 10 cycles and displaces at most four ends.
+* A counter request at a bank under the sustained workload holds that bank's arrivals for 2
+  cycles, so the port that feeds the bank falls 2 records behind. Once that port's FIFO is
+  full, each further request costs 2 records. In the ``dump`` run, 64 reads spread over the 16
+  banks during the sustained workload drop 80 records in all, 10 on each port.
+* A histogram request answers at most 12 cycles after it reaches the histogram unit, and
+  displaces at most four ends.
 * A counter request waits for the drains of its own entry, at most 2 x ``COALESCE_ENTRIES``
   cycles, plus up to 4 cycles for records in flight to the bank.
 

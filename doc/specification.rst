@@ -248,6 +248,11 @@ youngest. The result is in the entries at the end of the cycle, so the next arri
 At most one open entry has a given index. The compare, select, 16-bit add and entry update
 finish in one cycle.
 
+Note that an open entry is drained within about 2N cycles of its allocation, so with N = 8 it
+gathers too few records from the ports to overflow its sum (33 records of maximum stall) or its
+end count (16 ends). The close rule keeps the buffer correct for every N and is tested in the
+reference model's unit tests.
+
 The bank keeps a free entry for every arrival it may receive. At the end of cycle m-1 it
 computes ``ready`` for cycle m:
 
@@ -419,8 +424,8 @@ the four SRAMs once. In each cycle the unit serves every SRAM still needed whose
 is, when that SRAM's lane register is empty, or when the access has waited 8 cycles or more.
 An end that the access displaces is not binned and counts one histogram drop. A read reads A
 and adds ``rd_out`` of the next cycle to its sum. A clear writes zero at A in the SRAM's next
-cycle. The access ends when all four SRAMs are served and the last read has been added. So a
-histogram access waits at most 10 cycles.
+cycle. The access ends when all four SRAMs are served and the last read has been added, and
+it answers at most 12 cycles after it reaches the unit.
 
 Configuration unit
 ==================

@@ -1,0 +1,132 @@
+=============
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, with concrete cases worked
+through step by step. Each row below is a fault that the reviewers could show, the fix that
+went into *Frangipani-PMU specification*, and the test or run that covers it. Tests are runs
+of the top-level testbench (``+test=NAME``), described in the testbench's README.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``rst_n`` falls while ``cfg_in_valid`` is high. The link side learns of it two edges
+       later, takes up to three beats and then flushes them, and an outstanding read never
+       answers. With ``cfg_rst_n`` alone a response held by the controller is pushed after the
+       flush, and every later response is one off.
+     - high
+     - A link reset, asserted by either reset, resets both FIFO sides and the controller.
+       ``cfg_in_ready`` and ``cfg_out_valid`` close at a ``cfg_clk`` edge before the logic
+       behind them resets. The ``link_reset`` status bit reports the loss.
+     - ``reset_core``, ``reset_link``
+   * - DR-2
+     - Only the bank SRAMs were swept after reset, so the first end for a bin adds one to an
+       unknown partial, and at two ends a cycle no histogram SRAM ever has a free cycle for a
+       read.
+     - high
+     - The histogram SRAMs are swept with the banks, SRAM enables are held off in shift, and a
+       histogram access takes its cycles after a bounded wait of 8 cycles, counting each
+       displaced end in ``hist_drops``.
+     - ``histogram`` (every bin zero after reset, reads at two ends a cycle), gate-level runs
+       of sign-off
+   * - DR-3
+     - With ``ev_ready`` low and armed entries of bank 5 overflowing, the bank held every
+       drain, filled in about 16 cycles, and within 50 cycles nearly every port dropped.
+     - high
+     - An update that would raise an event while the event slot is full is not written and its
+       entry is marked blocked. The bank keeps draining other entries.
+     - ``overflow``
+   * - DR-4
+     - After 32 records of stall 2,047 to one key, the 33rd opens a second entry and the 34th
+       matches both, so an AND-OR select adds to a corrupted sum.
+     - medium
+     - Each entry has an open bit. An entry that would overflow is closed when its successor
+       opens, and only open entries are compared.
+     - ``burst`` (40 records of maximum stall and 20 end records to one key)
+   * - DR-5
+     - Under the sustained workload every bank SRAM is busy every cycle, so configuration
+       accesses and the reset sweep had no SRAM time. About six reads filled a bank for good,
+       and a 512-cycle sweep in mid-traffic dropped about 3,900 records.
+     - high
+     - A counter access holds the bank's arrivals until it has taken one SRAM cycle. The sweep
+       writes one entry a cycle and the ports discard and count records until it ends.
+     - ``dump``, ``reset_core``
+   * - DR-6
+     - With all eight ports sending to one bank in one cycle, ports 1 to 7 fall 1 to 7 records
+       behind and stay behind while the load stays at 8 a cycle.
+     - medium
+     - None in hardware: a bank-side queue taking eight arrivals a cycle costs about 2,000
+       cells a bank. The interface states the FIFO depth of 8 and how a held port catches up.
+     - ``burst``
+   * - DR-7
+     - One end record every cycle always took lane 0, so both lane-0 SRAMs were busy every
+       cycle and histogram reads waited without end.
+     - medium
+     - A lone end goes to the lane given by ``phase[1]``, which alternates every two cycles.
+     - ``histogram`` (one end a cycle for 1,000 cycles)
+   * - DR-8
+     - With bank = victim XOR blocker XOR class, masters 0 to 3 blocking each other in class 0
+       land in banks 1 to 3 and the block keeps 3 records a cycle.
+     - medium
+     - Bank = blocker XOR {victim[1:0], victim[3:2]} XOR class, a bijection that spreads those
+       12 keys over 12 banks.
+     - ``mix4``
+   * - DR-9
+     - Port 0 near x = 13 um requesting bank 7 with its arbiter near x = 222 um: register,
+       hash, 209 um out, the arbiter, 209 um back and the FIFO enables took about 1,215 ps at
+       RVT against 1,176 ps.
+     - medium
+     - The hash and bank decode sit in front of the port register, and the arbiters sit in the
+       middle of the record pins' span.
+     - placed timing of the loop at the slow corner, kept in ``runs/``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - ``ev_ready`` is low and armed entry X of bank 0 keeps receiving end records. Each entry
+       closes after 15 ends, so after 106 records every entry of bank 0 is blocked. The next
+       bank 0 record then waits at the head of its port FIFO, and soon every FIFO is full and
+       records for idle banks drop.
+     - high
+     - A bank whose entries are all blocked while its event slot is full sets its ``blocked``
+       flag. The crossbar then removes that bank's records from the FIFO heads and counts them
+       in ``blocked[P]``, so records for other banks keep moving.
+     - ``overflow``
+   * - DR-11
+     - A counter read or preload ignored stall sums still waiting in the coalescing buffer. A
+       read missed them, and a preload for a new window was later raised by the old window's
+       sum.
+     - high
+     - A counter access holds the bank's arrivals, drains the entries of its own index first,
+       and answers ``BUSY`` at once if one of them waits for a full event path. Records are
+       thus ordered against the access by their arrival at the bank.
+     - ``overflow`` (``BUSY``), ``random`` (reads and preloads during traffic)
+   * - DR-12
+     - A link reset forced ``cfg_in_ready`` and ``cfg_out_valid`` low straight from
+       ``rst_n``, without a register, so they could change inside the neighbour's setup window.
+     - high
+     - The link reset is synchronized into ``cfg_clk`` and clears both outputs from their
+       flops. The link's own logic resets two ``cfg_clk`` edges later and the ``clk`` domain
+       eight ``clk`` edges after its synchronizer, so the port closes before the logic behind
+       it resets.
+     - ``reset_core``, ``reset_link`` (assertions on both outputs)
