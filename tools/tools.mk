@@ -1,0 +1,57 @@
+# Command lines of the synthesis, layout and equivalence tools
+
+SYNTH_THREADS ?= 4
+EQCHECK_WALL_SECONDS ?= 1200
+ASAP7_SLOW_LIBS = $(foreach vt,RVT LVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# Synthesis (gatesyn), with the stages that guide the equivalence check
+define run_synthesis
+SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(RTL_FILES) \
+    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+endef
+
+# Layout steps (laypnr), each an OpenROAD script of flow/
+define run_layout
+laypnr -exit $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || (grep -E 'ERROR|Error' $(LAYOUT_DIR)/$(2).log | tail -20; false)
+endef
+
+# Equivalence of the placed netlist with the RTL (gatesyn ref, eqcheck)
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. The scan outputs come off both sides, and
+# scan_en and test_mode are held at 0.
+define run_eqcheck
+test -d $(dir $(EQ_DIR)) && rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+@echo reference of the RTL in $(EQ_DIR)/in
+@gatesyn ref --top $(DESIGN) $(foreach lib,$(ASAP7_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+@python3 flow/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+@( echo "input_paths:"; \
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(ASAP7_SLOW_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'cfg_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+  echo "hints: ['$(realpath $(SYNTH_DIR))/stages']"; \
+  echo "budget_wall_s: $(EQCHECK_WALL_SECONDS)"; \
+  echo "threads: $(NUM_CORES)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'" ) > $(EQ_DIR)/job.yaml
+cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -30 run.log; false)
+@grep -h Verdict $(EQ_DIR)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160
+endef
+
+comma := ,
+space := $(empty) $(empty)
