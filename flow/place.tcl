@@ -1,0 +1,26 @@
+# Placement of frangipani_pmu
+
+source flow/libraries.tcl
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_ASAP7* *DFFLQ*_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
+
+# Global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+write_db $::env(RESULTS_DIR)/3_1_global.odb
+
+source flow/scan_stitch.tcl
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
+
+source flow/timing_report.tcl
