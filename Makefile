@@ -14,11 +14,12 @@ export RESULTS_DIR REPORTS_DIR
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export FLOORPLAN_PLAN = $(LAYOUT_DIR)/floorplan_plan.tcl
 include tools/tools.mk
+include model/cases.mk
 
 PLATFORM_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow function ci
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -68,3 +69,12 @@ equivalence: $(RESULTS_DIR)/3_place.odb
 	$(run_eqcheck)
 
 ci-flow: synth floorplan place check-floorplan early equivalence
+
+# Function checks of the sign-off command: the bench on the RTL, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	    --out $(BUILD_DIR)/signoff/function
+
+# Checks of every landing
+ci:
+	bash tests/ci.sh
