@@ -758,6 +758,22 @@ module tb_frangipani_pmu;
     end
   end
 
+  // link outputs from flops
+  // cfg_in_ready and cfg_out_valid must move only at a cfg_clk edge. A change at any other time
+  // means that a reset pin reaches them without a register, which the neighbour can sample
+  // inside its setup window.
+  realtime last_cfg_edge = 0.0;
+
+  always @(posedge cfg_clk) last_cfg_edge = $realtime;
+
+  always @(cfg_in_ready or cfg_out_valid) begin
+    if ($realtime > 0.0 && $realtime != last_cfg_edge) begin
+      $error("BENCH FAIL cfg_in_ready or cfg_out_valid moved at %0.3f ns, off a cfg_clk edge",
+             $realtime);
+      protocol_failed();
+    end
+  end
+
   // cfg_clk side
   initial begin
     wait (end_cycle >= 0);
