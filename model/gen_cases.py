@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import itertools
 import multiprocessing
 import os
 import random
@@ -31,6 +32,7 @@ ROBUST_TIMINGS = (
     + [pm.LinkTiming(beat_period=2.0), pm.LinkTiming(beat_period=2.4)]
     + [pm.LinkTiming(response_latency=3, close_delay=3, reopen_delay=1),
        pm.LinkTiming(response_latency=20, close_delay=6, reopen_delay=9)]
+    + [pm.LinkTiming(response_capacity=5)]
 )
 
 # The end of a run leaves room for a slower link and controller than the model's: a fixed
@@ -56,6 +58,7 @@ class Case:
         self.expected_lost = 0
         self.error_cycles = set()
         self.checks = []
+        self.request_cycles = []
 
     # stimulus
 
@@ -79,12 +82,20 @@ class Case:
         tag = self.tag
         self.tag = (self.tag + 1) % 16
         self.stimulus.request(cycle, opcode, tag, address, data)
+        self.request_cycles.append(cycle)
+        return len(self.request_cycles) - 1
+
+    def response_number(self, request):
+        """Position of a request's response, as the link takes requests in cycle order."""
+        cycle = self.request_cycles[request]
+        return sum(1 for number, other in enumerate(self.request_cycles)
+                   if other < cycle or (other == cycle and number < request))
 
     def write(self, cycle, key, word):
-        self.request(cycle, pm.OP_COUNTER_WRITE, key, word)
+        return self.request(cycle, pm.OP_COUNTER_WRITE, key, word)
 
     def read(self, cycle, key):
-        self.request(cycle, pm.OP_COUNTER_READ, key)
+        return self.request(cycle, pm.OP_COUNTER_READ, key)
 
     def clear(self, cycle, key):
         self.request(cycle, pm.OP_COUNTER_CLEAR, key)
@@ -96,7 +107,7 @@ class Case:
         self.request(cycle, pm.OP_HIST_CLEAR, (victim << 4) | bin_number)
 
     def status_read(self, cycle, index):
-        self.request(cycle, pm.OP_STATUS_READ, index)
+        return self.request(cycle, pm.OP_STATUS_READ, index)
 
     def status_clear(self, cycle, index):
         self.request(cycle, pm.OP_STATUS_CLEAR, index)
@@ -402,7 +413,8 @@ def case_burst():
             case.record(1350 + step, port, merge_key, 2047)
 
     when = 1500
-    for index in range(16):
+    drop_reads = [case.status_read(when, index) for index in range(8)]
+    for index in range(8, 16):
         case.status_read(when, index)
     for key in (marker_a, marker_b, marker_c, overflow_key, merge_key):
         case.read(when, key)
@@ -412,9 +424,21 @@ def case_burst():
         case.read(when, pm.index_key(3, index))
     case.hist_read(when, 6, 9)
 
+    pair_start = 2000
+    pair_keys, pair_end = every_pair_at_every_pointer(case, pair_start)
+    merge_start = pair_end + 50
+    merge_keys, merge_end = long_merges(case, merge_start)
+    when = merge_end + 100
+    final_drop_reads = [case.status_read(when, index) for index in range(8)]
+    for key in pair_keys + merge_keys:
+        case.read(when, key)
+
     def check(result):
         assert result.status[0:8] != [0] * 8, "random full load gave no drops"
         assert result.status[8:16] == [0] * 8
+        for before, after in zip(drop_reads, final_drop_reads):
+            assert (result.responses[case.response_number(before)] & pm.MASK58
+                    == result.responses[case.response_number(after)] & pm.MASK58), "drops while pairs contend"
         case.figure("random_load_dropped_records", sum(result.status[0:8]))
     case.checks.append(check)
     case.note("Cycles 400 to 457: eight distinct keys to one bank from one port and from eight ports in")
@@ -423,7 +447,101 @@ def case_burst():
     case.note("Cycles 500 to 507: all eight ports to bank 3, then idle, without drops.")
     case.note("Cycles 800 to 1099: full load on random banks. The drop counts are exact.")
     case.note("Cycles 1300 to 1354: 40 records of stall 2047 with 20 ends to one key, and 40 more to another.")
+    case.note("Cycles %d to %d: every pair of ports meets at every arbiter pointer of every bank, with no" % (pair_start, pair_end))
+    case.note("drops. A stalled pair would fill its ports' FIFOs and drop records.")
+    case.note("Cycles %d to %d: every bank keeps each of its entries 0 to 6 open in turn while eight" % (merge_start, merge_end))
+    case.note("records of stall 2047 merge into it, so the entry's sum passes 2^9 to 2^13.")
     return case
+
+
+def long_merges(case, start):
+    """Merge a run of records into an entry that waits while the SRAM drains older ones.
+
+    From an idle bank, one port sends a few distinct indices, maybe an idle cycle, four more
+    distinct indices and then eight records of one index. The first count and the idle cycle
+    decide which entry takes the run, and together the shapes reach entries 0 to 6. Port P
+    alternates between banks P and P + 8, so each bank is idle again before its next run.
+    Returns the merged keys and the last record cycle."""
+    shapes = [(first, idle) for first in range(7) for idle in (0, 1)]
+    keys = [pm.index_key(bank, 0x60) for bank in range(pm.NUM_BANKS)]
+    last = start
+    for port in range(pm.NUM_PORTS):
+        cycle = start
+        for first, idle in shapes:
+            for bank in (port, port + pm.NUM_PORTS):
+                indexes = list(range(0x40, 0x40 + first)) + [None] * idle + list(range(0x50, 0x54))
+                for index in indexes + [0x60] * 8:
+                    if index is not None:
+                        case.record(cycle, port, pm.index_key(bank, index), 2047)
+                        last = max(last, cycle)
+                    cycle += 1
+                cycle += 10
+    return keys, last
+
+
+def every_pair_at_every_pointer(case, start, quiet=12):
+    """Offer every pair of ports to every bank's arbiter at each of its eight pointers.
+
+    A lone record from port P - 1 sets the pointer to P, and the pair follows one cycle later.
+    Both ports of the pair send nothing in the next cycle, so the one served second does not
+    fall behind. For the next quiet cycles no other port sends to that bank. In their free
+    cycles the ports send to banks where they may, so a pair that no arbiter serves fills both
+    FIFOs and drops records. Every bank takes one index, and its sum counts all its records.
+    Returns the keys and the last record cycle."""
+    rng = case.rng
+    keys = [pm.index_key(bank, 0xF0 | bank) for bank in range(pm.NUM_BANKS)]
+    pending = []
+    for bank in range(pm.NUM_BANKS):
+        scenarios = [(pointer, pair) for pointer in range(pm.NUM_PORTS)
+                     for pair in itertools.combinations(range(pm.NUM_PORTS), 2)]
+        rng.shuffle(scenarios)
+        pending.append(scenarios)
+    taken = set()
+    heads = set()
+    quiet_until = [start] * pm.NUM_BANKS
+    quiet_ports = [()] * pm.NUM_BANKS
+    cycle = start
+    last = start
+
+    def send(cycle, port, bank):
+        case.record(cycle, port, keys[bank], 2 * rng.randrange(1024) + 1)
+
+    while any(pending):
+        for bank in sorted(range(pm.NUM_BANKS), key=lambda number: -len(pending[number])):
+            if not pending[bank] or cycle < quiet_until[bank]:
+                continue
+            for number, (pointer, pair) in enumerate(pending[bank]):
+                setter = (pointer - 1) % pm.NUM_PORTS
+                slots = [(cycle, setter)] + [(cycle + delay, port) for delay in (1, 2) for port in pair]
+                if any(slot in taken for slot in slots):
+                    continue
+                if any((cycle + delay, bank) in heads for delay in (2, 3, 4)):
+                    continue
+                taken.update(slots)
+                heads.update((cycle + delay, bank) for delay in (2, 3, 4))
+                send(cycle, setter, bank)
+                for port in pair:
+                    send(cycle + 1, port, bank)
+                quiet_until[bank] = cycle + 4 + quiet
+                quiet_ports[bank] = pair
+                last = cycle + 1
+                del pending[bank][number]
+                break
+
+        # fillers
+        for port in range(pm.NUM_PORTS):
+            if (cycle, port) in taken:
+                continue
+            head = cycle + 2
+            banks = [bank for bank in range(pm.NUM_BANKS)
+                     if (head, bank) not in heads and (head >= quiet_until[bank] or port in quiet_ports[bank])]
+            if banks:
+                bank = rng.choice(banks)
+                taken.add((cycle, port))
+                heads.add((head, bank))
+                send(cycle, port, bank)
+        cycle += 1
+    return keys, last
 
 
 def case_overflow():
@@ -484,18 +602,92 @@ def case_overflow():
         case.read(when, pm.index_key(bank, index))
         case.read(when, pm.index_key(4, index))
 
+    low, high, busy = blocked_in_every_bank(case, 2500)
+
     def check(result):
         assert result.status[0:8] == [0] * 8, "drops in the overflow case: %s" % result.status[0:8]
         assert result.status[pm.STATUS_BLOCKED + 2] == blocked_records
         assert result.status[pm.STATUS_BLOCKED + 6] == replaced
+        assert sum(result.status[pm.STATUS_BLOCKED:pm.STATUS_BLOCKED + 8]) == blocked_records + replaced
         statuses = [beat >> 62 for beat in result.responses]
-        assert statuses.count(pm.RSP_BUSY) == 3, statuses
+        assert statuses.count(pm.RSP_BUSY) == 3 + busy, statuses
     case.checks.append(check)
     case.note("ev_ready is low in cycles 600 to 1599. Twelve armed entries of bank 5 overflow, the first")
     case.note("four fill the event path and the other eight block every entry of the bank. Records for")
     case.note("bank 5 from ports 2 and 6 are then counted in blocked[2] and blocked[6].")
     case.note("The requests of cycle 1200 reach bank 5 while it is blocked, so they do not move any event.")
+    case.note("ev_ready is low again in cycles %d to %d. Every bank fills its event path and blocks its" % (low, high - 1))
+    case.note("entries 0 to 6 one by one. Between two blocks it merges records into the next entries, one of")
+    case.note("them taken while the SRAM is busy, and reads of those entries answer OK while reads of")
+    case.note("blocked entries answer BUSY.")
     return case
+
+
+def blocked_in_every_bank(case, start):
+    """Block entries 0 to 6 of every bank behind a full event path, one at a time.
+
+    Before each block the bank merges two records into its lowest free entry. Then one record
+    takes that entry, two more take the next one while the SRAM writes the first, and a last
+    one takes the first entry again while the SRAM writes the second. Those two entries wait a
+    cycle for their pick, which a bank must not take for a block. Returns the ev_ready low and
+    high cycles and the number of BUSY responses."""
+    rng = case.rng
+    blocked = 7
+
+    def armed():
+        return pm.make_entry(pm.MASK32 - 100 - rng.randrange(100), rng.randrange(1 << 24), arm=True,
+                             critical=rng.random() < 0.5)
+
+    # Bank 0 sends one extra event first, which waits at ev_data, so every bank then fills its
+    # own FIFO and event slot with three events.
+    lead = pm.index_key(0, 159)
+    fills = [[pm.index_key(bank, 160 + n) for n in range(3)] for bank in range(pm.NUM_BANKS)]
+    blocks = [[pm.index_key(bank, 170 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
+    merged = [[pm.index_key(bank, 180 + n) for n in range(blocked + 1)] for bank in range(pm.NUM_BANKS)]
+    single = [[pm.index_key(bank, 190 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
+    waiting = [[pm.index_key(bank, 200 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
+    late = [[pm.index_key(bank, 210 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
+    armed_keys = [lead] + [key for bank in range(pm.NUM_BANKS) for key in fills[bank] + blocks[bank]]
+    for key in armed_keys:
+        case.write(start, key, armed())
+
+    low = start + 12 * len(armed_keys) + 200
+    case.level("evready", low, 0)
+    case.record(low + 20, 0, lead, 2047)
+
+    # port P serves bank P, then bank P + 8
+    last = 0
+    for port in range(pm.NUM_PORTS):
+        sequence = []
+        for bank in (port, port + pm.NUM_PORTS):
+            for key in fills[bank]:
+                sequence += [key] + [None] * 5
+            for number in range(blocked):
+                sequence += [merged[bank][number]] * 2 + [None] * 2
+                sequence += [single[bank][number]] + [waiting[bank][number]] * 2 + [late[bank][number]]
+                sequence += [None] * 2 + [blocks[bank][number], None, None]
+            sequence += [merged[bank][blocked]] * 2 + [None] * 40
+        for step, key in enumerate(sequence):
+            if key is not None:
+                case.record(low + 40 + step, port, key, 2047)
+                last = max(last, low + 40 + step)
+
+    when = last + 100
+    reads = 0
+    for bank in range(pm.NUM_BANKS):
+        for key in merged[bank][:1] + waiting[bank] + late[bank] + blocks[bank][:1]:
+            case.read(when, key)
+            reads += 1
+    high = when + 7 * reads + 200
+    case.level("evready", high, 1)
+
+    when = high + 400
+    for index in range(8, 16):
+        case.status_read(when, index)
+    for bank in range(pm.NUM_BANKS):
+        case.read(when, fills[bank][bank % 3])
+        case.read(when, blocks[bank][bank % blocked])
+    return low, high, pm.NUM_BANKS
 
 
 def case_histogram():
@@ -565,8 +757,34 @@ def case_histogram():
     for index in range(pm.STATUS_REGISTERS):
         case.status_read(when, index)
 
+    # every set of two or more ports with an end in one cycle
+    # Port P bins into bin P + 2 of one victim, so each bin counts how often its port was among
+    # the first two ends. Each bank takes at most one record every four cycles.
+    victim = 9
+    subsets = [ports for size in range(2, pm.NUM_PORTS + 1)
+               for ports in itertools.combinations(range(pm.NUM_PORTS), size)]
+    start = 3200
+    for number, ports in enumerate(subsets):
+        cycle = start + 2 * number
+        for port in ports:
+            index = victim << 4 | rng.randrange(16)
+            case.record(cycle, port, pm.index_key(2 * port + number % 2, index), rng.randrange(2048),
+                        True, 1 << (port + 2))
+        if len(ports) > 2:
+            case.error_cycles.add(cycle)
+    errors = 2 + sum(1 for ports in subsets if len(ports) > 2)
+
+    # responses held at the link while the bins are read
+    when = start + 2 * len(subsets) + 100
+    case.level("outready", when - 50, 0)
+    case.level("outready", when + 300, 1)
+    for bin_number in range(16):
+        case.hist_read(when, victim, bin_number)
+    case.status_read(when, pm.STATUS_PROTOCOL_ERRORS)
+    case.status_read(when, pm.STATUS_HIST_DROPS)
+
     def check(result):
-        assert result.status[pm.STATUS_PROTOCOL_ERRORS] == 2
+        assert result.status[pm.STATUS_PROTOCOL_ERRORS] == errors
         assert result.status[0:16] == [0] * 16
         assert result.stats["hist_max_wait"] <= 10
     case.checks.append(check)
@@ -575,6 +793,8 @@ def case_histogram():
     case.note("Cycles 380 and 390 carry three and four ends, two protocol errors.")
     case.note("From cycle 1100 every bin is read, bin 6 of victim 13 first. Cycles 1200 to 2199 carry one")
     case.note("end every cycle to that bin, and none of the reads displaces any.")
+    case.note("From cycle %d every set of two or more ports sends ends in one cycle, one set every other" % start)
+    case.note("cycle, port P to bin P + 2 of victim %d. cfg_out_ready is then low while 18 reads queue up." % victim)
     return case
 
 
