@@ -327,7 +327,7 @@ can wait 7 cycles in all before a record drops. For example, a burst of one reco
 the 8 ports to one bank makes the last-served port wait 7 cycles. Followed by idle cycles the
 burst drops nothing, and followed by records on every port in every cycle it drops one.
 
-A bank absorbs a burst of ``COALESCE_ENTRIES`` (8) records with distinct keys without holding
+A bank absorbs a burst of ``COALESCE_ENTRIES`` (6) records with distinct keys without holding
 a port, because it keeps a free coalescing entry for every record in flight.
 
 Where requests meet

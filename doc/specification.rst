@@ -200,8 +200,13 @@ the switch register's select, must finish in one cycle.
 Bank engine
 ===========
 
-Each bank holds ``COALESCE_ENTRIES`` (N, planned 8, allowed 4 to 12) coalescing entries, a
-single-port 256x64 SRAM, a drain register and an event slot.
+Each bank holds ``COALESCE_ENTRIES`` (N, allowed 4 to 12) coalescing entries, a single-port
+256x64 SRAM, a drain register and an event slot. N is 6. We planned 8 and then took the value
+that brings the cell count after synthesis nearest to 50,000. The run record *Choosing
+COALESCE_ENTRIES* gives the counts.
+Note that the ready rule below keeps a free entry for each record in flight, so with 4 or 5
+entries a bank cannot take a record every cycle even for one key, and the suite of tests
+needs 6 or more.
 
 Entry state:
 
@@ -248,7 +253,7 @@ youngest. The result is in the entries at the end of the cycle, so the next arri
 At most one open entry has a given index. The compare, select, 16-bit add and entry update
 finish in one cycle.
 
-Note that an open entry is drained within about 2N cycles of its allocation, so with N = 8 it
+Note that an open entry is drained within about 2N cycles of its allocation, so with N = 6 it
 gathers too few records from the ports to overflow its sum (33 records of maximum stall) or its
 end count (16 ends). The close rule keeps the buffer correct for every N and is tested in the
 reference model's unit tests.

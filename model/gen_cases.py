@@ -2,6 +2,7 @@
 """Generate the testbench cases in tests/cases/ from the reference model."""
 
 import argparse
+import collections
 import difflib
 import itertools
 import multiprocessing
@@ -157,6 +158,20 @@ def sustained(case, start, stop, index_of, stall_of=None, ports=range(pm.NUM_POR
 
 def workload_index(bank, number):
     return (7 * number + 13 * bank) % 200
+
+
+def alone(case, start, stop):
+    """Replay the records of cycles start to stop - 1 on an idle block. Returns the port cycles
+    spent waiting for a bank that was not ready, and the records dropped."""
+    probe = Case(case.name, case.mode, case.seed)
+    probe.power_up()
+    for cycle in range(start, stop):
+        for port, data in enumerate(case.stimulus.records.get(cycle, ())):
+            if data is not None:
+                probe.stimulus.record(cycle, port, data)
+    probe.stimulus.finish(stop + 300)
+    result = run_case(probe)
+    return result.stats.get("held_port_cycles", 0), sum(result.status[0:pm.NUM_PORTS])
 
 
 # cases
@@ -367,8 +382,9 @@ def case_burst():
     rng = case.rng
     case.power_up()
 
-    marker_a = pm.index_key(5, 7)
-    marker_b = pm.index_key(9, 87)
+    entries = pm.COALESCE_ENTRIES
+    marker_a = pm.index_key(5, entries - 1)
+    marker_b = pm.index_key(9, 80 + entries - 1)
     marker_c = pm.index_key(3, 63)
     overflow_key = pm.make_key(6, 2, 1)
     merge_key = pm.make_key(13, 8, 4)
@@ -377,13 +393,13 @@ def case_burst():
     case.write(40, overflow_key, pm.make_entry(pm.MASK32 - 50000, 0xFFFFF0, arm=True, critical=True))
     case.write(40, merge_key, pm.make_entry(0, 0))
 
-    # one port, eight distinct keys of one bank in eight cycles
-    for step in range(8):
+    # one port, one record to each entry of one bank
+    for step in range(entries):
         case.record(400 + step, 0, pm.index_key(5, step), 3)
 
-    # eight ports in turn, eight distinct keys of one bank
-    for step in range(8):
-        case.record(450 + step, step, pm.index_key(9, 80 + step), 3)
+    # ports in turn, one record to each entry of one bank
+    for step in range(entries):
+        case.record(450 + step, step % pm.NUM_PORTS, pm.index_key(9, 80 + step), 3)
 
     # eight bursts of eight ports to one bank, then idle
     for step in range(8):
@@ -434,6 +450,8 @@ def case_burst():
         case.read(when, key)
 
     def check(result):
+        assert alone(case, 400, 500)[0] == 0, "a port waited for a bank in the bursts of distinct keys"
+        assert alone(case, 500, 600)[1] == 0, "the eight-port burst dropped records"
         assert result.status[0:8] != [0] * 8, "random full load gave no drops"
         assert result.status[8:16] == [0] * 8
         for before, after in zip(drop_reads, final_drop_reads):
@@ -441,35 +459,41 @@ def case_burst():
                     == result.responses[case.response_number(after)] & pm.MASK58), "drops while pairs contend"
         case.figure("random_load_dropped_records", sum(result.status[0:8]))
     case.checks.append(check)
-    case.note("Cycles 400 to 457: eight distinct keys to one bank from one port and from eight ports in")
-    case.note("turn, with no port held. The last key of each group is armed, and its event comes once the")
-    case.note("bank has drained the seven older entries.")
+    case.note("Cycles 400 to %d: %d distinct keys to one bank, one for each of its entries, first from one" % (449 + entries, entries))
+    case.note("port and then from the ports in turn, with no port held. The last key of each group is armed,")
+    case.note("and its event comes once the bank has drained the %d older entries." % (entries - 1))
     case.note("Cycles 500 to 507: all eight ports to bank 3, then idle, without drops.")
     case.note("Cycles 800 to 1099: full load on random banks. The drop counts are exact.")
     case.note("Cycles 1300 to 1354: 40 records of stall 2047 with 20 ends to one key, and 40 more to another.")
     case.note("Cycles %d to %d: every pair of ports meets at every arbiter pointer of every bank, with no" % (pair_start, pair_end))
     case.note("drops. A stalled pair would fill its ports' FIFOs and drop records.")
-    case.note("Cycles %d to %d: every bank keeps each of its entries 0 to 6 open in turn while eight" % (merge_start, merge_end))
-    case.note("records of stall 2047 merge into it, so the entry's sum passes 2^9 to 2^13.")
+    case.note("Cycles %d to %d: every bank keeps each of its entries 0 to %d open in turn while a run of" % (merge_start, merge_end, entries - 2))
+    case.note("eight records of stall 2047 merges into it until it drains, so the entry's sum passes 2^9")
+    case.note("to 2^13.")
     return case
 
 
 def long_merges(case, start):
     """Merge a run of records into an entry that waits while the SRAM drains older ones.
 
-    From an idle bank, one port sends a few distinct indices, maybe an idle cycle, four more
+    From an idle bank, one port sends a few distinct indices, maybe an idle cycle, some more
     distinct indices and then eight records of one index. The first count and the idle cycle
-    decide which entry takes the run, and together the shapes reach entries 0 to 6. Port P
-    alternates between banks P and P + 8, so each bank is idle again before its next run.
-    Returns the merged keys and the last record cycle."""
-    shapes = [(first, idle) for first in range(7) for idle in (0, 1)]
+    decide which entry takes the run, and together the shapes reach entries 0 to N - 2 of N.
+    The bank fills at about one entry every two cycles, so a larger N needs more distinct
+    indices ahead of the run to reach its top entries. With six entries each run merges five
+    records before its drain, and with four or five entries only two or three, so the sums then
+    stop short of 2^13. Port P alternates between banks P and P + 8, so each bank is idle again
+    before its next run. Returns the merged keys and the last record cycle."""
+    entries = pm.COALESCE_ENTRIES
+    shapes = [(first, idle) for first in range(entries - 1) for idle in (0, 1)]
+    ahead = max(4, entries - 4)
     keys = [pm.index_key(bank, 0x60) for bank in range(pm.NUM_BANKS)]
     last = start
     for port in range(pm.NUM_PORTS):
         cycle = start
         for first, idle in shapes:
             for bank in (port, port + pm.NUM_PORTS):
-                indexes = list(range(0x40, 0x40 + first)) + [None] * idle + list(range(0x50, 0x54))
+                indexes = list(range(0x40, 0x40 + first)) + [None] * idle + list(range(0x50, 0x50 + ahead))
                 for index in indexes + [0x60] * 8:
                     if index is not None:
                         case.record(cycle, port, pm.index_key(bank, index), 2047)
@@ -549,17 +573,21 @@ def case_overflow():
     rng = case.rng
     case.power_up()
     bank = 5
-    armed = [pm.index_key(bank, 100 + n) for n in range(12)]
+    entries = pm.COALESCE_ENTRIES
+    armed = [pm.index_key(bank, 100 + n) for n in range(4 + entries)]
     spare = pm.index_key(bank, 150)
     for number, key in enumerate(armed):
         case.write(40, key, pm.make_entry(pm.MASK32 - 1000, 1000 * number, arm=True, critical=number % 4 == 1))
     case.write(40, spare, pm.make_entry(0x13579BDF, 0x2468, arm=True))
 
+    # Port 2 keeps feeding bank 5 after the first overflows, so those block at most
+    # N - 4 entries and the bank still takes a record every other cycle.
     triggers = {}
-    for number in range(6):
+    first = min(6, entries)
+    for number in range(first):
         triggers[701 + 20 * number] = armed[number]
-    for number in range(6, 12):
-        triggers[901 + 20 * number - 120] = armed[number]
+    for number in range(first, len(armed)):
+        triggers[901 + 20 * (number - first)] = armed[number]
 
     def index_of(bank_number, count):
         return count % 100
@@ -587,11 +615,12 @@ def case_overflow():
     case.level("evready", 1600, 1)
 
     # requests while every entry of bank 5 is blocked
-    case.read(1200, armed[7])
-    case.write(1200, armed[8], pm.make_entry(0, 0, arm=True))
+    blocked = armed[4:]
+    case.read(1200, blocked[entries // 2 - 1])
+    case.write(1200, blocked[entries // 2], pm.make_entry(0, 0, arm=True))
     case.read(1200, spare)
     case.read(1200, armed[0])
-    case.read(1200, armed[11])
+    case.read(1200, blocked[-1])
 
     when = 2100
     for index in range(16):
@@ -612,19 +641,19 @@ def case_overflow():
         statuses = [beat >> 62 for beat in result.responses]
         assert statuses.count(pm.RSP_BUSY) == 3 + busy, statuses
     case.checks.append(check)
-    case.note("ev_ready is low in cycles 600 to 1599. Twelve armed entries of bank 5 overflow, the first")
-    case.note("four fill the event path and the other eight block every entry of the bank. Records for")
+    case.note("ev_ready is low in cycles 600 to 1599. %d armed entries of bank 5 overflow, the first" % len(armed))
+    case.note("four fill the event path and the other %d block every entry of the bank. Records for" % entries)
     case.note("bank 5 from ports 2 and 6 are then counted in blocked[2] and blocked[6].")
     case.note("The requests of cycle 1200 reach bank 5 while it is blocked, so they do not move any event.")
     case.note("ev_ready is low again in cycles %d to %d. Every bank fills its event path and blocks its" % (low, high - 1))
-    case.note("entries 0 to 6 one by one. Between two blocks it merges records into the next entries, one of")
+    case.note("entries 0 to %d one by one. Between two blocks it merges records into the next entries, one of" % (entries - 2))
     case.note("them taken while the SRAM is busy, and reads of those entries answer OK while reads of")
     case.note("blocked entries answer BUSY.")
     return case
 
 
 def blocked_in_every_bank(case, start):
-    """Block entries 0 to 6 of every bank behind a full event path, one at a time.
+    """Block entries 0 to N - 2 of every bank behind a full event path, one at a time.
 
     Before each block the bank merges two records into its lowest free entry. Then one record
     takes that entry, two more take the next one while the SRAM writes the first, and a last
@@ -632,7 +661,7 @@ def blocked_in_every_bank(case, start):
     cycle for their pick, which a bank must not take for a block. Returns the ev_ready low and
     high cycles and the number of BUSY responses."""
     rng = case.rng
-    blocked = 7
+    blocked = pm.COALESCE_ENTRIES - 1
 
     def armed():
         return pm.make_entry(pm.MASK32 - 100 - rng.randrange(100), rng.randrange(1 << 24), arm=True,
@@ -642,11 +671,17 @@ def blocked_in_every_bank(case, start):
     # own FIFO and event slot with three events.
     lead = pm.index_key(0, 159)
     fills = [[pm.index_key(bank, 160 + n) for n in range(3)] for bank in range(pm.NUM_BANKS)]
-    blocks = [[pm.index_key(bank, 170 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
-    merged = [[pm.index_key(bank, 180 + n) for n in range(blocked + 1)] for bank in range(pm.NUM_BANKS)]
-    single = [[pm.index_key(bank, 190 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
-    waiting = [[pm.index_key(bank, 200 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
-    late = [[pm.index_key(bank, 210 + n) for n in range(blocked)] for bank in range(pm.NUM_BANKS)]
+
+    # one band of indexes per key group
+    width = max(10, blocked + 1)
+
+    def group(band, count):
+        return [[pm.index_key(bank, 170 + band * width + n) for n in range(count)] for bank in range(pm.NUM_BANKS)]
+    blocks = group(0, blocked)
+    merged = group(1, blocked + 1)
+    single = group(2, blocked)
+    waiting = group(3, blocked)
+    late = group(4, blocked)
     armed_keys = [lead] + [key for bank in range(pm.NUM_BANKS) for key in fills[bank] + blocks[bank]]
     for key in armed_keys:
         case.write(start, key, armed())
@@ -954,13 +989,22 @@ def case_reset_link():
     quiet_keys = [pm.index_key(4, 240), pm.index_key(11, 241)]
 
     # half load with overflows throughout
+    # A bank that already took four records in the last eight cycles, its drain rate, is drawn
+    # again. Clusters beyond that hold a port long enough to drop with few entries.
     keys_hit = set()
+    recent = collections.deque()
     for cycle in range(400, 1700):
+        while recent and recent[0][0] <= cycle - 8:
+            recent.popleft()
         ends = end_ports(rng, (6, 3, 1))
         for port in range(pm.NUM_PORTS):
             if (cycle + port) % 2:
                 continue
+            load = collections.Counter(bank for _, bank in recent)
             bank = rng.randrange(16)
+            while load[bank] >= 4:
+                bank = rng.randrange(16)
+            recent.append((cycle, bank))
             key = pm.index_key(bank, rng.randrange(180))
             while key in armed:
                 key = pm.index_key(bank, rng.randrange(180))
@@ -996,6 +1040,8 @@ def case_reset_link():
         assert len(result.events) >= 8
     case.checks.append(check)
     case.note("cfg_rst_n is low in cycles %d to %d. Records and events go on through it." % (fall, rise - 1))
+    case.note("The half load goes to random banks, at most four records to a bank in any eight cycles,")
+    case.note("and eight more records overflow armed entries.")
     case.note("The six requests of cycle 905 are taken while cfg_out_ready is low and are lost.")
     return case
 

@@ -2,7 +2,7 @@
 module frangipani_pmu
   import pmu_pkg::*;
 #(
-  parameter int COALESCE_ENTRIES = 8
+  parameter int COALESCE_ENTRIES = 6
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -42,6 +42,8 @@ Records
 - ``early_scan_ports.rst``: the scan ports needed a functional budget once the
   chains were stitched.
 - ``crossbar_loop.rst``: the crossbar request and grant loop at placement.
+- ``coalesce_entries.rst``: six coalescing entries bring the synthesized cell
+  count nearest 50,000.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the
