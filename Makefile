@@ -19,7 +19,8 @@ include model/cases.mk
 PLATFORM_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow function ci
+.PHONY: synth floorplan place cts grt route eco finish gds picture equivalence early check-floorplan ci-flow \
+    signoff own-checks check-power-sources eco function ci
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -51,6 +52,55 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/s
 	    || (cat $(REPORTS_DIR)/3_place_cells.txt; false)
 	head -3 $(REPORTS_DIR)/3_place_timing.rpt
 
+# Clock trees and timing repair
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/layout_sdc.tcl \
+    flow/stage_report.tcl
+	$(call run_layout,flow/cts.tcl,4_cts)
+	head -3 $(REPORTS_DIR)/4_cts_timing.rpt
+
+# Global route with repair, then detailed route
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl
+	$(call run_layout,flow/global_route.tcl,5_1_grt)
+	head -3 $(REPORTS_DIR)/5_1_grt_timing.rpt
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl
+	$(call run_layout,flow/route.tcl,5_2_route)
+
+# Repair on the routed design
+eco: $(RESULTS_DIR)/5_3_eco.odb
+
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl
+	$(call run_layout,flow/eco.tcl,5_3_eco)
+	head -3 $(REPORTS_DIR)/5_3_eco_timing.rpt
+
+# Fill and final views
+finish: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
+picture: doc/layout.png
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl
+	$(call run_layout,flow/finish.tcl,6_final)
+	grep 'router violations' $(LAYOUT_DIR)/6_final.log
+	head -3 $(REPORTS_DIR)/6_final_timing.rpt
+
+# The SRAMs have no layout in the kit, so they stay empty cells, which sign-off reads as
+# black boxes with their LEF pins.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py
+	python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS) \
+	    --cells $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	    --allow-empty fakeram --output $@
+
+doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
+	test -s $@
+
 # Checks
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.
 check-floorplan: $(RESULTS_DIR)/3_place.odb
@@ -78,3 +128,18 @@ function:
 # Checks of every landing
 ci:
 	bash tests/ci.sh
+
+# Sign-off of the routed design
+# The project's own checks hang on the target own-checks in tests/checks/checks.mk. Sign-off
+# fails without that file, so that no check passes by being absent.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS_MK = tests/checks/checks.mk
+-include $(OWN_CHECKS_MK)
+
+check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
+	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings flow/config.mk --check $(SIGNOFF_CONFIG)
+
+signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
+	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
+	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; exit $$status

@@ -46,8 +46,14 @@ come in mirrored pairs: the western column of a pair is flipped (``MY``) and
 the eastern one is not (``R0``), and both face the channel between them. That
 channel holds the four bank engines of the pair, for example banks 0, 1, 8 and
 9 in the first pair. Four pairs hold the 16 banks. A fifth pair of two columns
-of ``fakeram7_256x32`` at the east end holds the histogram SRAMs. The backs of
-neighbouring pairs touch.
+of ``fakeram7_256x32`` at the east end holds the histogram SRAMs.
+
+The SRAM's LEF obstructs M1 to M4 over its whole outline with one shape, and
+the technology wants 0.072 um between such a wide shape and any other metal.
+Two SRAMs that touch therefore break the spacing rule along their common edge,
+and a wire into a pin at the top of the lower SRAM has no room. We leave
+0.192 um (four M4 tracks) between the two SRAMs of a column and 0.216 um (four
+sites) between the backs of neighbouring pairs.
 
 The five channels share what is left of the width. In the first full
 synthesis each channel is 34.8 um wide, and the strip below the SRAMs is
@@ -99,7 +105,9 @@ signals keep M1 to M7.
 The rails reach M9 through via stacks wherever an M9 strap of the same net
 crosses them. The SRAMs are joined from M9 down to their M4 straps the same
 way. Every via array uses a cut pitch of 0.114 um, which keeps the V6 and V8
-cuts of the stacks far enough apart for the DRC deck.
+cuts of the stacks far enough apart for the DRC deck. A stack also keeps to
+five columns of cuts. With more, its M7 pad would be as wide as the 1.2 um M9
+strap, and the deck allows at most 0.64 um of M7 across its direction.
 
 M8 runs parallel to the rails, so an M8 strap of one net lies over some rails
 of the other net and would cut them off from M9. We therefore keep each M8
@@ -107,8 +115,8 @@ strap narrow and centre it on a rail of its own net: VDD straps lie an even
 number of rows above the foot of the core and VSS straps an odd number, which
 is why the M8 pitch is 11 rails (5.94 um). M8 thus ties the M9 straps
 together across the block without taking any rail from M9. The grid is built
-before placement and checked for open supplies at once. Its drop under the
-sign-off sources has not been analysed yet.
+before placement and checked for open supplies at once. Its drop is taken
+up under `Supply bumps and drop`_.
 
 Interface loads
 ===============
@@ -132,3 +140,170 @@ chains are stitched by location: chains 0 to 14 take the ``clk`` flops in
 vertical slices of equal count, snaking up and down, and chain 15 takes the
 ``cfg_clk`` flops. No chain ends on the first stage of a synchronizer. Each
 chain's last flop drives the buffer that held its ``scan_out`` pin low.
+
+Clock trees
+===========
+
+The trees are built after placement, one for ``clk`` and one for
+``cfg_clk``, from ``BUFx12_ASAP7_75t_L`` with a ``BUFx16f_ASAP7_75t_L`` at the
+root. The platform estimates clock wires at 51 ohm/um, which is the figure for
+M2. Our trees run on M4 to M7, so we estimate them as M5 (19 ohm/um), which
+also keeps the tree builder from buying insertion delay it does not need. The
+builder may spend at most 40 ps of skew and aims at 55 ps of slew at the
+register pins, at the slow corner. Sign-off allows 60 ps of clock slew at the
+typical corner, and registers on port paths must lie within 5% of the period
+(59 ps for ``clk``) of the mean arrival.
+
+The clock gates from the RTL stay as they are and the builder balances the
+branches behind them against the ungated ones. The SRAMs are not left to the
+builder, because it would put them on a tree of their own and clock them well
+ahead of the flops. Their clock pins are taken off before the tree is built.
+Afterwards each SRAM gets its own ``BUFx12`` beside its clock pin, fed from
+the net that feeds the nearest leaf buffer, so it sits at the level of the
+leaves. The flow finds the SRAMs and their clock pins by query, so the number
+of banks or entries does not matter to it.
+
+.. list-table:: Trees of the final layout (six coalescing entries), slow corner, placement estimates
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Latency
+     - Skew
+   * - ``clk``
+     - 11,502
+     - 284, and 20 for the SRAMs
+     - 268 to 301 ps
+     - 33 ps
+   * - ``cfg_clk``
+     - 500
+     - 43
+     - 224 to 233 ps
+     - 9 ps
+
+Once the tree is built, the flow sets ``clock_tree_built`` and reads the
+constraints again, so that the port budgets count from the mean arrival at
+the registers.
+
+Timing repair
+=============
+
+Setup and hold are repaired at the slow and the fast corner together, after
+the tree, on the global routes and once more on the extracted routes. The
+layout steps leave ``scan_en`` free rather than holding it at 0, so the shift
+paths from each flop's QN to the next flop's SI are timed beside the
+functional paths and get their hold buffers. Sign-off then times each mode
+with its own case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+   * - After the tree, on global routes
+     - 25 ps
+     - 20 ps
+   * - On extracted routes
+     - 10 ps
+     - 10 ps
+
+The setup margin after the tree covers what routing and extraction take from
+the placement estimate. The hold margin covers the gap between the router's
+extraction and sign-off's. Hold repair may use the ``HB1xp67`` to
+``HB4xp67`` delay cells, which placement bars with the other ``xp`` cells.
+In the final layout, hold repair added about 4,100 buffers after the tree,
+most of them on the scan paths.
+
+Every port gets a ``BUFx2_ASAP7_75t_R`` of its own, because sign-off wants a
+buffer between each port and the logic. ``test_mode`` stands under case
+analysis in the layout steps, so it gets its buffer by hand. Later repairs keep
+these buffers.
+
+The router's own repair also buffers nets against crosstalk. No limit of ours
+asks for that, so it is turned off in every step.
+
+Routing
+=======
+
+Signals and clocks are routed on M2 to M7 and clocks on M4 to M7. M8 and M9
+carry only the supply straps. The global router takes a quarter of each
+layer's tracks off its capacity, so that detailed routing has room.
+
+.. list-table:: Routing of the final layout
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Global route
+     - 728,206 um, no edge over its real capacity (550 over the reduced one)
+   * - Detailed route
+     - 589,751 um and 719,309 vias, no violation, 19 s on four threads
+   * - Repair on extracted routes
+     - nothing to repair: setup +62 ps, hold +12 ps
+
+ASAP7's technology LEF has no antenna rules, so the antenna check finds
+nothing and no diodes are placed. After the last repair every row is filled
+with decap cells where they fit and plain fillers elsewhere (105,712 cells).
+The router's check runs again after the fill, and the flow stops if any site
+of a row is left empty.
+
+The GDS is streamed from the final DEF by KLayout with the platform's layer
+map, and each standard cell stays an instance of the kit's cell layout. The
+SRAMs have no layout in the kit, so they stay empty cells, which sign-off
+reads as black boxes with their LEF pins.
+
+Supply bumps and drop
+=====================
+
+The SoC feeds the block from its bumps, which land on our M9 straps. Sign-off
+models a bump as feed points on the straps of its net under the pad. The
+SRAMs draw most of the power (about 120 of 139 mW at the workload), each
+``fakeram_256x64`` about 10 mA, and their current comes up the three M9
+straps of each net that cross the SRAM. M9 is thin (0.4 ohm a square), so a
+1.2 um strap has 0.33 ohm/um. A bump 20 um away along the strap already costs
+about 0.33 x 20 x 3.3 mA = 22 mV, which is the whole 3% of 0.7 V. So every
+SRAM needs a bump of each net on top of it.
+
+The bumps form a checkerboard of VDD and VSS at a pitch of 20 um, with pads of
+10 um, centred on the die and reaching past its edges. In such a checkerboard
+a bump of each net lies in every column of bumps at most 40 um apart, and a
+pad reaches 5 um to either side, so every SRAM (16.7 by 42 um) has one bump of
+each net over it. ``flow/power_sources.py`` turns the bump plan into feed
+points, three along each strap under a pad, and ``make check-power-sources``
+holds the points in the sign-off configuration to the final DEF. The points
+must be written again whenever the outline changes.
+
+.. list-table:: Worst static drop by bump plan (eight-entry layout, sign-off's solver)
+   :header-rows: 1
+
+   * - Pitch
+     - Pad
+     - VDD
+     - VSS
+   * - 40 um, inside the die
+     - 16 um
+     - 5.6%
+     - 13.1%
+   * - 30 um
+     - 16 um
+     - 1.4%
+     - 7.4%
+   * - 20 um
+     - 10 um
+     - 1.7%
+     - 1.5%
+
+With coarser pitches the result depends on whether a bump happens to land on
+each upper SRAM, and the worst instance is always one of them.
+
+Layout picture
+==============
+
+``doc/layout.png`` shows the routed block with only the clock wires drawn
+(``make picture``). The ten SRAM columns stand along the north edge, and the
+trees fan out from the ``clk`` pin on the west edge into the strip and up the
+channels.
+
+.. image:: layout.png

@@ -182,10 +182,12 @@ def check(design, settings, sizes):
         columns.append((lower, upper, lower_orient, upper_orient, f"{pair[0][0]} and {pair[1][0]}"))
     columns.sort(key=lambda item: item[0][0])
     least_channel = float(settings["MACRO_CHANNEL_WIDTH_MIN"])
+    stack_gap = float(settings["MACRO_STACK_GAP"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
     for index, (lower, upper, lower_orient, upper_orient, label) in enumerate(columns):
         if abs(upper[3] - core_top) > 0.05:
             faults.append(f"{label}: the column is not flush with the north edge")
-        if abs(upper[1] - lower[3]) > 0.05 or abs(upper[0] - lower[0]) > 1e-6:
+        if abs(upper[1] - lower[3] - stack_gap) > 0.05 or abs(upper[0] - lower[0]) > 1e-6:
             faults.append(f"{label}: the two SRAMs are not stacked")
         planned = PLANNED_ORIENT[index % 2]
         if lower_orient != planned or upper_orient != planned:
@@ -194,6 +196,10 @@ def check(design, settings, sizes):
             channel = lower[0] - columns[index - 1][0][2]
             if channel < least_channel:
                 faults.append(f"{label}: channel of {channel:.2f} um, under {least_channel} um")
+        elif index:
+            gap = lower[0] - columns[index - 1][0][2]
+            if gap < back_gap - 1e-6:
+                faults.append(f"{label}: {gap:.3f} um from the column behind it, under {back_gap} um")
 
     # Pins
     order = south_pin_order()

@@ -75,6 +75,8 @@ def main():
     channel_least = float(settings["MACRO_CHANNEL_WIDTH_MIN"])
     tap_distance = float(settings["TAP_DISTANCE"])
     pin_pitch = float(settings["IO_PIN_PITCH"])
+    stack_gap = float(settings["MACRO_STACK_GAP"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
     sizes = read_sizes(args.lef)
 
     # Areas, flops at their scan twin's size
@@ -109,7 +111,7 @@ def main():
 
     # Macro columns, west to east: four pairs of bank columns, then the histogram pair
     column_widths = [bank_width] * 8 + [histogram_width] * 2
-    channel = (core_width - sum(column_widths) - len(column_widths) * SITE_WIDTH) / 5
+    channel = (core_width - sum(column_widths) - len(column_widths) * SITE_WIDTH - 4 * back_gap) / 5
     if channel < channel_least:
         print(f"channels of {channel:.1f} um are under {channel_least} um", file=sys.stderr)
         return 1
@@ -123,13 +125,13 @@ def main():
         columns.append((2 * pair, master, "MY", x))
         x = snap_up(x + column_width + channel, SITE_WIDTH)
         columns.append((2 * pair + 1, master, "R0", x))
-        x += column_width
+        x += column_width + back_gap
     if x > margin + core_width:
         print(f"macro columns end at {x:.3f} um, past the core", file=sys.stderr)
         return 1
     core_top = margin + core_height
     upper_y = snap(core_top - bank_height, MACRO_GRID_Y)
-    lower_y = round(upper_y - bank_height, 4)
+    lower_y = snap(upper_y - bank_height - stack_gap, MACRO_GRID_Y)
     strip_height = lower_y - margin
 
     # Pin spans

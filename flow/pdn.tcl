@@ -6,6 +6,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set cut_pitch [list $::env(PDN_CUT_PITCH) $::env(PDN_CUT_PITCH)]
+# A via stack under a 1.2 um M9 strap would leave M7 pads as wide as the strap, over the
+# deck's 0.64 um limit for M7 (M7.W.2), so each stack keeps to a few columns of cuts.
+set stack_columns $::env(PDN_STACK_COLUMNS)
 
 # Rails and M9
 # The rails reach M9 by via stacks. The cut pitch keeps the V6 and V8 cuts of these stacks
@@ -16,12 +19,12 @@ add_pdn_stripe -grid core_grid -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpi
 add_pdn_stripe -grid core_grid -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
     -pitch $::env(PDN_M9_PITCH) -offset [expr {$::env(PDN_M9_PITCH) / 2}] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 # Macros
 define_pdn_grid -name macro_grid -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 pdngen -failed_via_report $::env(RESULTS_DIR)/2_pdn_failed_vias.rpt
 

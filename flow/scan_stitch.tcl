@@ -42,18 +42,33 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage, whose data comes from the other domain, never ends a chain.
+# Its data may pass a few gates first (the reset's NOR, inverters), so we look three gates
+# back from D for a flop of the other domain.
 proc first_stage {inst} {
     global domain_of
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set source [[$iterm getInst] getName]
-        if {[info exists domain_of($source)] && $domain_of($source) ne $domain_of([$inst getName])} {
-            return 1
+    set own $domain_of([$inst getName])
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set source [$iterm getInst]
+                if {[info exists domain_of([$source getName])]} {
+                    if {$domain_of([$source getName]) ne $own} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$source getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
         }
+        set nets $next
     }
     return 0
 }

@@ -34,6 +34,30 @@ estimate.
      - 0.099 (global placement)
      - not routed
      - core 42,429 um2, 52.3% full
+   * - route-1
+     - detailed route (eight entries)
+     - +34.9 ps (global route)
+     - 0
+     - +20.0 ps (global route)
+     - 0 (557 edges over the reduced capacity)
+     - 36 (router)
+     - cells 53.8% of the core
+   * - route-2
+     - GDS, full sign-off (eight entries)
+     - +55.6 ps
+     - 0
+     - +15.5 ps
+     - 0 (464 edges over the reduced capacity)
+     - 0 (router), 6,181 (deck, M7.W.2)
+     - core 42,429 um2, 53.5% full
+   * - route-3
+     - GDS, full sign-off (six entries)
+     - ROUTE3_SETUP
+     - 0
+     - ROUTE3_HOLD
+     - 0 (550 edges over the reduced capacity)
+     - ROUTE3_DRC
+     - ROUTE3_AREA
 
 Records
 -------
@@ -44,6 +68,13 @@ Records
 - ``crossbar_loop.rst``: the crossbar request and grant loop at placement.
 - ``coalesce_entries.rst``: six coalescing entries bring the synthesized cell
   count nearest 50,000.
+- ``sram_clocks.rst``: each SRAM gets a clock buffer of its own at the level
+  of the register tree's leaves.
+- ``sram_gaps.rst``: touching SRAMs left 36 router violations, and small gaps
+  between them cleared all.
+- ``port_buffers.rst``: sign-off wants a buffer at every port.
+- ``supply_bumps.rst``: the bump pitch that keeps the drop under 3%, and the
+  M7 pads of the supply via stacks.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the
@@ -57,3 +88,21 @@ constraints and SDC (after the fix in ``early_scan_ports.rst``). ``make
 ci-flow`` took 6 minutes on place-2 with 4 threads: synthesis 40 s, floorplan
 20 s, global placement 27 s, scan stitching, repair and legalization 6 s, the
 early sign-off about 4.5 minutes and the equivalence check about 40 s.
+
+From route-1 on, the slacks of layout runs are sign-off's where a sign-off
+ran (slow corner for setup, fast for hold, worst of both modes), and the
+router's own extraction otherwise. route-1 used the placement of place-2 and
+stopped at detailed routing (``sram_gaps.rst``). route-2 closed the route
+and went through the full sign-off, which failed the drop, the M7 width rule
+and the port buffers, besides the bench cases that were being changed at the
+time. route-3 is the layout of the six-entry RTL with all three fixes. From
+synthesis to GDS it takes about 4.5 minutes on four threads: synthesis 40 s,
+floorplan and placement 50 s, clock trees and repair 35 s, global route and
+repair 25 s, detailed route 20 s, extraction and repair 20 s, fill and checks
+15 s, and the GDS 80 s.
+
+A trap met on the way: ``extract_parasitics`` alone does not hand its result
+to the timer, so a report right after it showed no wires at all (hold -29.9
+ps on the scan inputs, which the repair, reading its own extraction, did not
+see). The flow uses ``extract_parasitics -for_timing``.
+
