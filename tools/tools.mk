@@ -53,5 +53,11 @@ cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -30 run.log; f
 @grep -h Verdict $(EQ_DIR)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160
 endef
 
+# Simulation (Poppy) for the checks in tests/checks, which fill in {top} and {files} (a file
+# list) and add their plusargs. Netlists run with the kit's cell models, without their timing.
+SIMULATOR_THREADS ?= 4
+SIMULATOR = poppy sim --threads $(SIMULATOR_THREADS) --top {top} -f {files}
+SIMULATOR_NETLIST = poppy sim --threads $(SIMULATOR_THREADS) -nospecify --top {top} -f {files}
+
 comma := ,
 space := $(empty) $(empty)
