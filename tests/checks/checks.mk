@@ -1,0 +1,92 @@
+# Own checks of what sign-off does not measure
+# Each check runs on the layout, then on a spoiled copy, which must fail.
+
+CHECKS_DIR = $(BUILD_DIR)/checks
+OPENROAD ?= openroad
+FINAL_DEF = $(RESULTS_DIR)/6_final.def
+FINAL_SPEF = $(RESULTS_DIR)/6_final.spef
+SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+
+# The final layout where it exists, else the placed one. Expanded by the shell, so that a
+# layout made earlier in the same make run is seen.
+CHECK_NETLIST = $$(test -f $(RESULTS_DIR)/6_final.v && echo $(RESULTS_DIR)/6_final.v || echo $(RESULTS_DIR)/3_place.v)
+CHECK_DEF = $$(test -f $(FINAL_DEF) && echo $(FINAL_DEF) || echo $(RESULTS_DIR)/3_place.def)
+
+.PHONY: own-checks own-check-utilization own-check-pins own-check-slvt own-check-outputs \
+    own-check-reset own-check-scan own-check-clock-tree
+
+own-checks: check-floorplan own-check-utilization own-check-pins own-check-slvt own-check-outputs \
+    own-check-reset own-check-scan own-check-clock-tree
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# Utilization at placement
+# The spoiled copy has lost its SRAMs.
+own-check-utilization: | $(CHECKS_DIR)
+	python3 tests/checks/utilization.py --def $(RESULTS_DIR)/3_place.def --settings flow/config.mk \
+	    --lef $(PLATFORM_LEFS)
+	sed '/^    - [^ ]* fakeram/d' $(RESULTS_DIR)/3_place.def > $(CHECKS_DIR)/3_place_no_macros.def
+	! python3 tests/checks/utilization.py --def $(CHECKS_DIR)/3_place_no_macros.def \
+	    --settings flow/config.mk --lef $(PLATFORM_LEFS)
+
+# Pin order against the interface description
+# The spoiled copy has two record data pins swapped.
+own-check-pins: | $(CHECKS_DIR)
+	python3 tests/checks/pin_order.py --def $(CHECK_DEF) --interface doc/interface.rst
+	sed -e 's/rec3_data\[7\]/PIN_SWAP/g' -e 's/rec3_data\[8\]/rec3_data[7]/g' -e 's/PIN_SWAP/rec3_data[8]/g' \
+	    $(CHECK_DEF) > $(CHECKS_DIR)/pins_swapped.def
+	! python3 tests/checks/pin_order.py --def $(CHECKS_DIR)/pins_swapped.def --interface doc/interface.rst
+
+# SLVT share
+# The spoiled copy has every RVT cell turned into SLVT.
+own-check-slvt: | $(CHECKS_DIR)
+	python3 tests/checks/slvt_share.py $(CHECK_NETLIST)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECKS_DIR)/all_slvt.v
+	! python3 tests/checks/slvt_share.py $(CHECKS_DIR)/all_slvt.v
+
+# Outputs from flops
+# The spoiled copy drives cfg_in_ready from cfg_in_valid.
+own-check-outputs: | $(CHECKS_DIR)
+	python3 tests/checks/output_registers.py $(CHECK_NETLIST)
+	sed '/\.A([^)]*),$$/{N;s/\.A([^)]*),\(\n *\.Y(cfg_in_ready))\)/.A(cfg_in_valid),\1/}' $(CHECK_NETLIST) \
+	    > $(CHECKS_DIR)/ready_from_input.v
+	! python3 tests/checks/output_registers.py $(CHECKS_DIR)/ready_from_input.v
+
+# Known control outputs after reset
+# The spoiled copy of the RTL has lost the reset of ev_valid.
+own-check-reset: | $(CHECKS_DIR)
+	python3 tests/checks/reset_outputs.py --design design.json --models tb/models/*.sv \
+	    --work $(CHECKS_DIR)/reset --simulator "$(SIMULATOR)"
+	rm -rf $(CHECKS_DIR)/rtl_no_reset
+	cp -r rtl $(CHECKS_DIR)/rtl_no_reset
+	sed -i "s/ev_valid <= 1'b0;/ev_valid <= ev_valid;/" $(CHECKS_DIR)/rtl_no_reset/pmu_event_queue.sv
+	! python3 tests/checks/reset_outputs.py --design design.json --rtl-dir $(CHECKS_DIR)/rtl_no_reset \
+	    --models tb/models/*.sv --work $(CHECKS_DIR)/reset_no_reset --simulator "$(SIMULATOR)"
+
+# Scan shift
+# One spoiled copy takes the first scan flop's SI from scan_in[3], the other enables one
+# SRAM from scan_en.
+own-check-scan: | $(CHECKS_DIR)
+	python3 tests/checks/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan \
+	    --simulator "$(SIMULATOR_NETLIST)" --sram-models $(SRAM_MODELS)
+	sed '0,/\.SI([^)]*)/s//.SI(scan_in[3])/' $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_broken_chain.v
+	! python3 tests/checks/scan_shift.py --netlist $(CHECKS_DIR)/scan_broken_chain.v \
+	    --work $(CHECKS_DIR)/scan_broken_chain --simulator "$(SIMULATOR_NETLIST)" --sram-models $(SRAM_MODELS)
+	sed '0,/\.ce_in([^)]*)/s//.ce_in(scan_en)/' $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_sram_enabled.v
+	! python3 tests/checks/scan_shift.py --netlist $(CHECKS_DIR)/scan_sram_enabled.v \
+	    --work $(CHECKS_DIR)/scan_sram_enabled --simulator "$(SIMULATOR_NETLIST)" --sram-models $(SRAM_MODELS)
+
+# Clock tree at both corners
+# The placed layout, which has no tree, must fail.
+define run_clock_check
+CLOCK_DEF=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_WORK=$(CHECKS_DIR) \
+    $(OPENROAD) -exit tests/checks/clock_tree.tcl \
+    > $(CHECKS_DIR)/$(3).log 2>&1; status=$$?; \
+    grep '^CHECK' $(CHECKS_DIR)/$(3).log || { tail -5 $(CHECKS_DIR)/$(3).log; exit 1; }; exit $$status
+endef
+
+own-check-clock-tree: | $(CHECKS_DIR)
+	! ( $(call run_clock_check,$(RESULTS_DIR)/3_place.def,fast,clock_tree_placed) )
+	$(call run_clock_check,$(FINAL_DEF),slow,clock_tree_slow)
+	$(call run_clock_check,$(FINAL_DEF),fast,clock_tree_fast)
