@@ -594,6 +594,12 @@ Rails are on M1 and M2. The grid straps are on M8 and M9, with via stacks down t
 and to the macros' M4 pins, so signals keep M1 to M7. Static IR drop must stay under 3% on each
 rail at the workload's power, with 4 mW for each 256x64 macro and 2 mW for each 256x32.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 90c9911. From then on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.
+
 Verification
 ============
 

@@ -9,42 +9,39 @@ over a 64-bit configuration link. The block is implemented flat in ASAP7 at 850 
 0.63 V, 100 C) with 16 `fakeram_256x64` and 4 `fakeram7_256x32` macros, full scan and clock
 gating.
 
-The layout picture is added with the first routed run.
+![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the CI run of commit `65194cc` (synthesis and placement, `make ci`) and from
-the bench runs of the sign-off command on the same commit. Placement timing is at the slow
-corner with ideal clocks, 5% derates and 35 ps of setup uncertainty.
+Figures come from the full sign-off run `route3` of the six-entry design (commit `6d2d526`,
+whose RTL and flow equal `90c9911`'s), recorded in `runs/signoff.csv`, and from its bench runs.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | bench `workload` | met |
-| Record to event latency | at most 10 cycles | 9 | bench `latency` | met |
-| Main clock `clk` | 1.176 ns (850 MHz) | worst setup slack +7.2 ps at placement | `place-2` in runs/ | routed timing open |
-| Configuration clock `cfg_clk` | 2.5 ns (400 MHz) | +1,009 ps at placement | `place-2` | routed timing open |
-| Hold at SS and FF | met, 8 ps uncertainty | not repaired yet (-6.3 ps before the clock tree) | `place-2` | open |
-| Cell count | about 50,000 | 55,078 after synthesis, 59,541 placed | CI `65194cc` | see runs/ |
-| SLVT share | at most 32% | 4.9% placed | CI `65194cc` | met at placement |
-| Starting utilization | 52% | 52.3% | CI `65194cc` | met |
-| Outline | 2.5:1, long side south | 325.4 by 130.4 um core | CI `65194cc` | met |
-| Routing layers | M1 to M7, M8 and M9 for power | grid on M8 and M9 | CI `65194cc` | routing open |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| Port budgets, constraints | as locked | early sign-off passes | CI `65194cc` | met before routing |
-| Equivalence | placed netlist equal to RTL | proved, scan held off | CI `65194cc` | met |
-| Coverage | 90% lines and branches | passes | CI `65194cc` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | CI `65194cc` | open (tb/pending) |
+| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `route3` bench `workload` | met |
+| Record to event latency | at most 10 cycles | 9 | `route3` bench `latency` | met |
+| Main clock `clk`, setup | 1.176 ns at SS | +65.8 ps | `route3` | met |
+| Hold at SS and FF | 8 ps uncertainty | +14.9 ps worst (FF) | `route3` | met |
+| Shift mode | 10 ns | setup +7.42 ns, hold +14.9 ps | `route3` | met |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,595 placed | `route3` | met (6 entries) |
+| SLVT share | at most 32% | 3.3% | own check `slvt_share` | met |
+| Utilization | 52% starting | 53.4% of a 318 by 127 um core | `route3` | met |
+| Routing | M1 to M7, M8 and M9 for power | 0 router violations | `route3` | met |
+| Static IR drop | at most 3% per rail | 23.0% (VSS, histogram SRAM) | `route3` | open |
+| DRC | no rule beyond a stock block's | 11,376 markers of one M5 width rule | `route3` | open |
+| Crossings | every crossing by its scheme | a scan chain through a synchronizer's first stage | `route3` | open |
+| Coverage, mutants, gate simulation, equivalence, LVS | as locked | pass (lines 99.7%, mutants 28 of 30) | `route3` | met |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and RTL of every unit at full size; the
-self-checking testbench, whose ten runs pass on the RTL in Verilator and the simulator; the
-constraints of both modes; the floorplan, power grid, scan insertion and placement at full
-size; equivalence of the placed netlist with the RTL; the early sign-off of the constraints.
+Closed: specification, model, RTL, testbench and the layout at full size with clock trees,
+routing and GDS; setup and hold in both modes at every corner; the own checks of
+`tests/checks/`. The RTL is frozen at commit `90c9911`: from then on an RTL change needs a
+reason from a report, a review or a failing test.
 
-Open: clock trees, routing, GDS and the full sign-off run; the mutant shortfall; the choice of
-`COALESCE_ENTRIES` for the cell count. Every open sign-off item stands in `signoff/pending` or
-`tb/pending` with its figure. The design is not signed off.
+Open, each in `signoff/pending` with its figure: the IR drop at the histogram SRAMs, one M5
+width rule of the DRC deck, and the scan chain that passes a synchronizer's first stage. The
+design is not signed off. The ECO revision has not been started.
 
 ## Building and testing
 
@@ -55,7 +52,8 @@ The test command is
 It checks that the generated test cases are current, runs the reference model's unit tests,
 runs the sign-off command's lock, design, bench, coverage and mutant checks, and runs the flow
 through placement with the floorplan check, the early sign-off and the equivalence check. It
-takes about 12 minutes on 4 cores.
+takes about 15 minutes on 4 cores. `make signoff` rebuilds the layout to GDS and runs the
+full sign-off and the own checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model, `make synth`,
 `make floorplan` and `make place` run the flow stage by stage into `build/`.
