@@ -138,8 +138,11 @@ flop. The eight flops of the reset synchronizers have an asynchronous reset
 and no scan twin, so they stay out of the chains. After global placement the
 chains are stitched by location: chains 0 to 14 take the ``clk`` flops in
 vertical slices of equal count, snaking up and down, and chain 15 takes the
-``cfg_clk`` flops. No chain ends on the first stage of a synchronizer. Each
-chain's last flop drives the buffer that held its ``scan_out`` pin low.
+``cfg_clk`` flops. The first stage of a synchronizer may feed its second
+stage and nothing else, so each of the 14 first stages (``stage1`` of the
+``pmu_sync`` instances) is taken out of its slice and put directly in front of
+its second stage, whose D and SI it then both drives. Each chain's last flop
+drives the buffer that held its ``scan_out`` pin low.
 
 Clock trees
 ===========

@@ -41,36 +41,38 @@ foreach inst [$block getInsts] {
     dict lappend domain_flops $root [list [$box xMin] [$box yMin] $inst]
 }
 
-# A synchronizer's first stage, whose data comes from the other domain, never ends a chain.
-# Its data may pass a few gates first (the reset's NOR, inverters), so we look three gates
-# back from D for a flop of the other domain.
-proc first_stage {inst} {
+# A synchronizer's first stage, whose data comes from the other domain, may feed its next
+# stage and nothing else, so in the chain it comes directly before that stage and its scan
+# output goes there too. The synchronizers are pmu_sync instances, whose stages are the
+# registers stage1 and stage2. The next stage is found from the first stage's output, which
+# may pass a few gates first (the synchronous reset's AND, inverters).
+proc next_stage {inst} {
     global domain_of
-    set own $domain_of([$inst getName])
-    set nets [list [[$inst findITerm D] getNet]]
+    set found {}
+    set nets [list [[$inst findITerm QN] getNet]]
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             if {$net eq "NULL"} continue
             foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set source [$iterm getInst]
-                if {[info exists domain_of([$source getName])]} {
-                    if {$domain_of([$source getName]) ne $own} {
-                        return 1
+                if {![$iterm isInputSignal]} continue
+                set sink [$iterm getInst]
+                if {[info exists domain_of([$sink getName])]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $found $sink] < 0} {
+                        lappend found $sink
                     }
                     continue
                 }
-                foreach input [$source getITerms] {
-                    if {[$input isInputSignal]} {
-                        lappend next [$input getNet]
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next [$output getNet]
                     }
                 }
             }
         }
         set nets $next
     }
-    return 0
+    return $found
 }
 
 # Chains in order
@@ -85,6 +87,55 @@ for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
 set cfg_flops [lsort -integer -index 1 [lsort -integer -index 0 [dict get $domain_flops cfg_clk]]]
 lappend chains [lmap flop $cfg_flops {lindex $flop 2}]
 
+# Each first stage leaves its place and goes in front of its next stage, in that stage's chain.
+set moved {}
+foreach chain $chains {
+    foreach inst $chain {
+        # Capture registers of qualified crossings (FIFO words) also take foreign data, but
+        # may feed anything.
+        if {[regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]]} {
+            set targets [next_stage $inst]
+            if {[llength $targets] != 1 || ![regexp {\.stage2(\\?\[\d+\\?\])?\$} [[lindex $targets 0] getName]]} {
+                error "synchronizer first stage [$inst getName] reaches [lmap t $targets {$t getName}], not one next stage"
+            }
+            set target [lindex $targets 0]
+            if {$domain_of([$target getName]) ne $domain_of([$inst getName])} {
+                error "next stage of [$inst getName] is in another domain"
+            }
+            lappend moved $inst $target
+        }
+    }
+}
+set first_stages [expr {[llength $moved] / 2}]
+foreach {inst target} $moved {
+    set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $inst}]
+}
+# A first stage may itself be the next stage of another (three stages): insert from the
+# last stage back.
+for {set pass 0} {$pass < [llength $moved]} {incr pass} {
+    set pending {}
+    foreach {inst target} $moved {
+        set placed 0
+        for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+            set position [lsearch -exact [lindex $chains $chain] $target]
+            if {$position >= 0} {
+                lset chains $chain [linsert [lindex $chains $chain] $position $inst]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend pending $inst $target
+        }
+    }
+    set moved $pending
+    if {![llength $moved]} break
+}
+if {[llength $moved]} {
+    error "first stages without a place in a chain: [lmap {inst target} $moved {$inst getName}]"
+}
+puts "synchronizer first stages placed before their next stage: $first_stages"
+
 # Stitching
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -92,8 +143,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![llength $flops]} {
         error "scan chain $chain has no flops"
     }
-    for {set last [expr {[llength $flops] - 1}]} {$last > 0 && [first_stage [lindex $flops $last]]} {incr last -1} {}
-    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $flops {
