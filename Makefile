@@ -137,7 +137,8 @@ OWN_CHECKS_MK = tests/checks/checks.mk
 -include $(OWN_CHECKS_MK)
 
 check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
-	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings flow/config.mk --check $(SIGNOFF_CONFIG)
+	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings flow/config.mk --lef $(PLATFORM_LEFS) \
+	    --check $(SIGNOFF_CONFIG)
 
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \

@@ -95,8 +95,8 @@ signals keep M1 to M7.
      - 5.4 um
    * - M8
      - horizontal
-     - 0.1 um
-     - 5.94 um
+     - 0.24 um
+     - 1.62 um
    * - M1, M2
      - horizontal rails
      - 0.018 um
@@ -106,17 +106,22 @@ The rails reach M9 through via stacks wherever an M9 strap of the same net
 crosses them. The SRAMs are joined from M9 down to their M4 straps the same
 way. Every via array uses a cut pitch of 0.114 um, which keeps the V6 and V8
 cuts of the stacks far enough apart for the DRC deck. A stack also keeps to
-five columns of cuts. With more, its M7 pad would be as wide as the 1.2 um M9
-strap, and the deck allows at most 0.64 um of M7 across its direction.
+four columns of cuts, which makes its pads on M3 to M8 0.366 um wide. With
+eleven, the M7 pad would be as wide as the 1.2 um M9 strap, and the deck
+allows at most 0.64 um of M7 across its direction. With five, the M5 pad is
+0.48 um wide, an even multiple of the 24 nm minimum width of M5, which the
+deck forbids (M5.W.3).
 
 M8 runs parallel to the rails, so an M8 strap of one net lies over some rails
 of the other net and would cut them off from M9. We therefore keep each M8
 strap narrow and centre it on a rail of its own net: VDD straps lie an even
 number of rows above the foot of the core and VSS straps an odd number, which
-is why the M8 pitch is 11 rails (5.94 um). M8 thus ties the M9 straps
-together across the block without taking any rail from M9. The grid is built
-before placement and checked for open supplies at once. Its drop is taken
-up under `Supply bumps and drop`_.
+is why the M8 pitch is three rails (1.62 um). A strap of 0.24 um leaves
+0.12 um to the M8 pads of the other net's stacks on the neighbouring rails.
+M8 thus ties the M9 straps together across the block without taking any rail
+from M9, and it carries an SRAM's current to the M9 straps that have a bump
+(`Supply bumps and drop`_). The grid is built before placement and checked
+for open supplies at once.
 
 Interface loads
 ===============
@@ -261,45 +266,53 @@ Supply bumps and drop
 =====================
 
 The SoC feeds the block from its bumps, which land on our M9 straps. Sign-off
-models a bump as feed points on the straps of its net under the pad. The
-SRAMs draw most of the power (about 120 of 139 mW at the workload), each
-``fakeram_256x64`` about 10 mA, and their current comes up the three M9
-straps of each net that cross the SRAM. M9 is thin (0.4 ohm a square), so a
-1.2 um strap has 0.33 ohm/um. A bump 20 um away along the strap already costs
-about 0.33 x 20 x 3.3 mA = 22 mV, which is the whole 3% of 0.7 V. So every
-SRAM needs a bump of each net on top of it.
+models a bump as feed points on the straps of its net under the pad, and it
+draws each SRAM's current at one point near the SRAM's centre. The SRAMs draw
+most of the power (about 120 of 137 mW at the workload), each
+``fakeram_256x64`` about 10 mA. M9 is thin (0.4 ohm a square), so a 1.2 um
+strap has 0.33 ohm/um, and 3% of 0.7 V is only 21 mV.
 
-The bumps form a checkerboard of VDD and VSS at a pitch of 20 um, with pads of
-10 um, centred on the die and reaching past its edges. In such a checkerboard
-a bump of each net lies in every column of bumps at most 40 um apart, and a
-pad reaches 5 um to either side, so every SRAM (16.7 by 42 um) has one bump of
-each net over it. ``flow/power_sources.py`` turns the bump plan into feed
-points, three along each strap under a pad, and ``make check-power-sources``
-holds the points in the sign-off configuration to the final DEF. The points
-must be written again whenever the outline changes.
+The bumps form a checkerboard of VDD and VSS at a pitch of 20 um with pads of
+10 um, rows centred on the die and reaching past its edges. A pad covers the
+straps within 5 um of its centre, so only about half of the M9 straps have a
+bump of their net at all. An SRAM whose nearest straps of a net have none
+must get its current sideways, and with M8 straps of 0.1 um every 5.94 um
+that cost up to 23% of drop (run route3). The M8 straps of 0.24 um every
+1.62 um carry nine times as much sideways, and bring the worst drop under 3%
+whatever the SRAM's place.
 
-.. list-table:: Worst static drop by bump plan (eight-entry layout, sign-off's solver)
+The columns of bumps must still cross the SRAMs. ``flow/power_sources.py``
+tries every x origin of the columns in steps of one site over one pitch and
+counts the feed points that land on the straps inside each SRAM. It keeps the
+middle of the longest run of origins at which every SRAM has the most points
+of each net. On the current layout that is 15.066 um from the die's west edge,
+and every origin from 10.4 to 19.8 um gives each SRAM at least three points of
+each net. The SoC must place the block so that a column of its bumps lies at
+that offset, modulo 20 um (see the integration notes). The script then turns
+the plan into feed points, three along each strap under a pad, and
+``make check-power-sources`` holds the points in the sign-off configuration
+to the final DEF. The points must be written again whenever the outline
+changes.
+
+.. list-table:: Worst static drop of the six-entry layout (sign-off's ir check)
    :header-rows: 1
 
-   * - Pitch
-     - Pad
+   * - Grid and bumps
      - VDD
      - VSS
-   * - 40 um, inside the die
-     - 16 um
-     - 5.6%
-     - 13.1%
-   * - 30 um
-     - 16 um
-     - 1.4%
-     - 7.4%
-   * - 20 um
-     - 10 um
-     - 1.7%
-     - 1.5%
-
-With coarser pitches the result depends on whether a bump happens to land on
-each upper SRAM, and the worst instance is always one of them.
+     - Run
+   * - M8 0.1 um every 5.94 um, bump rows and columns centred on the die
+     - 23.0%
+     - 3.9%
+     - ``ir1``
+   * - as above, columns at 15.066 um
+     - 14.5%
+     - 4.1%
+     - ``ir2``
+   * - M8 0.24 um every 1.62 um, columns at 15.066 um
+     - 2.5%
+     - 2.1%
+     - ``ir3``
 
 Layout picture
 ==============

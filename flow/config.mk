@@ -29,10 +29,10 @@ export PDN_RAIL_WIDTH = 0.018
 export PDN_M9_WIDTH = 1.2
 export PDN_M9_SPACING = 1.5
 export PDN_M9_PITCH = 5.4
-export PDN_M8_WIDTH = 0.1
-export PDN_M8_PITCH = 5.94
+export PDN_M8_WIDTH = 0.24
+export PDN_M8_PITCH = 1.62
 export PDN_CUT_PITCH = 0.114
-export PDN_STACK_COLUMNS = 5
+export PDN_STACK_COLUMNS = 4
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -69,3 +69,5 @@ export BUMP_LAYER = M9
 export BUMP_PITCH_X = 20
 export BUMP_PITCH_Y = 20
 export BUMP_PAD = 10
+# The bump columns' x origin against the die is chosen in steps of one site (flow/power_sources.py)
+export BUMP_ORIGIN_STEP = 0.054

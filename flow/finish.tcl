@@ -51,7 +51,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_final_antennas.rpt
 # Written before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $::env(RESULTS_DIR)/6_final.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(RESULTS_DIR)/6_final.v
 
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules

@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set cut_pitch [list $::env(PDN_CUT_PITCH) $::env(PDN_CUT_PITCH)]
 # A via stack under a 1.2 um M9 strap would leave M7 pads as wide as the strap, over the
-# deck's 0.64 um limit for M7 (M7.W.2), so each stack keeps to a few columns of cuts.
+# deck's 0.64 um limit for M7 (M7.W.2), so each stack keeps to a few columns of cuts. Four
+# give M5 pads of 0.366 um; five would give 0.48 um, an even multiple of the M5 width (M5.W.3).
 set stack_columns $::env(PDN_STACK_COLUMNS)
 
 # Rails and M9

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Feed points of the supply bumps on the M9 straps of a routed DEF, for sign-off's [power] sources."""
+"""Feed points of the supply bumps on the M9 straps of a routed DEF, for sign-off's [power] sources.
+
+Without --check it prints the [power] sources in TOML, to be pasted into the sign-off configuration.
+"""
 
 import argparse
 import math
@@ -47,21 +50,43 @@ def read_straps(path, layer):
     return die, straps
 
 
-def bumps(die, pitch_x, pitch_y):
-    """Bump centres in a checkerboard of VDD and VSS, centred on the die and reaching past its edges."""
-    columns = math.ceil((die[2] - die[0]) / pitch_x)
+def read_macros(path, lefs):
+    """Each macro of the DEF as its name and box in um, with its size from the LEF files."""
+    sizes = {}
+    for lef in lefs:
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE (\S+) BY (\S+) ;", pathlib.Path(lef).read_text(),
+                                              re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    macros = []
+    for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+) \+ FIXED \( (\S+) (\S+) \) (\w+) ;", text, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = float(x) / scale, float(y) / scale
+        macros.append((name, (x, y, x + width, y + height)))
+    return macros
+
+
+def bumps(die, pitch_x, pitch_y, x_origin):
+    """Bump centres in a checkerboard of VDD and VSS, reaching past the die's edges. Rows are centred
+    on the die; one column of bumps stands at x_origin from the die's west edge."""
+    columns = math.ceil((die[2] - die[0]) / pitch_x) + 1
     rows = math.ceil((die[3] - die[1]) / pitch_y)
-    x0 = die[0] + ((die[2] - die[0]) - (columns - 1) * pitch_x) / 2
+    x0 = die[0] + x_origin - pitch_x
     y0 = die[1] + ((die[3] - die[1]) - (rows - 1) * pitch_y) / 2
     for row in range(rows):
-        for column in range(columns):
+        for column in range(columns + 1):
             yield NETS[(row + column) % 2], x0 + column * pitch_x, y0 + row * pitch_y
 
 
-def feed_points(die, straps, pitch_x, pitch_y, pad, layer):
+def feed_points(die, straps, pitch_x, pitch_y, pad, layer, x_origin):
     """Points on every strap of the bump's net under its pad: three along each strap."""
     points = {net: [] for net in NETS}
-    for net, x, y in bumps(die, pitch_x, pitch_y):
+    for net, x, y in bumps(die, pitch_x, pitch_y, x_origin):
         for left, low, right, high in straps[net]:
             middle = (left + right) / 2
             if abs(middle - x) > pad / 2 or right - left > high - low:
@@ -70,6 +95,35 @@ def feed_points(die, straps, pitch_x, pitch_y, pad, layer):
                 along = min(max(y + offset, low + 1.0), high - 1.0)
                 points[net].append([layer, round(middle, 3), round(along, 3)])
     return points
+
+
+def fewest_points(points, macros):
+    """The fewest feed points that any macro has of either net on the straps inside its box."""
+    return min(sum(1 for _, x, y in points[net] if box[0] <= x <= box[2] and box[1] <= y <= box[3])
+               for _, box in macros for net in NETS)
+
+
+def choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer, step):
+    """The x origin of the bump columns, within one pitch, that gives the SRAMs the most feed points.
+
+    Each SRAM draws its current up the M9 straps that cross it, and M9 is thin, so every SRAM needs
+    feed points of both nets on those straps. We take the origins at which the worst SRAM has the
+    most points and keep the middle of the longest run of them, so that the block may move a little
+    against the bumps.
+    """
+    origins = [index * step for index in range(int(round(pitch_x / step)))]
+    worst = [fewest_points(feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin), macros)
+             for origin in origins]
+    best = max(worst)
+    runs, start = [], None
+    for index, value in enumerate(worst + [None]):
+        if value == best and start is None:
+            start = index
+        elif value != best and start is not None:
+            runs.append((index - start, start, index - 1))
+            start = None
+    length, first, last = max(runs)
+    return origins[(first + last) // 2], best, origins[first], origins[last]
 
 
 def on_strap(point, boxes):
@@ -81,17 +135,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--check", help="sign-off configuration whose [power] sources must equal the points")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     layer = settings["BUMP_LAYER"]
+    pitch_x, pitch_y, pad = (float(settings[key]) for key in ("BUMP_PITCH_X", "BUMP_PITCH_Y", "BUMP_PAD"))
     die, straps = read_straps(args.def_file, layer)
-    points = feed_points(die, straps, float(settings["BUMP_PITCH_X"]), float(settings["BUMP_PITCH_Y"]),
-                         float(settings["BUMP_PAD"]), layer)
+    macros = read_macros(args.def_file, args.lef)
+    if not macros:
+        print("no macro found in the DEF", file=sys.stderr)
+        return 1
+    origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
+                                              float(settings["BUMP_ORIGIN_STEP"]))
+    points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)
     if not all(points.values()):
         print(f"no feed point for {[net for net in NETS if not points[net]]}", file=sys.stderr)
         return 1
+    if fewest == 0:
+        print(f"at every origin some macro has no feed point of a net on its straps", file=sys.stderr)
+        return 1
+    summary = (f"bump columns at {origin:.3f} um from the die's west edge, modulo {pitch_x:g} um "
+               f"(origins {low:.3f} to {high:.3f} um give each of the {len(macros)} macros "
+               f"{fewest} or more feed points of each net)")
 
     if args.check:
         given = tomllib.loads(pathlib.Path(args.check).read_text()).get("power", {}).get("sources", {})
@@ -103,9 +170,11 @@ def main():
             print(fault, file=sys.stderr)
         if faults:
             return 1
-        print(f"{args.check}: {sum(len(value) for value in points.values())} feed points on the {layer} straps")
+        print(f"{args.check}: {sum(len(value) for value in points.values())} feed points on the {layer} straps; "
+              + summary)
         return 0
 
+    print(f"# {summary}")
     for net in NETS:
         rows = ",\n    ".join(f'["{point[0]}", {point[1]}, {point[2]}]' for point in points[net])
         print(f"sources.{net} = [\n    {rows},\n]")
