@@ -19,7 +19,7 @@ include model/cases.mk
 PLATFORM_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-.PHONY: synth floorplan place cts grt route eco finish gds picture equivalence early check-floorplan ci-flow \
+.PHONY: synth floorplan place cts grt route eco finish gds picture equivalence equivalence-routed early check-floorplan ci-flow \
     signoff own-checks check-power-sources eco function ci
 
 # Synthesis
@@ -118,6 +118,12 @@ equivalence: EQ_NETLIST = $(RESULTS_DIR)/3_place.v
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(run_eqcheck)
 
+# The routed netlist in functional mode
+equivalence-routed: EQ_NETLIST = $(RESULTS_DIR)/6_final.v
+equivalence-routed: EQ_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence_routed
+equivalence-routed: $(RESULTS_DIR)/6_final.odb
+	$(run_eqcheck)
+
 ci-flow: synth floorplan place check-floorplan early equivalence
 
 # Function checks of the sign-off command: the bench on the RTL, coverage and mutants
@@ -143,4 +149,5 @@ check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
-	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; exit $$status
+	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; \
+	    $(MAKE) equivalence-routed || status=1; exit $$status
