@@ -139,6 +139,7 @@ ci:
 # The project's own checks hang on the target own-checks in tests/checks/checks.mk. Sign-off
 # fails without that file, so that no check passes by being absent.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS_MK = tests/checks/checks.mk
 -include $(OWN_CHECKS_MK)
 
@@ -147,7 +148,7 @@ check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
 	    --check $(SIGNOFF_CONFIG)
 
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
 	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; \
 	    $(MAKE) equivalence-routed || status=1; exit $$status
