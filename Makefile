@@ -31,6 +31,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/
 	python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false)
 	cat $(SYNTH_DIR)/cell_report.txt
 
+# ECO revision RTL
+# The patches go onto a fresh copy of rtl/ without fuzz. A hunk that fails or lands at an
+# offset stops the build, because the ECO must start from the base that was routed.
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-rtl
+eco-rtl:
+	test -n "$(ECO_PATCHES)" || (echo "no patches in eco/"; false)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do \
+	    (cd $(ECO_DIR) && patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
+	        < $(CURDIR)/$$patch) > $(ECO_DIR)/patch.log 2>&1; status=$$?; cat $(ECO_DIR)/patch.log; \
+	    test $$status -eq 0 || exit 1; \
+	    ! grep -q offset $(ECO_DIR)/patch.log || exit 1; \
+	done
+
 # Floorplan
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 

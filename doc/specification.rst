@@ -399,6 +399,28 @@ A record on the pins in cycle n whose update raises an event gives ``ev_valid`` 
 when nothing else is in its way. A busy SRAM can add one cycle before the pick. The limit is
 10 cycles.
 
+ECO revision
+------------
+
+The ECO revision serves critical events first. It adds a second 4-bit pointer,
+``critical_pointer``, which resets to 0. The queue looks only at the head of each FIFO, and a
+head is critical when bit 12 of its event data is set.
+
+When the output register can load and at least one FIFO has a critical head, the queue picks
+the first bank in the order critical_pointer, critical_pointer+1, ..., critical_pointer+15
+(modulo 16) whose head is critical, loads and pops that head, and sets critical_pointer to the
+bank + 1 (modulo 16). The round-robin pointer does not change. When no head is critical, the
+queue picks as the base revision does, and critical_pointer does not change. A critical event
+behind a non-critical head in the same FIFO waits until that head has been served.
+
+For example, take both pointers at 0 and events waiting in banks 1 (not critical), 4 (critical)
+and 9 (a head that is not critical, with a critical event behind it). The base revision sends
+them in the order 1, 4, 9, 9, and the ECO revision sends 4, 1, 9, 9.
+
+FIFO depth, credits, the output register, the ``ev_valid`` and ``ev_ready`` handshake and the
+reset are those of the base revision, so the latency above still holds. The change is confined
+to the arbiter, about 100 gates and the four flops of ``critical_pointer``.
+
 Histogram unit
 ==============
 

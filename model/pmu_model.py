@@ -65,6 +65,11 @@ READ_HOLDS_READY_FOR_RD_OUT = False
 # rises at the end of cycle q + CREDIT_RETURN_DELAY.
 CREDIT_RETURN_DELAY = 1
 
+# Revisions of the event queue's arbiter. The ECO revision serves FIFOs whose head has the
+# critical bit (event data bit 12) first, in round-robin order of their own pointer.
+REVISIONS = ("base", "eco")
+EVENT_CRITICAL_BIT = 12
+
 
 @dataclasses.dataclass
 class LinkTiming:
@@ -149,6 +154,15 @@ def event_data(key, word):
 
 def saturate_increment(value):
     return min(value + 1, MASK32)
+
+
+def first_from(requests, pointer):
+    """Round-robin choice: the first true entry in the order pointer, pointer + 1, ... (modulo length)."""
+    for offset in range(len(requests)):
+        number = (pointer + offset) % len(requests)
+        if requests[number]:
+            return number
+    return None
 
 
 # requests and responses
@@ -663,7 +677,10 @@ class Result:
 
 
 class PmuModel:
-    def __init__(self, entries=COALESCE_ENTRIES, timing=None):
+    def __init__(self, entries=COALESCE_ENTRIES, timing=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
+        self.revision = revision
         self.entries = entries
         self.timing = timing or LinkTiming()
         self.banks = [Bank(b, entries) for b in range(NUM_BANKS)]
@@ -682,6 +699,7 @@ class PmuModel:
         self.event_fifos = [collections.deque() for _ in range(NUM_BANKS)]
         self.event_out = None
         self.event_pointer = 0
+        self.critical_pointer = 0
         self.credit_returns = []
         self.status = [0] * STATUS_REGISTERS
         self.sweep_count = None
@@ -778,13 +796,10 @@ class PmuModel:
             can_load = self.event_out is None
         popped = []
         if can_load:
-            for offset in range(NUM_BANKS):
-                bank_number = (self.event_pointer + offset) % NUM_BANKS
-                if self.event_fifos[bank_number]:
-                    self.event_out = self.event_fifos[bank_number].popleft()
-                    self.event_pointer = (bank_number + 1) % NUM_BANKS
-                    popped.append(bank_number)
-                    break
+            bank_number = self.pick_event()
+            if bank_number is not None:
+                self.event_out = self.event_fifos[bank_number].popleft()
+                popped.append(bank_number)
 
         # crossbar on the ready and blocked flags of this cycle
         heads = [fifo[0] if fifo else None for fifo in self.fifos]
@@ -872,6 +887,19 @@ class PmuModel:
             bank.settle(cycle)
         self.sweep_count += 1
 
+    def pick_event(self):
+        """Bank whose FIFO head loads the output register, or None. Moves the pointer that served it."""
+        if self.revision == "eco":
+            critical = [bool(fifo) and fifo[0] >> EVENT_CRITICAL_BIT & 1 for fifo in self.event_fifos]
+            bank_number = first_from(critical, self.critical_pointer)
+            if bank_number is not None:
+                self.critical_pointer = (bank_number + 1) % NUM_BANKS
+                return bank_number
+        bank_number = first_from([bool(fifo) for fifo in self.event_fifos], self.event_pointer)
+        if bank_number is not None:
+            self.event_pointer = (bank_number + 1) % NUM_BANKS
+        return bank_number
+
     def controller(self, cycle, link, sweep):
         """Start the next request. Returns the status register cleared this cycle, if any."""
         if sweep or not link.can_start(cycle):
@@ -942,12 +970,16 @@ class PmuModel:
 
 
 def main(argv):
+    revision = "base"
+    if len(argv) == 4 and argv[1] == "--revision" and argv[2] in REVISIONS:
+        revision = argv[2]
+        argv = argv[:1] + argv[3:]
     if len(argv) != 2:
-        print("usage: pmu_model.py CASE.stim", file=sys.stderr)
+        print("usage: pmu_model.py [--revision base|eco] CASE.stim", file=sys.stderr)
         return 2
     with open(argv[1]) as handle:
         stimulus = Stimulus.parse(handle.read())
-    result = PmuModel().run(stimulus)
+    result = PmuModel(revision=revision).run(stimulus)
     for cycle, data in result.events:
         print("ev %d %08x" % (cycle, data))
     for beat in result.responses:

@@ -185,6 +185,101 @@ def test_stimulus_text_round_trip():
     assert parsed.lines() == stimulus.lines()
 
 
+# event queue arbitration
+
+def normal(bank, number=0):
+    return bank | number << 13
+
+
+def critical(bank, number=0):
+    return bank | 1 << pm.EVENT_CRITICAL_BIT | number << 13
+
+
+def queue(revision, heads, pointer=0, critical_pointer=0):
+    model = pm.PmuModel(revision=revision)
+    for bank, events in heads.items():
+        model.event_fifos[bank].extend(events)
+    model.event_pointer = pointer
+    model.critical_pointer = critical_pointer
+    return model
+
+
+def drain(model):
+    order = []
+    bank = model.pick_event()
+    while bank is not None:
+        order.append(model.event_fifos[bank].popleft())
+        bank = model.pick_event()
+    return order
+
+
+def test_base_ignores_the_critical_bit():
+    model = queue("base", {1: [normal(1)], 4: [critical(4)], 9: [critical(9)]}, pointer=3)
+    assert drain(model) == [critical(4), critical(9), normal(1)]
+    assert model.event_pointer == 2
+
+
+def test_eco_serves_a_critical_head_first():
+    model = queue("eco", {1: [normal(1)], 4: [critical(4)]})
+    assert model.pick_event() == 4
+    assert (model.event_pointer, model.critical_pointer) == (0, 5)
+
+
+def test_eco_round_robin_within_the_critical_group():
+    model = queue("eco", {2: [critical(2)], 5: [critical(5)], 9: [critical(9)]}, critical_pointer=6)
+    assert drain(model) == [critical(9), critical(2), critical(5)]
+    assert model.critical_pointer == 6
+
+
+def test_eco_critical_grants_leave_the_pointer():
+    model = queue("eco", {3: [normal(3)], 7: [critical(7)], 12: [normal(12)]}, pointer=10, critical_pointer=8)
+    assert drain(model) == [critical(7), normal(12), normal(3)]
+    assert (model.event_pointer, model.critical_pointer) == (4, 8)
+
+
+def test_eco_normal_grants_leave_the_critical_pointer():
+    model = queue("eco", {6: [normal(6)], 13: [normal(13)]}, pointer=8, critical_pointer=5)
+    assert drain(model) == [normal(13), normal(6)]
+    assert (model.event_pointer, model.critical_pointer) == (7, 5)
+
+
+def test_eco_critical_event_waits_behind_a_normal_head():
+    model = queue("eco", {3: [normal(3), critical(3, 1)], 10: [normal(10)], 14: [critical(14)]}, pointer=5)
+    assert drain(model) == [critical(14), normal(10), normal(3), critical(3, 1)]
+    assert (model.event_pointer, model.critical_pointer) == (4, 4)
+
+
+def test_eco_pointers_reset_to_zero():
+    model = queue("eco", {}, pointer=9, critical_pointer=11)
+    model.reset_core()
+    assert (model.event_pointer, model.critical_pointer) == (0, 0)
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        pm.PmuModel(revision="critical")
+
+
+def test_eco_reorders_held_events_at_the_port():
+    stimulus = powered_up()
+    keys = [pm.index_key(bank, 0x40) for bank in (0, 1, 2)]
+    for tag, key in enumerate(keys):
+        word = pm.make_entry(pm.MASK32, tag, arm=True, critical=key == keys[2])
+        stimulus.request(40, pm.OP_COUNTER_WRITE, tag, key, word)
+    stimulus.level("evready", 500, 0)
+    for port, key in enumerate(keys):
+        stimulus.record(600, port, pm.make_record(key, 1))
+    stimulus.level("evready", 700, 1)
+    stimulus.finish(900)
+    orders = {}
+    for revision in pm.REVISIONS:
+        events = pm.PmuModel(revision=revision).run(stimulus).events
+        assert [cycle for cycle, _ in events] == [700, 701, 702]
+        orders[revision] = [data & 0xFFF for _, data in events]
+    assert orders["base"] == keys
+    assert orders["eco"] == [keys[2], keys[0], keys[1]]
+
+
 # constants shared with the RTL package
 
 def test_constants_match_the_rtl_package():
