@@ -20,7 +20,7 @@ PLATFORM_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(fla
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 .PHONY: synth floorplan place cts grt route eco finish gds picture equivalence equivalence-routed early check-floorplan ci-flow \
-    signoff own-checks check-power-sources eco function ci
+    signoff own-checks check-power-sources eco function ci handoff check-handoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -119,6 +119,34 @@ doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
 	test -s $@
+
+# Hand-off views for the top
+# The mode SDCs go out as they are. The timing views are written from the functional mode
+# without set_driving_cell, because the top drives the inputs with its own cells and a
+# driver in the model would be counted twice.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sdc
+HANDOFF_FILES = $(foreach suffix,.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef), \
+    $(HANDOFF_DIR)/$(DESIGN)$(suffix)) $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDC)))
+
+handoff: VIEW_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc
+handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR) $(VIEW_SDC_DIR)
+	mkdir -p $(HANDOFF_DIR) $(VIEW_SDC_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)
+	cp $(HANDOFF_SDC) $(VIEW_SDC_DIR)
+	sed -i '/^ *set_driving_cell /d' $(VIEW_SDC_DIR)/*.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff_views.tcl,handoff_views)
+	for corner in $(CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(VIEW_SDC_DIR)/func.sdc HANDOFF_CORNER=$$corner \
+	    $(call run_layout,flow/handoff_timing.tcl,handoff_$$corner) || exit 1; \
+	done
+	$(MAKE) check-handoff
+
+check-handoff:
+	@status=0; for file in $(HANDOFF_FILES); do \
+	    test -s $$file || { echo "$$file is missing or empty"; status=1; }; done; exit $$status
 
 # Checks
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.
