@@ -130,3 +130,44 @@ Second review
        eight ``clk`` edges after its synchronizer, so the port closes before the logic behind
        it resets.
      - ``reset_core``, ``reset_link`` (assertions on both outputs)
+
+ECO review
+==========
+
+The ECO revision's section of the plan, as first written, was reviewed against the
+requirements in the same way. It then looked only at the FIFO heads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Bank 9 holds a non-critical event with a critical one behind it while banks 0 to 3
+       keep a critical head. The critical event of bank 9 waited 179 cycles, against 13 in the
+       base revision, and a later non-critical event of bank 1 could leave before it.
+     - high
+     - A bank joins the critical group when any valid entry of its FIFO is critical, and the
+       queue pops its head. A critical event now waits at most 15 picks as a head and 31
+       behind another event. Updates still in a bank's event slot or in a blocked entry get no
+       priority, and the plan says so.
+     - ``critical`` (picks decided by a critical second entry), model tests
+   * - DR-14
+     - A steady stream of critical events from banks 0 to 3 held every non-critical event of
+       bank 9 for 180 cycles, its entries blocked, and 55 records were removed from port 4.
+     - medium
+     - None in hardware, because the requirements ask for strict priority. The plan states
+       that non-critical events can starve and what that does to ``blocked[P]`` and ``BUSY``.
+     - ``critical``
+   * - DR-15
+     - The interface description said only that events leave round robin over banks, so a
+       bench written from it expected 1, 4, 9, 9 for the plan's own example, where the ECO
+       sends 4, 9, 9, 1.
+     - medium
+     - *Frangipani-PMU interface*, section Event, gives each revision's pick rule, the
+       pointers and their reset, and a row for banks that meet at the event output.
+     - ``critical``, ``overflow``

@@ -403,19 +403,78 @@ ECO revision
 ------------
 
 The ECO revision serves critical events first. It adds a second 4-bit pointer,
-``critical_pointer``, which resets to 0. The queue looks only at the head of each FIFO, and a
-head is critical when bit 12 of its event data is set.
+``critical_pointer``, which resets to 0 with the ``clk`` reset. A bank is in the critical group
+when any valid entry of its FIFO has bit 12 of its event data set. That is the head, or the
+second entry when the FIFO holds two events. The queue sees bit 12 as it was when the event was
+written into the FIFO.
 
-When the output register can load and at least one FIFO has a critical head, the queue picks
-the first bank in the order critical_pointer, critical_pointer+1, ..., critical_pointer+15
-(modulo 16) whose head is critical, loads and pops that head, and sets critical_pointer to the
-bank + 1 (modulo 16). The round-robin pointer does not change. When no head is critical, the
-queue picks as the base revision does, and critical_pointer does not change. A critical event
-behind a non-critical head in the same FIFO waits until that head has been served.
+When the output register can load and at least one bank is in the critical group, the queue
+picks the first bank in the order critical_pointer, critical_pointer+1, ...,
+critical_pointer+15 (modulo 16) that is in the critical group. It loads and pops that bank's
+head and sets critical_pointer to the bank + 1 (modulo 16). The round-robin pointer does not
+change. When no bank is in the critical group, the queue picks as the base revision does, and
+critical_pointer does not change.
+
+Events of one bank keep their order. A critical event behind a non-critical head therefore puts
+its bank into the critical group, and the non-critical head leaves first. The bank stays in the
+group until the critical event has left too.
 
 For example, take both pointers at 0 and events waiting in banks 1 (not critical), 4 (critical)
 and 9 (a head that is not critical, with a critical event behind it). The base revision sends
-them in the order 1, 4, 9, 9, and the ECO revision sends 4, 1, 9, 9.
+them in the order 1, 4, 9, 9. The ECO revision sends 4, 9, 9, 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pick
+     - Critical group
+     - Bank picked
+     - Event sent
+     - ``critical_pointer`` after
+     - Pointer after
+   * - 1
+     - 4, 9
+     - 4
+     - critical
+     - 5
+     - 0
+   * - 2
+     - 9
+     - 9
+     - head of bank 9, not critical
+     - 10
+     - 0
+   * - 3
+     - 9
+     - 9
+     - critical
+     - 10
+     - 0
+   * - 4
+     - none
+     - 1
+     - not critical
+     - 10
+     - 2
+
+With ``ev_ready`` high the queue sends one event a cycle, and between two picks of a bank in
+the critical group every other bank of the group is picked at most once. A critical event that
+enters an empty FIFO leaves at its bank's next pick, so it waits for at most one event from
+each other bank in the group. A critical event that enters behind another event leaves at its
+bank's second pick. It then waits for the head of its own bank and for at most two events from
+each other bank in the group, which is 31 events when all 16 banks are critical.
+
+Non-critical events have strict priority below critical ones. A bank with no critical event in
+its FIFO is served only in a cycle in which no bank is in the critical group, so a steady
+stream of critical events can hold its events back without limit. Its FIFO then fills, its
+event slot cannot send, and its updates that raise events block, so counter requests to those
+entries answer ``BUSY`` (see `Configuration access at the bank`_). Once every entry of the bank
+is blocked, records for the bank count in ``blocked[P]`` (see `Losses`_).
+
+The priority starts when a critical event is written into the FIFO. A critical update that
+waits in the bank's event slot for a credit, or in an entry blocked behind a full event slot,
+is not yet in the FIFO and gets no priority until it enters it. A later write to an entry's
+critical bit does not change events already in the FIFO.
 
 FIFO depth, credits, the output register, the ``ev_valid`` and ``ev_ready`` handshake and the
 reset are those of the base revision, so the latency above still holds. The change is confined

@@ -3,14 +3,16 @@ ECO revision
 ============
 
 The ECO revision serves critical events first at the event queue (see *Frangipani-PMU
-specification*, section "Event queue"). Bit 12 of the event data is the critical bit. When
-the output register can load and at least one bank FIFO has a critical head, the queue takes
-the first such head in round-robin order from a second 4-bit pointer, ``critical_pointer``,
-which resets to 0, and only that pointer moves. Otherwise the queue picks as the base
-revision does and moves ``pointer``. Only the FIFO heads are looked at, so a critical event
-behind a normal one in the same FIFO waits for it. The change is confined to the arbiter in
-``pmu_event_queue``. It adds the four flops of ``critical_pointer`` and keeps every register
-of the base under its own name, so the registers still match those of the routed design.
+specification*, section "Event queue"). Bit 12 of the event data is the critical bit. A bank
+is in the critical group when any valid entry of its 2-deep FIFO has the bit set, be it the
+head or the second entry. When the output register can load and some bank is in the critical
+group, the queue picks the first such bank in round-robin order from a second 4-bit pointer,
+``critical_pointer``, which resets to 0. It pops that bank's head, which may be a normal
+event queued ahead of the critical one, and only ``critical_pointer`` moves. Otherwise the
+queue picks as the base revision does and moves ``pointer``. The change is confined to the
+arbiter in ``pmu_event_queue``. It adds the four flops of ``critical_pointer`` and keeps
+every register of the base under its own name, so the registers still match those of the
+routed design.
 
 The base RTL in ``rtl/`` is never edited. ``make eco-rtl`` copies ``rtl/`` to
 ``$(BUILD_DIR)/eco/rtl``, fresh each time, and applies every patch in ``eco/`` there

@@ -49,20 +49,21 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/eco"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=random",
-      "+test=burst",
-      "+test=overflow",
-      "+test=histogram",
-      "+test=reset_core",
-      "+test=reset_link",
-      "+test=mix4",
-      "+test=dump"
+      "+test=workload +cases=tests/cases/eco",
+      "+test=latency +cases=tests/cases/eco",
+      "+test=random +cases=tests/cases/eco",
+      "+test=burst +cases=tests/cases/eco",
+      "+test=overflow +cases=tests/cases/eco",
+      "+test=histogram +cases=tests/cases/eco",
+      "+test=reset_core +cases=tests/cases/eco",
+      "+test=reset_link +cases=tests/cases/eco",
+      "+test=mix4 +cases=tests/cases/eco",
+      "+test=dump +cases=tests/cases/eco",
+      "+test=critical +cases=tests/cases/eco"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,15 +2,20 @@ Critical-first event arbitration of the ECO revision
 
 --- a/rtl/pmu_event_queue.sv
 +++ b/rtl/pmu_event_queue.sv
-@@ -1,5 +1,6 @@
+@@ -1,7 +1,9 @@
  // Each bank writes its events into a 2-deep FIFO here, and a round-robin arbiter moves
 -// one head a cycle into the output register that drives ev_valid and ev_data. A credit pulse
-+// one head a cycle into the output register that drives ev_valid and ev_data. Heads with the
-+// critical bit set go first, in a round-robin of their own with its own pointer. A credit pulse
- // goes back to the bank one cycle after each pop. The winner is computed from flops only, so
- // the late ev_ready does nothing but enable the load.
+-// goes back to the bank one cycle after each pop. The winner is computed from flops only, so
+-// the late ev_ready does nothing but enable the load.
++// one head a cycle into the output register that drives ev_valid and ev_data. Banks that
++// hold an event with the critical bit set go first, in a round-robin of their own with a
++// second pointer, and such a pick still pops the bank's head. A credit pulse goes back to
++// the bank one cycle after each pop. The winner is computed from flops only, so the late
++// ev_ready does nothing but enable the load.
  module pmu_event_queue
-@@ -20,6 +21,7 @@
+   import pmu_pkg::*;
+ (
+@@ -20,11 +22,13 @@
  
    localparam int POINTER_WIDTH = 4;
    localparam int COUNT_WIDTH = 2;
@@ -18,30 +23,36 @@ Critical-first event arbitration of the ECO revision
  
    // bank FIFOs
    logic [NUM_BANKS-1:0]                  fifo_pop;
-@@ -73,8 +75,28 @@
+   logic [NUM_BANKS-1:0]                  fifo_ready;
+   logic [NUM_BANKS-1:0][EVENT_WIDTH-1:0] fifo_head;
++  logic [NUM_BANKS-1:0]                  fifo_critical;
+ 
+   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_fifo
+     logic [EVENT_FIFO_DEPTH-1:0][EVENT_WIDTH-1:0] slot;
+@@ -71,10 +75,28 @@
+ 
+     assign fifo_ready[bank] = count != '0;
      assign fifo_head[bank] = slot[read_pointer];
++
++    // critical head or second entry
++    // The count never exceeds 2, so bit 1 marks a full FIFO with both slots valid.
++    assign fifo_critical[bank] = (fifo_ready[bank] & fifo_head[bank][EVENT_CRITICAL_BIT])
++                               | (count[1] & (slot[0][EVENT_CRITICAL_BIT] | slot[1][EVENT_CRITICAL_BIT]));
    end
  
 -  // round-robin winner from flops
-+  // critical heads first
++  // critical banks first
 +  // Both groups share one masked-first selection. Its inputs are switched to the critical
-+  // heads and their own pointer whenever one is ready, which costs far less than a second
-+  // selection.
++  // banks and their own pointer whenever one holds a critical event, which costs far less
++  // than a second selection.
    logic [POINTER_WIDTH-1:0] pointer;
 +  logic [POINTER_WIDTH-1:0] critical_pointer;
-+  logic [NUM_BANKS-1:0]     critical_ready;
 +  logic                     critical;
 +  logic [NUM_BANKS-1:0]     candidate;
 +  logic [POINTER_WIDTH-1:0] start;
 +
-+  always_comb begin
-+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-+      critical_ready[bank] = fifo_ready[bank] & fifo_head[bank][EVENT_CRITICAL_BIT];
-+    end
-+  end
-+
-+  assign critical = critical_ready != '0;
-+  assign candidate = critical ? critical_ready : fifo_ready;
++  assign critical = fifo_critical != '0;
++  assign candidate = critical ? fifo_critical : fifo_ready;
 +  assign start = critical ? critical_pointer : pointer;
 +
 +  // round-robin winner from flops

@@ -907,6 +907,32 @@ def case_dump():
     return case
 
 
+def second_entry_picks(stimulus):
+    """ECO picks that a critical event behind a non-critical head decides: the picked bank's head
+    is not critical, and looking at the heads alone would have picked another bank."""
+    picks = []
+
+    def critical(event):
+        return event >> pm.EVENT_CRITICAL_BIT & 1
+
+    class Recorder(pm.PmuModel):
+        def pick_event(self):
+            fifos = [list(fifo) for fifo in self.event_fifos]
+            critical_pointer, pointer = self.critical_pointer, self.event_pointer
+            bank = super().pick_event()
+            if bank is None or critical(fifos[bank][0]):
+                return bank
+            by_heads = pm.first_from([bool(fifo) and critical(fifo[0]) for fifo in fifos], critical_pointer)
+            if by_heads is None:
+                by_heads = pm.first_from([bool(fifo) for fifo in fifos], pointer)
+            if by_heads != bank:
+                picks.append(bank)
+            return bank
+
+    Recorder(revision="eco").run(stimulus)
+    return picks
+
+
 def case_critical():
     case = Case("critical", "exact", 111)
     rng = case.rng
@@ -967,6 +993,7 @@ def case_critical():
                   for revision in REVISION_FOLDERS}
         assert orders["base"] != orders["eco"], "the revisions give the same event order"
         assert sorted(orders["base"]) == sorted(orders["eco"])
+        assert second_entry_picks(case.stimulus), "no ECO pick is decided by a critical second entry"
     case.checks.append(check)
     case.note("ev_ready is low in cycles %d to %d while every bank fills its event path with three events," % (low, high - 1))
     case.note("critical and not in a fixed pattern. From cycle %d each bank sends %d more events in random" % (start, streamed))

@@ -65,8 +65,9 @@ READ_HOLDS_READY_FOR_RD_OUT = False
 # rises at the end of cycle q + CREDIT_RETURN_DELAY.
 CREDIT_RETURN_DELAY = 1
 
-# Revisions of the event queue's arbiter. The ECO revision serves FIFOs whose head has the
-# critical bit (event data bit 12) first, in round-robin order of their own pointer.
+# Revisions of the event queue's arbiter. The ECO revision serves first the banks that hold an
+# event with the critical bit (event data bit 12) anywhere in their FIFO, in round-robin order
+# of their own pointer, and pops the head of the bank it picks.
 REVISIONS = ("base", "eco")
 EVENT_CRITICAL_BIT = 12
 
@@ -890,7 +891,7 @@ class PmuModel:
     def pick_event(self):
         """Bank whose FIFO head loads the output register, or None. Moves the pointer that served it."""
         if self.revision == "eco":
-            critical = [bool(fifo) and fifo[0] >> EVENT_CRITICAL_BIT & 1 for fifo in self.event_fifos]
+            critical = [any(event >> EVENT_CRITICAL_BIT & 1 for event in fifo) for fifo in self.event_fifos]
             bank_number = first_from(critical, self.critical_pointer)
             if bank_number is not None:
                 self.critical_pointer = (bank_number + 1) % NUM_BANKS

@@ -1,5 +1,6 @@
 """Unit tests of the reference model."""
 
+import collections
 import os
 import re
 
@@ -225,28 +226,58 @@ def test_eco_serves_a_critical_head_first():
     assert (model.event_pointer, model.critical_pointer) == (0, 5)
 
 
+def test_eco_critical_second_entry_promotes_its_bank():
+    model = queue("eco", {1: [normal(1)], 4: [critical(4)], 9: [normal(9), critical(9, 1)]})
+    assert drain(model) == [critical(4), normal(9), critical(9, 1), normal(1)]
+    assert (model.event_pointer, model.critical_pointer) == (2, 10)
+
+
+def test_eco_promoted_bank_keeps_its_order():
+    model = queue("eco", {5: [normal(5), critical(5, 1)]}, pointer=5, critical_pointer=6)
+    assert model.pick_event() == 5
+    assert model.event_fifos[5].popleft() == normal(5)
+    assert model.event_fifos[5] == collections.deque([critical(5, 1)])
+    assert (model.event_pointer, model.critical_pointer) == (5, 6)
+
+
+def test_eco_bank_leaves_the_group_with_its_last_critical_event():
+    model = queue("eco", {2: [critical(2), normal(2, 1)], 7: [normal(7)]}, pointer=3)
+    assert drain(model) == [critical(2), normal(7), normal(2, 1)]
+    assert (model.event_pointer, model.critical_pointer) == (3, 3)
+
+
 def test_eco_round_robin_within_the_critical_group():
     model = queue("eco", {2: [critical(2)], 5: [critical(5)], 9: [critical(9)]}, critical_pointer=6)
     assert drain(model) == [critical(9), critical(2), critical(5)]
     assert model.critical_pointer == 6
 
 
+def test_eco_round_robin_counts_second_entries():
+    model = queue("eco", {0: [normal(0), critical(0, 1)], 6: [critical(6)], 11: [normal(11), critical(11, 1)]},
+                  critical_pointer=7)
+    assert [model.pick_event() for _ in range(3)] == [11, 0, 6]
+    assert model.critical_pointer == 7
+
+
 def test_eco_critical_grants_leave_the_pointer():
     model = queue("eco", {3: [normal(3)], 7: [critical(7)], 12: [normal(12)]}, pointer=10, critical_pointer=8)
-    assert drain(model) == [critical(7), normal(12), normal(3)]
+    assert model.pick_event() == 7
+    assert (model.event_pointer, model.critical_pointer) == (10, 8)
+    model.event_fifos[7].popleft()
+    assert drain(model) == [normal(12), normal(3)]
     assert (model.event_pointer, model.critical_pointer) == (4, 8)
+
+
+def test_eco_promoted_grants_leave_the_pointer():
+    model = queue("eco", {3: [normal(3), critical(3, 1)], 10: [normal(10)], 14: [critical(14)]}, pointer=5)
+    assert drain(model) == [normal(3), critical(14), critical(3, 1), normal(10)]
+    assert (model.event_pointer, model.critical_pointer) == (11, 4)
 
 
 def test_eco_normal_grants_leave_the_critical_pointer():
     model = queue("eco", {6: [normal(6)], 13: [normal(13)]}, pointer=8, critical_pointer=5)
     assert drain(model) == [normal(13), normal(6)]
     assert (model.event_pointer, model.critical_pointer) == (7, 5)
-
-
-def test_eco_critical_event_waits_behind_a_normal_head():
-    model = queue("eco", {3: [normal(3), critical(3, 1)], 10: [normal(10)], 14: [critical(14)]}, pointer=5)
-    assert drain(model) == [critical(14), normal(10), normal(3), critical(3, 1)]
-    assert (model.event_pointer, model.critical_pointer) == (4, 4)
 
 
 def test_eco_pointers_reset_to_zero():
