@@ -8,7 +8,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
 FLOP = re.compile(r"(DFF|SDF)")
-BUFFER = re.compile(r"(BUF|INV|HB\d)")
+BUFFER = re.compile(r"(BUF|INV|CKINV|HB\d)")
 STATEMENT = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 MAX_STAGES = 64
