@@ -72,3 +72,54 @@ The kit has one set of extraction rules (``rcx_patterns.rules``) for every corne
 SPEF files hold the same extraction. They are named by corner for ``read_spef -corner``.
 Note that ``frangipani_pmu.sdc`` sources the sign-off command's SDC helper for
 ``at_mean_arrival``, which the top needs on the same path.
+
+Placement and supply
+====================
+
+The block is 322.272 by 131.76 um. Its wide interfaces all leave on the south
+edge, in the bit order of the QoS cluster that abuts it there, and the clocks,
+resets and scan pins are on the west edge (*Frangipani-PMU interface*,
+section Ports). Signals use M1 to M7 only, so the top may route over the
+block on M8 and M9 only where it leaves our straps alone.
+
+The grid ends in vertical M9 straps of 1.2 um, VDD and VSS in pairs every
+5.4 um, which the SoC's bumps feed directly. The drop figures assume bumps in
+a checkerboard of VDD and VSS at a pitch of 20 um with 10 um pads, with rows
+centred on the block and one column of bumps 15.066 um east of the block's
+west edge, modulo 20 um. Any offset from 10.4 to 19.8 um still gives every
+SRAM feed points of both nets, but only the stated one has been analysed.
+Placed so, the block's own static drop is 2.5% on VDD and 2.1% on VSS at the
+workload (run ``ir3``), which leaves the top 0.5% of a 3% budget. A different
+bump plan needs the feed points written again (``flow/power_sources.py``) and
+the drop analysed again.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``clk``
+     - main clock, 1.176 ns (850 MHz) at SS
+   * - ``cfg_clk``
+     - configuration link clock, 2.5 ns, asynchronous to ``clk``
+   * - ``rst_n``, ``cfg_rst_n``
+     - asynchronous assertion, released inside the block through its own
+       synchronizers, so the top may release them at any time
+   * - ``test_mode``
+     - 1 in scan test only: the reset pins then reach the flops directly
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16 chains of 496 to 767 flops, chain 15 on ``cfg_clk``; each flop's
+       output is inverted, so a chain inverts once per flop. Shift at 10 ns.
+
+The clock trees are inside the block and balanced to the mean arrival at the
+registers behind the ports, which lies about 290 ps (``clk``) and 230 ps
+(``cfg_clk``) after the pins at the slow corner. The timing views carry these
+trees, so the top times the block with propagated clocks.
+
+Port budgets follow the specification: 530 ps of input delay on the record
+ports, 590 ps on the event port and 1.0 ns on the configuration link, each
+port driven by a ``BUFx4`` and loaded with 3.1 fF. The top must keep its
+side within these figures.

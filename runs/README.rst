@@ -52,12 +52,20 @@ estimate.
      - core 42,429 um2, 53.5% full
    * - route-3
      - GDS, full sign-off (six entries)
-     - ROUTE3_SETUP
+     - +65.8 ps
      - 0
-     - ROUTE3_HOLD
+     - +14.9 ps
      - 0 (550 edges over the reduced capacity)
-     - ROUTE3_DRC
-     - ROUTE3_AREA
+     - 0 (router), 11,376 (deck, M5.W.3)
+     - core 40,520 um2, 53.4% full
+   * - route-4
+     - GDS, full sign-off (six entries), SIGNOFF PASS
+     - +58.8 ps
+     - 0
+     - +15.6 ps
+     - 0 (1,411 edges over the reduced capacity)
+     - 0 (router), 0 (deck)
+     - core 40,520 um2, 53.3% full
 
 Records
 -------
@@ -75,6 +83,9 @@ Records
 - ``port_buffers.rst``: sign-off wants a buffer at every port.
 - ``supply_bumps.rst``: the bump pitch that keeps the drop under 3%, and the
   M7 pads of the supply via stacks.
+- ``m8_straps.rst``: route-3's drop of 23% and its M5.W.3 markers, cured by
+  wider M8 straps, bump columns placed on the SRAMs and four-cut stacks.
+- ``route4_signoff.txt``: the verdict lines of route-4's full sign-off.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the
@@ -100,6 +111,13 @@ synthesis to GDS it takes about 4.5 minutes on four threads: synthesis 40 s,
 floorplan and placement 50 s, clock trees and repair 35 s, global route and
 repair 25 s, detailed route 20 s, extraction and repair 20 s, fill and checks
 15 s, and the GDS 80 s.
+
+route-4 is route-3's RTL with the scan chains stitched so that each
+synchronizer's first stage feeds only its second stage, the wider M8 straps,
+the bump columns at 15.066 um and four-cut via stacks. Its full sign-off
+(``make signoff SIGNOFF_FLAGS=--record`` at commit ``88f6b71``) passed every
+check, with the drop at 2.5% and no DRC marker beyond the rules that stock
+blocks break, and wrote ``signoff.csv``.
 
 A trap met on the way: ``extract_parasitics`` alone does not hand its result
 to the timer, so a report right after it showed no wires at all (hold -29.9

@@ -13,35 +13,42 @@ gating.
 
 ## Targets and results
 
-Figures come from the full sign-off run `route3` of the six-entry design (commit `6d2d526`,
-whose RTL and flow equal `90c9911`'s), recorded in `runs/signoff.csv`, and from its bench runs.
+The base revision is signed off: the full sign-off run `route4` (`make signoff
+SIGNOFF_FLAGS=--record` at commit `88f6b71`, whose RTL equals the freeze at `90c9911`) ended
+`SIGNOFF PASS`, and its figures stand in `runs/signoff.csv` and `runs/route4_signoff.txt`.
+The own checks and the routed equivalence check ran in the same `make signoff`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `route3` bench `workload` | met |
-| Record to event latency | at most 10 cycles | 9 | `route3` bench `latency` | met |
-| Main clock `clk`, setup | 1.176 ns at SS | +65.8 ps | `route3` | met |
-| Hold at SS and FF | 8 ps uncertainty | +14.9 ps worst (FF) | `route3` | met |
-| Shift mode | 10 ns | setup +7.42 ns, hold +14.9 ps | `route3` | met |
-| Cell count | about 50,000 | 48,541 after synthesis, 58,595 placed | `route3` | met (6 entries) |
-| SLVT share | at most 32% | 3.3% | own check `slvt_share` | met |
-| Utilization | 52% starting | 53.4% of a 318 by 127 um core | `route3` | met |
-| Routing | M1 to M7, M8 and M9 for power | 0 router violations | `route3` | met |
-| Static IR drop | at most 3% per rail | 23.0% (VSS, histogram SRAM) | `route3` | open |
-| DRC | no rule beyond a stock block's | 11,376 markers of one M5 width rule | `route3` | open |
-| Crossings | every crossing by its scheme | a scan chain through a synchronizer's first stage | `route3` | open |
-| Coverage, mutants, gate simulation, equivalence, LVS | as locked | pass (lines 99.7%, mutants 28 of 30) | `route3` | met |
+| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `route4` bench `workload` | met |
+| Record to event latency | at most 10 cycles | 9 | `route4` bench `latency` | met |
+| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `route4` | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `route4` | met |
+| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `route4` | met |
+| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `route4` | met |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `route4` | met (6 entries) |
+| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `route4` | met |
+| Utilization | 52% starting | 53.3% of a 318 by 127 um core | `route4` | met |
+| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `route4` | met |
+| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `route4` | met (estimate: SRAM power from Liberty and the locked figures) |
+| DRC | no rule beyond a stock block's | 0 markers beyond them | `route4` | met |
+| Crossings, LVS, equivalence, gate simulation | as locked | pass | `route4` | met |
+| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `route4` | met |
+| Power at the workload | reported | 136.6 mW (TT) | `route4` | recorded |
 
 ## What is closed and what is open
 
-Closed: specification, model, RTL, testbench and the layout at full size with clock trees,
-routing and GDS; setup and hold in both modes at every corner; the own checks of
-`tests/checks/`. The RTL is frozen at commit `90c9911`: from then on an RTL change needs a
-reason from a report, a review or a failing test.
+Closed: specification, model, RTL, testbench and the base revision's layout at full size
+with scan, clock trees, routing, fill and GDS, signed off in both modes at every corner, and
+the own checks of `tests/checks/`. The RTL is frozen at commit `90c9911`: from then on an RTL
+change needs a reason from a report, a review or a failing test. `signoff/pending` is empty.
 
-Open, each in `signoff/pending` with its figure: the IR drop at the histogram SRAMs, one M5
-width rule of the DRC deck, and the scan chain that passes a synchronizer's first stage. The
-design is not signed off. The ECO revision has not been started.
+The SoC must place the block so that a column of its supply bumps lies 15.066 um east of the
+block's west edge, modulo 20 um; the drop figures rest on that plan (`doc/integration.rst`).
+
+The ECO revision (critical-first event arbitration) has its RTL patch in `eco/`, its reference
+model and cases, and its design review; its layout on the routed base and its sign-off are not
+finished, so it is not signed off. `make handoff` writes the base revision's hand-off views.
 
 ## Building and testing
 
@@ -56,7 +63,8 @@ takes about 15 minutes on 4 cores. `make signoff` rebuilds the layout to GDS and
 full sign-off and the own checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model, `make synth`,
-`make floorplan` and `make place` run the flow stage by stage into `build/`.
+`make floorplan` and `make place` run the flow stage by stage into `build/`, `make handoff`
+writes the hand-off views, and `make eco-rtl` applies the ECO patch to a copy of the RTL.
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), the
 OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, Verilator, Python 3 with pytest,
