@@ -16,9 +16,21 @@ SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(
     > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 endef
 
-# Layout steps (laypnr), each an OpenROAD script of flow/
+# Synthesis of one module (gatesyn), for the ECO's patch: top, netlist, SDC, sources. It
+# keeps the flow's barred cells and register polarity, and writes its cell count beside
+# the netlist. The goal is speed, because a patch of a routed block has only the slack
+# that the base left.
+define run_module_synthesis
+gatesyn --top $(1) $(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib,$(ASAP7_SLOW_LIBS)),--lib $(lib)) \
+    $(foreach pattern,$(DONT_USE_CELLS),--dont-use '$(pattern)') --sdc $(3) --same-polarity --goal speed \
+    --threads $(SYNTH_THREADS) --stat $(basename $(2)).cells -o $(2) $(4) > $(basename $(2)).log 2>&1 \
+    || (tail -20 $(basename $(2)).log; false)
+endef
+
+# Layout steps (laypnr), each an OpenROAD script of flow/: script, log name, and the log's
+# folder if not LAYOUT_DIR
 define run_layout
-laypnr -exit $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || (grep -E 'ERROR|Error' $(LAYOUT_DIR)/$(2).log | tail -20; false)
+laypnr -exit $(1) > $(or $(3),$(LAYOUT_DIR))/$(2).log 2>&1 || (grep -E 'ERROR|Error' $(or $(3),$(LAYOUT_DIR))/$(2).log | tail -20; false)
 endef
 
 # Equivalence of the placed netlist with the RTL (gatesyn ref, eqcheck)
