@@ -109,16 +109,79 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl
 
 # The SRAMs have no layout in the kit, so they stay empty cells, which sign-off reads as
 # black boxes with their LEF pins.
+GDS_VIEWS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS) \
+    --cells $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) --allow-empty fakeram
+
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py
-	python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS) \
-	    --cells $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
-	    --allow-empty fakeram --output $@
+	python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def $(GDS_VIEWS) --output $@
 
 doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
 	test -s $@
+
+# ECO revision layout
+# The ECO RTL is synthesized whole, as the reference of the equivalence check and of
+# sign-off, and the patch module alone. flow/eco_patch.py finds the patch's inputs in the
+# routed base netlist and proves the patched netlist against the whole one by random
+# simulation, and flow/functional_eco.tcl edits, places and routes the base database.
+# Neither rebuilds the base: give make -o with the base's 6_final.odb where its dates are
+# older than the flow's files.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_PATCH = pmu_event_critical_patch
+ECO_PATCH_NETLIST = $(ECO_DIR)/patch/$(ECO_PATCH).v
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+
+.PHONY: eco-synth eco-layout eco-gds eco-equivalence
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
+eco-gds: $(ECO_LAYOUT_DIR)/6_final.gds
+
+$(ECO_DIR)/patch.log: $(RTL_FILES) $(ECO_PATCHES)
+	$(MAKE) eco-rtl || (rm -f $@; false)
+
+$(ECO_SYNTH_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/patch.log tools/synth.tcl constraints/func.sdc constraints/frangipani_pmu.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+	python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false)
+
+$(ECO_PATCH_NETLIST): eco/$(ECO_PATCH).sv eco/$(ECO_PATCH).sdc
+	mkdir -p $(dir $@)
+	$(call run_module_synthesis,$(ECO_PATCH),$@,eco/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv)
+	grep -h 'cells$$' $(basename $@).cells
+
+$(ECO_LAYOUT_DIR)/eco_patch.tcl: $(RESULTS_DIR)/6_final.odb $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_patch.py
+	mkdir -p $(ECO_LAYOUT_DIR)/reports
+	python3 flow/eco_patch.py --netlist $(RESULTS_DIR)/6_final.v --patch $(ECO_PATCH_NETLIST) \
+	    --reference $(ECO_SYNTH_NETLIST) --liberty $(ASAP7_SLOW_LIBS) --tcl $@ --report $(ECO_LAYOUT_DIR)/eco_patch.rpt
+
+$(ECO_LAYOUT_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/eco_patch.tcl flow/functional_eco.tcl \
+    flow/layout_sdc.tcl flow/stage_report.tcl
+	ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_LAYOUT_DIR)/eco_patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+	    REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports $(call run_layout,flow/functional_eco.tcl,6_final,$(ECO_LAYOUT_DIR))
+	grep -E '^(eco cells|fill cells|router violations)' $(ECO_LAYOUT_DIR)/6_final.log
+	head -3 $(ECO_LAYOUT_DIR)/reports/6_final_timing.rpt
+
+$(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py
+	python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@
+
+# Sign-off of the ECO revision against its own configuration, with the routed ECO netlist
+# proved equal to the ECO RTL first
+.PHONY: eco-signoff
+eco-signoff: $(ECO_LAYOUT_DIR)/6_final.gds eco-equivalence
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco
+
+# The routed ECO netlist against the ECO RTL
+eco-equivalence: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/6_final.v
+eco-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/eco/equivalence
+eco-equivalence: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
+	$(run_eqcheck)
 
 # Hand-off views for the top
 # The mode SDCs go out as they are. The timing views are written from the functional mode
@@ -198,4 +261,5 @@ signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
 	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; \
-	    $(MAKE) equivalence-routed || status=1; exit $$status
+	    $(MAKE) equivalence-routed || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status

@@ -22,3 +22,36 @@ target, because the ECO is only valid on top of the base that was routed.
 ``eco/design.json`` is ``design.json`` with its file list pointing into ``build/eco/rtl``,
 so it assumes the default ``BUILD_DIR=build`` and needs ``make eco-rtl`` to have run first.
 Its other entries are copied from ``design.json``.
+
+Layout
+======
+
+The ECO is a scripted stage on the base's routed database, so the base itself is rebuilt
+by ``make`` unchanged. The base arbiter stays as it is. ``pmu_event_critical_patch.sv`` adds
+a second round-robin over the banks in the critical group, from ``critical_pointer``, whose
+winner replaces the base winner while any bank is in the group and holds ``pointer`` then.
+It is synthesized alone for speed against the budgets in ``pmu_event_critical_patch.sdc``,
+which come from the base's routed arrival times. A shared arbiter, as the RTL patch writes
+it, put the new logic in front of the base arbiter and missed ``ev_data`` by 137 ps.
+
+``flow/eco_patch.py`` finds the patch's inputs in the routed base netlist (the 16 winner
+nets, ``take`` and the reset) by random simulation, and before it writes anything it checks
+the patched netlist against the whole ECO RTL's synthesized netlist at every register over
+1,024 random states. ``flow/functional_eco.tcl`` then adds the cells, clocks the four new
+flops from the leaf that clocks ``pointer`` and puts them after ``pointer[3]`` in its scan
+chain, places them with every base cell locked, reroutes the nets it touched and fills
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-layout``, ``make eco-gds``
+     - ``$(BUILD_DIR)/eco/layout/6_final.{odb,def,v,gds}`` from the base's ``6_final.odb``
+   * - ``make eco-equivalence``
+     - the routed ECO netlist proved equal to the ECO RTL in functional mode
+   * - ``make eco-signoff``
+     - the sign-off command on ``signoff/frangipani_pmu_eco.toml``, whose ``[frozen]`` table
+       holds the base's ports, pins, outline, placement and clock tree, and whose goals hold
+       the cells added and moved to 300 and the flops added to six
