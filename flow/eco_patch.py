@@ -335,10 +335,13 @@ class Edits:
             for name in self.removed:
                 stream.write('eco_remove {%s}\n' % name)
             stream.write('\n# Cells added\n')
+            # The database keeps the brackets of instance names escaped, as the base's own
+            # registers have them, so the new flops' names match the netlist's in parasitics.
             for name in self.added:
                 master, pins = self.netlist.instances[name]
                 connections = ' '.join('%s {%s}' % (pin, net) for pin, net in sorted(pins.items()))
-                stream.write('eco_add {%s} %s {%s}\n' % (name, master, connections))
+                db_name = name.replace('[', '\\[').replace(']', '\\]')
+                stream.write('eco_add {%s} %s {%s}\n' % (db_name, master, connections))
             stream.write('\n# Loads moved\n')
             for name, pin, net in self.moves:
                 if name in self.netlist.instances:
