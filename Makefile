@@ -262,4 +262,5 @@ signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
 	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; \
 	    $(MAKE) equivalence-routed || status=1; \
-	    $(MAKE) eco-signoff || status=1; exit $$status
+	    $(MAKE) eco-signoff || status=1; \
+	    $(MAKE) eco-own-checks || status=1; exit $$status

@@ -90,3 +90,12 @@ own-check-clock-tree: | $(CHECKS_DIR)
 	! ( $(call run_clock_check,$(RESULTS_DIR)/3_place.def,fast,clock_tree_placed) )
 	$(call run_clock_check,$(FINAL_DEF),slow,clock_tree_slow)
 	$(call run_clock_check,$(FINAL_DEF),fast,clock_tree_fast)
+
+# The ECO revision's layout
+# The same checks of pins, SLVT share, output flops and scan shift, on the routed ECO
+# netlist and DEF. The floorplan and utilization checks read the base's placement, which
+# the ECO keeps.
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) RESULTS_DIR=$(BUILD_DIR)/eco/layout CHECKS_DIR=$(BUILD_DIR)/eco/checks \
+	    own-check-pins own-check-slvt own-check-outputs own-check-scan
