@@ -192,20 +192,30 @@ HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).s
 HANDOFF_FILES = $(foreach suffix,.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef), \
     $(HANDOFF_DIR)/$(DESIGN)$(suffix)) $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDC)))
 
-handoff: VIEW_SDC_DIR = $(LAYOUT_DIR)/handoff_sdc
+# Views of one routed layout: its results folder, the hand-off folder and the folder of
+# the logs
+define write_handoff
+rm -rf $(2) $(3)/handoff_sdc
+mkdir -p $(2) $(3)/handoff_sdc
+cp $(1)/6_final.gds $(2)/$(DESIGN).gds
+cp $(HANDOFF_SDC) $(2)
+cp $(HANDOFF_SDC) $(3)/handoff_sdc
+sed -i '/^ *set_driving_cell /d' $(3)/handoff_sdc/*.sdc
+RESULTS_DIR=$(1) HANDOFF_DIR=$(2) $(call run_layout,flow/handoff_views.tcl,handoff_views,$(3))
+for corner in $(CORNERS); do \
+    RESULTS_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_SDC=$(3)/handoff_sdc/func.sdc HANDOFF_CORNER=$$corner \
+    $(call run_layout,flow/handoff_timing.tcl,handoff_$$corner,$(3)) || exit 1; \
+done
+$(MAKE) check-handoff HANDOFF_DIR=$(2)
+endef
+
 handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	rm -rf $(HANDOFF_DIR) $(VIEW_SDC_DIR)
-	mkdir -p $(HANDOFF_DIR) $(VIEW_SDC_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_SDC) $(HANDOFF_DIR)
-	cp $(HANDOFF_SDC) $(VIEW_SDC_DIR)
-	sed -i '/^ *set_driving_cell /d' $(VIEW_SDC_DIR)/*.sdc
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff_views.tcl,handoff_views)
-	for corner in $(CORNERS); do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(VIEW_SDC_DIR)/func.sdc HANDOFF_CORNER=$$corner \
-	    $(call run_layout,flow/handoff_timing.tcl,handoff_$$corner) || exit 1; \
-	done
-	$(MAKE) check-handoff
+	$(call write_handoff,$(RESULTS_DIR),$(HANDOFF_DIR),$(LAYOUT_DIR))
+
+# The ECO revision's views, from its own routed layout
+.PHONY: eco-handoff
+eco-handoff: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds
+	$(call write_handoff,$(ECO_LAYOUT_DIR),$(ECO_DIR)/handoff,$(ECO_LAYOUT_DIR))
 
 check-handoff:
 	@status=0; for file in $(HANDOFF_FILES); do \

@@ -7,7 +7,8 @@ Hand-off views
 
 The block goes to the top as a hard macro. ``make handoff`` writes its views from the
 final layout into ``handoff/`` of the build folder, and fails if any file is missing or
-empty.
+empty. ``make eco-handoff`` writes the same views of the ECO revision's layout into
+``eco/handoff/``. Both revisions have the same pins, outline and grid.
 
 .. list-table::
    :header-rows: 1
