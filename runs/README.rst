@@ -66,6 +66,14 @@ estimate.
      - 0 (1,411 edges over the reduced capacity)
      - 0 (router), 0 (deck)
      - core 40,520 um2, 53.3% full
+   * - eco-route4
+     - ECO on route-4's database, full sign-off, SIGNOFF PASS
+     - +58.8 ps
+     - 0
+     - +15.6 ps
+     - incremental, 298 nets
+     - 0 (router), 0 (deck)
+     - 189 cells added, none moved
 
 Records
 -------
@@ -86,6 +94,8 @@ Records
 - ``m8_straps.rst``: route-3's drop of 23% and its M5.W.3 markers, cured by
   wider M8 straps, bump columns placed on the SRAMs and four-cut stacks.
 - ``route4_signoff.txt``: the verdict lines of route-4's full sign-off.
+- ``eco.rst``: the ECO on route-4's database, and ``eco_signoff.txt`` with
+  the verdict lines of its full sign-off.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the

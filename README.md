@@ -46,9 +46,25 @@ change needs a reason from a report, a review or a failing test. `signoff/pendin
 The SoC must place the block so that a column of its supply bumps lies 15.066 um east of the
 block's west edge, modulo 20 um; the drop figures rest on that plan (`doc/integration.rst`).
 
-The ECO revision (critical-first event arbitration) has its RTL patch in `eco/`, its reference
-model and cases, and its design review; its layout on the routed base and its sign-off are not
-finished, so it is not signed off. `make handoff` writes the base revision's hand-off views.
+The ECO revision (critical-first event arbitration, `eco/README.rst`) is signed off too. It
+is a scripted stage on the base's routed database: 189 cells added (4 flops), none moved, the
+SRAMs, clock tree and grid unchanged. Its full sign-off run `eco-route4` (`make eco-signoff
+SIGNOFF_FLAGS=--record` at commit `70424a5`) ended `SIGNOFF PASS` with setup +58.8 ps, hold
++15.6 ps, the bench's event order equal to the changed reference model, and the routed ECO
+netlist proved equal to the ECO RTL (`runs/eco.rst`, `runs/eco_signoff.txt`). `make handoff`
+and `make eco-handoff` write each revision's GDS, netlist, LEF, timing views, SPEF and SDC.
+
+Known weaknesses, none of them a failed check:
+
+- The ECO's layout patch is 182 gates where the requirements expect about 100. The RTL patch
+  synthesizes to about 90 gates on its own, but placed in front of the routed arbiter it
+  missed `ev_data` by 137 ps, so the layout patch adds a second arbiter instead.
+- The DRC deck runs on 93 of the die's 462 windows, drawn by the sign-off command, so the
+  other windows are unchecked in each run.
+- The drop and power figures rest on the SRAMs' Liberty power and the locked 4 mW and
+  2 mW a macro, and their timing on typical-only views, so they are estimates.
+- The feed points of the drop analysis are derived from the layout and must be written again
+  (`flow/power_sources.py`) whenever the outline or the grid changes.
 
 ## Building and testing
 
@@ -64,7 +80,9 @@ full sign-off and the own checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model, `make synth`,
 `make floorplan` and `make place` run the flow stage by stage into `build/`, `make handoff`
-writes the hand-off views, and `make eco-rtl` applies the ECO patch to a copy of the RTL.
+writes the hand-off views, `make eco-rtl` applies the ECO patch to a copy of the RTL, and
+`make eco-gds` and `make eco-signoff` build and sign off the ECO revision on the routed base.
+`make signoff` runs both revisions' sign-off and the own checks.
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), the
 OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, Verilator, Python 3 with pytest,
