@@ -21,7 +21,7 @@ script's own check refused it (102 mismatches against the synthesized ECO RTL).
    eco_patch.rpt  register inputs and ports equal to the ECO netlist in 1024 random states
    eco_patch.rpt  scan chain: u_event_queue.pointer[3], then critical_pointer[0] to [3], then g_bank[12].u_bank.slot_data[6]/SI
    6_final.log    eco cells added: 189, nets touched: 298
-   eqcheck        Verdict: EQUIVALENT (routed ECO netlist against the ECO RTL)
+   equivalence    the routed ECO netlist is equal to the ECO RTL (make eco-equivalence)
 
 The first full sign-off of the ECO failed ``parasitics`` on the 11 nets of
 the four new flops: they were created as ``critical_pointer[0]`` while the
