@@ -59,8 +59,9 @@ Known weaknesses, none of them a failed check:
 - The ECO's layout patch is 182 gates where the requirements expect about 100. The RTL patch
   synthesizes to about 90 gates on its own, but placed in front of the routed arbiter it
   missed `ev_data` by 137 ps, so the layout patch adds a second arbiter instead.
-- The DRC deck runs on 93 of the die's 462 windows, drawn by the sign-off command, so the
-  other windows are unchecked in each run.
+- The DRC deck runs on 93 of the die's 462 windows, drawn by the sign-off command. A second
+  draw of each revision (`--only drc --seed 7` on the base, `--seed 11` on the ECO) also
+  passed; windows outside both draws are unchecked.
 - The drop and power figures rest on the SRAMs' Liberty power and the locked 4 mW and
   2 mW a macro, and their timing on typical-only views, so they are estimates.
 - The feed points of the drop analysis are derived from the layout and must be written again
