@@ -169,6 +169,15 @@ $(ECO_LAYOUT_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/eco_
 $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py
 	python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@
 
+# Picture of the ECO revision's layout, drawn as the base's
+.PHONY: eco-picture
+eco-picture: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_LAYOUT_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(ECO_LAYOUT_DIR)/picture.log; false)
+	test -s $@
+
 # Sign-off of the ECO revision against its own configuration, with the routed ECO netlist
 # proved equal to the ECO RTL first
 .PHONY: eco-signoff

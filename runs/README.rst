@@ -58,6 +58,30 @@ estimate.
      - 0 (550 edges over the reduced capacity)
      - 0 (router), 11,376 (deck, M5.W.3)
      - core 40,520 um2, 53.4% full
+   * - grid-1
+     - GDS; sign-off crossings and drc (``drc1``), power and ir (``ir1``, ``ir2``)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 11,376 (deck, M5.W.3)
+     - core 40,520 um2
+   * - grid-2
+     - GDS, four-cut stacks; sign-off drc (``drc2``)
+     - +50.3 ps (router's extraction)
+     - 0
+     - +17.2 ps (router's extraction)
+     - 0 (1,411 edges over the reduced capacity)
+     - 0 (router), 0 (deck)
+     - core 40,520 um2
+   * - grid-3
+     - GDS, M8 straps 0.24 um every 1.62 um; sign-off power, ir, grid, routing (``ir3``)
+     - +50.4 ps (router's extraction)
+     - 0
+     - +17.2 ps (router's extraction)
+     - 0 (1,411 edges over the reduced capacity)
+     - 0 (router), deck not run
+     - core 40,520 um2
    * - route-4
      - GDS, full sign-off (six entries), SIGNOFF PASS
      - +58.8 ps
@@ -122,7 +146,9 @@ floorplan and placement 50 s, clock trees and repair 35 s, global route and
 repair 25 s, detailed route 20 s, extraction and repair 20 s, fill and checks
 15 s, and the GDS 80 s.
 
-route-4 is route-3's RTL with the scan chains stitched so that each
+grid-1 to grid-3 are route-3's RTL rebuilt with the scan fix, then one grid
+change at a time (``m8_straps.rst``); grid-1's layout files were overwritten
+by route-4 before its timing was read. route-4 is route-3's RTL with the scan chains stitched so that each
 synchronizer's first stage feeds only its second stage, the wider M8 straps,
 the bump columns at 15.066 um and four-cut via stacks. Its full sign-off
 (``make signoff SIGNOFF_FLAGS=--record`` at commit ``88f6b71``) passed every

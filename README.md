@@ -11,11 +11,16 @@ gating.
 
 ![Routed layout](doc/layout.png)
 
+The picture shows the base revision (run `route4`) with only its clock wires drawn;
+`doc/layout_eco.png` shows the ECO revision (run `eco-route4`) drawn the same way.
+
 ## Targets and results
 
 The base revision is signed off: the full sign-off run `route4` (`make signoff
 SIGNOFF_FLAGS=--record` at commit `88f6b71`, whose RTL equals the freeze at `90c9911`) ended
 `SIGNOFF PASS`, and its figures stand in `runs/signoff.csv` and `runs/route4_signoff.txt`.
+Rows marked `eco-route4` come from the ECO revision's full sign-off (`make eco-signoff
+SIGNOFF_FLAGS=--record` at commit `70424a5`, `runs/eco_signoff.txt`).
 The own checks and the routed equivalence check ran in the same `make signoff`.
 
 | Target | Limit | Measured | Run | State |
@@ -35,6 +40,11 @@ The own checks and the routed equivalence check ran in the same `make signoff`.
 | Crossings, LVS, equivalence, gate simulation | as locked | pass | `route4` | met |
 | Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `route4` | met |
 | Power at the workload | reported | 136.6 mW (TT) | `route4` | recorded |
+| ECO: event order | matches the changed reference model | 11 of 11 runs | `eco-route4` bench | met |
+| ECO: cells added or moved | at most 300 | 189 added, 0 moved | `eco-route4` | met |
+| ECO: flops added | at most 6 | 4 | `eco-route4` | met |
+| ECO: gates | about 100 | 182 patch gates and 3 inverters | `eco-route4` | larger than asked (see below) |
+| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | `eco-route4` | met |
 
 ## What is closed and what is open
 
@@ -42,6 +52,9 @@ Closed: specification, model, RTL, testbench and the base revision's layout at f
 with scan, clock trees, routing, fill and GDS, signed off in both modes at every corner, and
 the own checks of `tests/checks/`. The RTL is frozen at commit `90c9911`: from then on an RTL
 change needs a reason from a report, a review or a failing test. `signoff/pending` is empty.
+
+Open: no check of either revision fails, so `signoff/pending` holds no row. The weaknesses
+below stay open as design notes.
 
 The SoC must place the block so that a column of its supply bumps lies 15.066 um east of the
 block's west edge, modulo 20 um; the drop figures rest on that plan (`doc/integration.rst`).
