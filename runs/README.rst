@@ -90,6 +90,14 @@ estimate.
      - 0 (1,411 edges over the reduced capacity)
      - 0 (router), 0 (deck)
      - core 40,520 um2, 53.3% full
+   * - eco-1
+     - ECO on route-4's database, full sign-off stopped after parasitics failed on the new flops' nets
+     - +58.8 ps (``--only slack`` on the same layout)
+     - 0
+     - +15.6 ps
+     - incremental, 298 nets
+     - not run
+     - 189 cells added, none moved
    * - eco-route4
      - ECO on route-4's database, full sign-off, SIGNOFF PASS
      - +58.8 ps
