@@ -61,3 +61,9 @@ min = 8000
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 10
+
+# The outline that 52% starting utilization gives to the frozen RTL's cells, taps and
+# 20 SRAMs, about 2.5:1, with the 2.16 um ring from die to core.
+[[goal]]
+figure = "die_area_um2"
+max = 42700
