@@ -73,3 +73,10 @@ SIMULATOR_NETLIST = poppy sim --threads $(SIMULATOR_THREADS) -nospecify --top {t
 
 comma := ,
 space := $(empty) $(empty)
+
+# The testbench on the RTL in the simulator (Poppy), four-state: make sim TEST=NAME
+TEST ?= latency
+.PHONY: sim
+sim:
+	poppy sim --threads $(SIMULATOR_THREADS) --top tb_frangipani_pmu -Irtl $(RTL_FILES) tb/models/*.sv \
+	    tb/tb_frangipani_pmu.sv +test=$(TEST)
