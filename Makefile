@@ -100,7 +100,7 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl
 # Fill and final views
 finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_clock.png
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl
 	$(call run_layout,flow/finish.tcl,6_final)
@@ -115,7 +115,16 @@ GDS_VIEWS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/a
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py
 	python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def $(GDS_VIEWS) --output $@
 
-doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
+# Placed cells and SRAMs by unit. Gates that synthesis named by number take the unit of most
+# of their neighbours on small nets, and are drawn lighter.
+doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(RESULTS_DIR)/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+	    --title "frangipani_pmu base revision, placed cells by unit" --output $@ > $(LAYOUT_DIR)/unit_picture.log
+	cat $(LAYOUT_DIR)/unit_picture.log
+	test -s $@
+
+# Clock wires
+doc/layout_clock.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
 	test -s $@
@@ -169,13 +178,14 @@ $(ECO_LAYOUT_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/eco_
 $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py
 	python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@
 
-# Picture of the ECO revision's layout, drawn as the base's
+# Picture of the ECO revision's layout by unit
 .PHONY: eco-picture
 eco-picture: doc/layout_eco.png
 
-doc/layout_eco.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/picture.tcl
-	PICTURE_DEF=$(ECO_LAYOUT_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(ECO_LAYOUT_DIR)/picture.log; false)
+doc/layout_eco.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(ECO_LAYOUT_DIR)/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+	    --title "frangipani_pmu ECO revision, placed cells by unit" --output $@ > $(ECO_LAYOUT_DIR)/unit_picture.log
+	cat $(ECO_LAYOUT_DIR)/unit_picture.log
 	test -s $@
 
 # Sign-off of the ECO revision against its own configuration, with the routed ECO netlist

@@ -317,9 +317,15 @@ changes.
 Layout picture
 ==============
 
-``doc/layout.png`` shows the routed block with only the clock wires drawn
-(``make picture``). The ten SRAM columns stand along the north edge, and the
-trees fan out from the ``clk`` pin on the west edge into the strip and up the
-channels.
+``doc/layout.png`` shows the routed block with its placed cells and SRAMs
+coloured by unit (``make picture``, ``flow/unit_picture.py``). Synthesis keeps
+the RTL's names only on flops and SRAMs, so a gate named by number takes the
+unit of most of its neighbours on small nets and is drawn lighter. Repair and
+clock buffers stay grey. The ports sit along the south pins, the crossbar just
+north of them, the bank engines below and between their SRAM columns, the event
+queue in the middle channel, and the configuration logic at the east end next
+to the histogram SRAMs. ``doc/layout_clock.png`` shows the same layout with
+only the clock wires drawn: the trees fan out from the ``clk`` pin on the west
+edge into the strip and up the channels.
 
 .. image:: layout.png
