@@ -203,13 +203,16 @@ eco-equivalence: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 	$(run_eqcheck)
 
 # Hand-off views for the top
-# The mode SDCs go out as they are. The timing views are written from the functional mode
-# without set_driving_cell, because the top drives the inputs with its own cells and a
-# driver in the model would be counted twice.
+# Each mode's SDC goes out with the clocks' reference pins resolved on the routed layout, so
+# that it sources nothing. The timing views are written from the functional mode without
+# set_driving_cell, because the top drives the inputs with its own cells and a driver in the
+# model would be counted twice.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/$(DESIGN).sdc
-HANDOFF_FILES = $(foreach suffix,.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef), \
-    $(HANDOFF_DIR)/$(DESIGN)$(suffix)) $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDC)))
+HANDOFF_MODES = func shift
+HANDOFF_LIBERTY = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+HANDOFF_FILES = $(foreach suffix,.gds .v .lef .pins $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef), \
+    $(HANDOFF_DIR)/$(DESIGN)$(suffix)) $(HANDOFF_SDC)
 
 # Views of one routed layout: its results folder, the hand-off folder and the folder of
 # the logs
@@ -217,15 +220,19 @@ define write_handoff
 rm -rf $(2) $(3)/handoff_sdc
 mkdir -p $(2) $(3)/handoff_sdc
 cp $(1)/6_final.gds $(2)/$(DESIGN).gds
-cp $(HANDOFF_SDC) $(2)
-cp $(HANDOFF_SDC) $(3)/handoff_sdc
-sed -i '/^ *set_driving_cell /d' $(3)/handoff_sdc/*.sdc
 RESULTS_DIR=$(1) HANDOFF_DIR=$(2) $(call run_layout,flow/handoff_views.tcl,handoff_views,$(3))
+for mode in $(HANDOFF_MODES); do \
+    RESULTS_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode \
+    $(call run_layout,flow/handoff_sdc.tcl,handoff_sdc_$$mode,$(3)) || exit 1; \
+done
+grep -h '^reference of' $(foreach mode,$(HANDOFF_MODES),$(3)/handoff_sdc_$(mode).log)
+sed '/^ *set_driving_cell /d' $(2)/func.sdc > $(3)/handoff_sdc/func.sdc
 for corner in $(CORNERS); do \
     RESULTS_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_SDC=$(3)/handoff_sdc/func.sdc HANDOFF_CORNER=$$corner \
     $(call run_layout,flow/handoff_timing.tcl,handoff_$$corner,$(3)) || exit 1; \
 done
-$(MAKE) check-handoff HANDOFF_DIR=$(2)
+python3 flow/pin_file.py --def $(1)/6_final.def --output $(2)/$(DESIGN).pins
+$(MAKE) check-handoff HANDOFF_DIR=$(2) RESULTS_DIR=$(1) HANDOFF_LOGS=$(3)
 endef
 
 handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
@@ -236,9 +243,49 @@ handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
 eco-handoff: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds
 	$(call write_handoff,$(ECO_LAYOUT_DIR),$(ECO_DIR)/handoff,$(ECO_LAYOUT_DIR))
 
+# The views against the RTL top and each other, and each hand-off SDC against the project's
+# constraints of its mode. The spoiled copies must fail: a LEF without ev_ready, a slow
+# Liberty without its clocks, an SDC that sources a file, and a func.sdc whose clk budgets
+# count from the pin.
+HANDOFF_LOGS ?= $(LAYOUT_DIR)
+HANDOFF_SPOILED = $(HANDOFF_LOGS)/handoff_spoiled
+HANDOFF_VIEWS_CHECK = python3 tests/checks/handoff_views.py --design $(DESIGN) --rtl rtl/$(DESIGN).sv \
+    --package rtl/pmu_pkg.sv --def $(RESULTS_DIR)/6_final.def --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+    --pins $(HANDOFF_DIR)/$(DESIGN).pins
+
+define check_handoff_sdc
+RESULTS_DIR=$(RESULTS_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$(1) CHECK_SDC=$(2) \
+    $(call run_layout,tests/checks/handoff_sdc.tcl,$(3),$(HANDOFF_LOGS)); status=$$?; \
+    grep -h '^CHECK' $(HANDOFF_LOGS)/$(3).log; exit $$status
+endef
+
 check-handoff:
 	@status=0; for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "$$file is missing or empty"; status=1; }; done; exit $$status
+	$(HANDOFF_VIEWS_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty $(HANDOFF_LIBERTY) --sdc $(HANDOFF_SDC)
+	rm -rf $(HANDOFF_SPOILED)
+	mkdir -p $(HANDOFF_SPOILED)
+	sed '/^  PIN ev_ready$$/,/^  END ev_ready$$/d' $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_SPOILED)/no_pin.lef
+	! $(HANDOFF_VIEWS_CHECK) --lef $(HANDOFF_SPOILED)/no_pin.lef --liberty $(HANDOFF_LIBERTY) --sdc $(HANDOFF_SDC)
+	sed '/^ *clock : true;/d' $(HANDOFF_DIR)/$(DESIGN)_slow.lib > $(HANDOFF_SPOILED)/no_clock.lib
+	! $(HANDOFF_VIEWS_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty $(HANDOFF_SPOILED)/no_clock.lib \
+	    --sdc $(HANDOFF_SDC)
+	sed '1a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_SPOILED)/func_sourcing.sdc
+	! $(HANDOFF_VIEWS_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --liberty $(HANDOFF_LIBERTY) \
+	    --sdc $(HANDOFF_SPOILED)/func_sourcing.sdc
+	for mode in $(HANDOFF_MODES); do \
+	    ( $(call check_handoff_sdc,$$mode,$(HANDOFF_DIR)/$$mode.sdc,handoff_check_sdc_$$mode) ) || exit 1; \
+	done
+	sed '/^set clk_outside /s/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/func.sdc \
+	    > $(HANDOFF_SPOILED)/func_from_pin.sdc
+	! ( $(call check_handoff_sdc,func,$(HANDOFF_SPOILED)/func_from_pin.sdc,handoff_check_sdc_spoiled) )
+	grep -q '^CHECK handoff_sdc FAIL' $(HANDOFF_LOGS)/handoff_check_sdc_spoiled.log
+
+# Interface timing in the integration notes, from the timing views of both revisions
+.PHONY: interface-timing
+interface-timing:
+	python3 flow/interface_timing.py --design $(DESIGN) --base $(HANDOFF_DIR) --eco $(ECO_DIR)/handoff \
+	    --document doc/integration.rst
 
 # Checks
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.

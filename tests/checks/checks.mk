@@ -31,12 +31,14 @@ own-check-utilization: | $(CHECKS_DIR)
 	    --settings flow/config.mk --lef $(PLATFORM_LEFS)
 
 # Pin order against the interface description
-# The spoiled copy has two record data pins swapped.
+# The pin file is written as for the hand-off. The spoiled copy has two record data pins
+# swapped.
 own-check-pins: | $(CHECKS_DIR)
-	python3 tests/checks/pin_order.py --def $(CHECK_DEF) --interface doc/interface.rst
+	python3 flow/pin_file.py --def $(CHECK_DEF) --output $(CHECKS_DIR)/$(DESIGN).pins
+	python3 tests/checks/pin_order.py --pins $(CHECKS_DIR)/$(DESIGN).pins --interface doc/interface.rst
 	sed -e 's/rec3_data\[7\]/PIN_SWAP/g' -e 's/rec3_data\[8\]/rec3_data[7]/g' -e 's/PIN_SWAP/rec3_data[8]/g' \
-	    $(CHECK_DEF) > $(CHECKS_DIR)/pins_swapped.def
-	! python3 tests/checks/pin_order.py --def $(CHECKS_DIR)/pins_swapped.def --interface doc/interface.rst
+	    $(CHECKS_DIR)/$(DESIGN).pins > $(CHECKS_DIR)/pins_swapped.pins
+	! python3 tests/checks/pin_order.py --pins $(CHECKS_DIR)/pins_swapped.pins --interface doc/interface.rst
 
 # SLVT share
 # The spoiled copy has every RVT cell turned into SLVT.

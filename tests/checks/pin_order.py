@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the pins along the south and west edges of a DEF with the interface description."""
+"""Compare the south and west pins of a pin file with the interface description."""
 
 import argparse
 import pathlib
 import re
 import sys
-
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
-from check_floorplan import Design  # noqa: E402
-
-EDGE_DISTANCE = 1.0
 
 
 class DocumentError(Exception):
@@ -124,9 +119,21 @@ def west_pins(ports):
     return pins
 
 
+def read_pin_file(path):
+    """Pins of a file written by flow/pin_file.py, in its order."""
+    pins = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] == "#" or not words[0].isdigit():
+            continue
+        order, name, _direction, edge = words[:4]
+        pins.append((int(order), name, edge))
+    return sorted(pins)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--pins", required=True)
     parser.add_argument("--interface", required=True)
     args = parser.parse_args()
 
@@ -138,16 +145,18 @@ def main():
     except (OSError, ValueError, IndexError, DocumentError) as error:
         print(f"CHECK pin_order FAIL cannot read the order from {args.interface}: {error}")
         return 1
-    if not pathlib.Path(args.def_path).is_file():
-        print(f"CHECK pin_order FAIL no layout {args.def_path}")
+    try:
+        pins = read_pin_file(args.pins)
+    except (OSError, ValueError) as error:
+        print(f"CHECK pin_order FAIL cannot read the pins: {error}")
         return 1
-    design = Design(args.def_path)
+    if not pins:
+        print(f"CHECK pin_order FAIL no pins in {args.pins}")
+        return 1
 
-    # Pins by edge
-    die_left, die_bottom = design.die[0], design.die[1]
-    south = sorted((x, name) for name, (_layer, x, y) in design.pins.items() if y - die_bottom < EDGE_DISTANCE)
-    west = {name for name, (_layer, x, _y) in design.pins.items() if x - die_left < EDGE_DISTANCE}
-    found_south = [name for _x, name in south]
+    # Pins by edge, the south ones from west to east
+    found_south = [name for _order, name, edge in pins if edge == "south"]
+    west = {name for _order, name, edge in pins if edge == "west"}
 
     faults = []
     if found_south != expected_south:
