@@ -333,6 +333,17 @@ check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
 	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings flow/config.mk --lef $(PLATFORM_LEFS) \
 	    --check $(SIGNOFF_CONFIG)
 
+# Static drop with the bump columns at other x origins, from the full sign-offs of both revisions
+BUMP_ORIGINS ?= 10.368 19.818
+
+.PHONY: bump-range
+bump-range: flow/bump_range.py flow/power_sources.py
+	status=0; for design in $(DESIGN) $(DESIGN)_eco; do for origin in $(BUMP_ORIGINS); do \
+	    python3 flow/bump_range.py --ir $(BUILD_DIR)/signoff/$$design/ir --origin $$origin \
+	        --work $(BUILD_DIR)/bump_range/$$design/$$origin --def $(BUILD_DIR)/signoff/$$design/layout/final.def \
+	        --settings flow/config.mk --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml || status=1; \
+	done; done; exit $$status
+
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \

@@ -372,15 +372,20 @@ section Ports). Signals use M1 to M7 only, so the top may route over the
 block on M8 and M9 only where it leaves our straps alone.
 
 The grid ends in vertical M9 straps of 1.2 um, VDD and VSS in pairs every
-5.4 um, which the SoC's bumps feed directly. The drop figures assume bumps in
-a checkerboard of VDD and VSS at a pitch of 20 um with 10 um pads, with rows
-centred on the block and one column of bumps 15.066 um east of the block's
-west edge, modulo 20 um. Any offset from 10.4 to 19.8 um still gives every
-SRAM feed points of both nets, but only the stated one has been analysed.
-Placed so, the block's own static drop is 2.5% on VDD and 2.1% on VSS at the
-workload (run ``ir3``), which leaves the top 0.5% of a 3% budget. A different
-bump plan needs the feed points written again (``flow/power_sources.py``) and
-the drop analysed again.
+5.4 um, which the SoC's bumps feed directly. The block's drop figures rest on
+the top's supply landing on these M9 straps through bumps at a pitch of 20 um
+with 10 um pads, in a checkerboard of VDD and VSS with rows centred on the
+block. This is a condition of integration. One column of bumps may stand
+anywhere from 10.368 to 19.818 um east of the block's west edge, modulo
+20 um. We analysed the drop at 10.368, 15.066 and 19.818 um on both
+revisions, and at 12.69 and 17.442 um on the base revision (run record *Drop
+across the range of bump offsets*). The worst figures are 2.53% on VDD and
+2.17% on VSS at the workload, both at 17.442 um, which leaves the top 0.47%
+of a 3% budget. At the sign-off offset of 15.066 um the drop is 2.5% on VDD
+and 2.1% on VSS (run ``route4``). Offsets between the analysed ones were not
+solved. Any other pitch, pad size, row position or an offset outside the
+range needs the feed points written again (``flow/power_sources.py
+--origin``) and the drop analysed again (``make bump-range``).
 
 Clocks, resets and test
 =======================

@@ -2,6 +2,7 @@
 """Feed points of the supply bumps on the M9 straps of a routed DEF, for sign-off's [power] sources.
 
 Without --check it prints the [power] sources in TOML, to be pasted into the sign-off configuration.
+With --origin it prints them for that x origin of the bump columns instead of the chosen one.
 """
 
 import argparse
@@ -137,7 +138,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--check", help="sign-off configuration whose [power] sources must equal the points")
+    parser.add_argument("--origin", type=float, help="x origin of the bump columns in um, instead of the chosen one")
     args = parser.parse_args()
+    if args.check and args.origin is not None:
+        parser.error("--check compares with the chosen origin, so it takes no --origin")
 
     settings = read_settings(args.settings)
     layer = settings["BUMP_LAYER"]
@@ -173,6 +177,15 @@ def main():
         print(f"{args.check}: {sum(len(value) for value in points.values())} feed points on the {layer} straps; "
               + summary)
         return 0
+
+    if args.origin is not None:
+        points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, args.origin)
+        if not all(points.values()):
+            print(f"no feed point for {[net for net in NETS if not points[net]]}", file=sys.stderr)
+            return 1
+        summary = (f"bump columns at {args.origin:.3f} um from the die's west edge, modulo {pitch_x:g} um, as given "
+                   f"(each of the {len(macros)} macros has {fewest_points(points, macros)} or more feed points of "
+                   f"each net; the chosen origin is {origin:.3f} um, within {low:.3f} to {high:.3f} um)")
 
     print(f"# {summary}")
     for net in NETS:

@@ -128,6 +128,8 @@ Records
 - ``route4_signoff.txt``: the verdict lines of route-4's full sign-off.
 - ``eco.rst``: the ECO on route-4's database, and ``eco_signoff.txt`` with
   the verdict lines of its full sign-off.
+- ``bump_range.rst``: the drop at both ends of the bump offset range, on both
+  revisions.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the
