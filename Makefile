@@ -351,3 +351,65 @@ signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
 	    $(MAKE) equivalence-routed || status=1; \
 	    $(MAKE) eco-signoff || status=1; \
 	    $(MAKE) eco-own-checks || status=1; exit $$status
+
+# Worst paths and loops with sign-off's parasitics
+# Both read the sign-off output of a layout, so make signoff must have run on it first.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN)_eco
+PATHS_DIR ?= $(REPORTS_DIR)
+ECO_PATHS_DIR ?= $(ECO_LAYOUT_DIR)/reports
+TIMING_SESSION = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: paths eco-paths loops eco-loops
+
+# Setup at SS, then hold at FF: layout folder, sign-off output, output folder
+define write_paths
+mkdir -p $(3)
+for corner in SS FF; do \
+    TIMING_CORNER=$$corner TIMING_LAYOUT=$(1)/6_final.def TIMING_PARASITICS=$(2)/parasitics/$$corner.spef TIMING_TREE=1 \
+    SIGNOFF_OUT=$(2) PATHS_FILE=$(3)/worst_paths.txt $(TIMING_SESSION) flow/worst_paths.tcl > $(3)/worst_paths_$$corner.log 2>&1 \
+    || { grep Error $(3)/worst_paths_$$corner.log; exit 1; }; \
+done
+cat $(3)/worst_paths.txt
+endef
+
+paths:
+	$(call write_paths,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(PATHS_DIR))
+
+eco-paths:
+	$(call write_paths,$(ECO_LAYOUT_DIR),$(ECO_SIGNOFF_OUT),$(ECO_PATHS_DIR))
+
+# One stage's loops at SS: stage, layout, parasitics, clock tree built, sign-off output, output folder
+define time_loops
+LOOPS_STAGE=$(1) TIMING_LAYOUT=$(2) TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMING_CORNER=SS SIGNOFF_OUT=$(5) \
+    LOOPS_FILE=$(6)/loop_paths.txt $(TIMING_SESSION) flow/loop_paths.tcl > $(6)/loop_paths_$(1).log 2>&1 \
+    || { grep Error $(6)/loop_paths_$(1).log; false; }
+endef
+
+# The global route stage exists only as the router's database, so the router times it.
+loops:
+	mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/loop_paths.txt
+	$(call time_loops,3_place,$(RESULTS_DIR)/3_place.def,placement,0,$(SIGNOFF_OUT),$(PATHS_DIR))
+	$(call time_loops,4_cts,$(RESULTS_DIR)/4_cts.def,placement,1,$(SIGNOFF_OUT),$(PATHS_DIR))
+	LOOPS_STAGE=5_1_grt TIMING_LAYOUT=$(RESULTS_DIR)/5_1_grt.odb TIMING_PARASITICS=global_routing TIMING_TREE=1 \
+	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
+	    $(call run_layout,flow/loop_paths.tcl,loop_paths_5_1_grt,$(PATHS_DIR))
+	$(call time_loops,6_final,$(RESULTS_DIR)/6_final.def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,$(SIGNOFF_OUT),$(PATHS_DIR))
+	cat $(PATHS_DIR)/loop_paths.txt
+
+eco-loops:
+	mkdir -p $(ECO_PATHS_DIR)
+	rm -f $(ECO_PATHS_DIR)/loop_paths.txt
+	$(call time_loops,6_final,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,1,$(ECO_SIGNOFF_OUT),$(ECO_PATHS_DIR))
+	cat $(ECO_PATHS_DIR)/loop_paths.txt
+
+# Release
+# From a clean clone with an empty build folder: both layouts, both sign-off runs with the
+# release bars, the own checks, both equivalence checks, the hand-off views and the path
+# excerpts. tests/release.sh writes the record runs/release-$(RELEASE).rst.
+RELEASE ?= 1.0
+
+.PHONY: release
+release:
+	RELEASE=$(RELEASE) BUILD_DIR=$(BUILD_DIR) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash tests/release.sh

@@ -113,7 +113,12 @@ Records
 - ``power_grid.rst``: why M8 is added in a second pass, narrow and on rails.
 - ``early_scan_ports.rst``: the scan ports needed a functional budget once the
   chains were stitched.
-- ``crossbar_loop.rst``: the crossbar request and grant loop at placement.
+- ``crossbar_loop.rst``: the crossbar request and grant loop, placed and routed.
+- ``merge_loop.rst``: the bank's arrival merge and SRAM read-modify-write
+  forward, from placement to the routed layouts of both revisions.
+- ``route4_paths.txt``, ``eco-route4_paths.txt``: worst setup and hold
+  endpoints of each path group with sign-off's parasitics (``make paths``,
+  ``make eco-paths``).
 - ``coalesce_entries.rst``: six coalescing entries bring the synthesized cell
   count nearest 50,000.
 - ``sram_clocks.rst``: each SRAM gets a clock buffer of its own at the level
