@@ -37,7 +37,7 @@ endef
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. The scan outputs come off both sides, and
 # scan_en and test_mode are held at 0.
-define run_eqcheck
+define run_equivalence
 test -d $(dir $(EQ_DIR)) && rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 @echo reference of the RTL in $(EQ_DIR)/in
 @gatesyn ref --top $(DESIGN) $(foreach lib,$(ASAP7_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
