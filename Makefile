@@ -200,7 +200,7 @@ eco-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/eco/equivale
 eco-equivalence: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
-	$(run_eqcheck)
+	$(run_equivalence)
 
 # Hand-off views for the top
 # Each mode's SDC goes out with the clocks' reference pins resolved on the routed layout, so
@@ -302,13 +302,13 @@ early: $(RESULTS_DIR)/3_place.odb
 
 equivalence: EQ_NETLIST = $(RESULTS_DIR)/3_place.v
 equivalence: $(RESULTS_DIR)/3_place.odb
-	$(run_eqcheck)
+	$(run_equivalence)
 
 # The routed netlist in functional mode
 equivalence-routed: EQ_NETLIST = $(RESULTS_DIR)/6_final.v
 equivalence-routed: EQ_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence_routed
 equivalence-routed: $(RESULTS_DIR)/6_final.odb
-	$(run_eqcheck)
+	$(run_equivalence)
 
 ci-flow: synth floorplan place check-floorplan early equivalence
 
