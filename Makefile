@@ -404,6 +404,23 @@ eco-loops:
 	$(call time_loops,6_final,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,1,$(ECO_SIGNOFF_OUT),$(ECO_PATHS_DIR))
 	cat $(ECO_PATHS_DIR)/loop_paths.txt
 
+# Further draws of sign-off's sampled DRC windows on both revisions, one after another, and
+# the windows that all draws of a revision covered, its full sign-off's own draw included
+DRC_BASE_SEEDS ?= 7 13 17 19
+DRC_ECO_SEEDS ?= 11 13 17 19
+DRC_DRAW = signoff run signoff/$(1).toml --only drc --seed $(2) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/drc_$(3)_seed$(2)
+
+.PHONY: drc-draws drc-windows
+drc-draws:
+	status=0; $(foreach seed,$(DRC_BASE_SEEDS),$(call DRC_DRAW,$(DESIGN),$(seed),base) > /dev/null || status=1;) \
+	    $(foreach seed,$(DRC_ECO_SEEDS),$(call DRC_DRAW,$(DESIGN)_eco,$(seed),eco) > /dev/null || status=1;) exit $$status
+
+drc-windows:
+	python3 flow/drc_windows.py --runs default=$(BUILD_DIR)/signoff/$(DESIGN) \
+	    $(foreach seed,$(DRC_BASE_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_base_seed$(seed))
+	python3 flow/drc_windows.py --runs default=$(BUILD_DIR)/signoff/$(DESIGN)_eco \
+	    $(foreach seed,$(DRC_ECO_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_eco_seed$(seed))
+
 # Release
 # From a clean clone with an empty build folder: both layouts, both sign-off runs with the
 # release bars, the own checks, both equivalence checks, the hand-off views and the path

@@ -135,6 +135,8 @@ Records
   the verdict lines of its full sign-off.
 - ``bump_range.rst``: the drop at both ends of the bump offset range, on both
   revisions.
+- ``drc_windows.rst``: five DRC draws on each revision, and the windows that
+  they covered, with ``drc_windows.txt``.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the
