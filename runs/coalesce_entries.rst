@@ -56,5 +56,7 @@ did ``reset_link``, whose random traffic dropped a record with 6 entries and
 now spreads its banks. All ten bench runs pass on the RTL in Verilator. The
 sign-off lock, design, bench, coverage and mutant checks pass with the same
 figures as with 8 entries: 28 of 30 mutants caught (20 of 20 in control),
-99.7% of lines and 99.2% of branches covered. The floorplan, placement and
-routing runs in the run table use the 8-entry netlist and were not rerun.
+99.7% of lines and 99.2% of branches covered. In the run table, place-1,
+place-2, route-1 and route-2 used 8-entry netlists. Every layout from route-3
+on, route-4, its ECO and release 1.0 among them, uses the 6-entry netlist of
+48,541 cells.

@@ -1,0 +1,62 @@
+#!/bin/bash
+# Release build of both revisions from a clean clone; writes runs/release-$RELEASE.rst.
+# Every step runs even after a failure, so that the record shows all of them.
+
+set -u
+release=${RELEASE:?}
+build=${BUILD_DIR:-build}
+jobs=${SIGNOFF_JOBS:-4}
+log_dir=$build/release
+
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+  echo "release: the work tree has uncommitted changes"
+  exit 1
+fi
+if [ -e "$build/layout" ] || [ -e "$build/synth" ] || [ -e "$build/eco" ]; then
+  echo "release: $build already holds a build; a release starts from an empty build folder"
+  exit 1
+fi
+commit=$(git rev-parse HEAD)
+mkdir -p "$log_dir"
+: > "$log_dir/steps.txt"
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name: $*"
+  "$@" > "$log_dir/$name.log" 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - start ))
+  printf '%s\t%s\t%s\t%s\n' "$name" "$status" "$seconds" "$*" >> "$log_dir/steps.txt"
+  echo "=== $name: exit $status after $seconds s"
+  tail -n 3 "$log_dir/$name.log"
+}
+
+# Layouts
+step layout make --no-print-directory gds check-power-sources
+step eco-layout make --no-print-directory eco-gds
+
+# Base revision
+step signoff signoff run signoff/frangipani_pmu.toml --release -j "$jobs" \
+  --out "$build/signoff/frangipani_pmu"
+step own-checks make --no-print-directory own-checks
+step equivalence-routed make --no-print-directory equivalence-routed
+step handoff make --no-print-directory handoff
+step paths bash -c "make --no-print-directory paths && cmp $build/layout/reports/worst_paths.txt runs/route4_paths.txt"
+
+# ECO revision
+step eco-equivalence make --no-print-directory eco-equivalence
+step eco-signoff signoff run signoff/frangipani_pmu_eco.toml --release -j "$jobs" \
+  --out "$build/signoff/frangipani_pmu_eco"
+step eco-own-checks make --no-print-directory eco-own-checks
+step eco-handoff make --no-print-directory eco-handoff
+step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/layout/reports/worst_paths.txt runs/eco-route4_paths.txt"
+
+# Committed views of the layouts, which must come out the same
+step interface-timing bash -c "make --no-print-directory interface-timing && git diff --exit-code doc/integration.rst"
+step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_eco.png && make --no-print-directory picture eco-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_eco.png"
+
+python3 tests/release_record.py --release "$release" --commit "$commit" --logs "$log_dir" \
+  --report "$build/signoff/frangipani_pmu/report.json" --eco-report "$build/signoff/frangipani_pmu_eco/report.json" \
+  --output "runs/release-$release.rst"

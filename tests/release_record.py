@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Write the run record of a release from the logs of make release and the sign-off reports."""
+
+import argparse
+import datetime
+import json
+import pathlib
+import re
+import sys
+
+FIGURES = [
+    ("Setup slack, func, SS", "setup_slack_func_SS_ns", "ps", 1000),
+    ("Hold slack, func, FF", "hold_slack_func_FF_ns", "ps", 1000),
+    ("Hold slack, worst corner and mode", "hold_slack_ns", "ps", 1000),
+    ("Setup slack, shift, SS", "setup_slack_shift_SS_ns", "ps", 1000),
+    ("Port skew", "port_skew_ns", "ps", 1000),
+    ("Clock skew", "clock_skew_ns", "ps", 1000),
+    ("Clock latency, clk, SS", "clock_latency_ns", "ps", 1000),
+    ("Cells after synthesis", "synth_cells", "", 1),
+    ("Placed cells", "placed_cells", "", 1),
+    ("Registers", "registers", "", 1),
+    ("Die area", "die_area_um2", "um2", 1),
+    ("Core area", "core_area_um2", "um2", 1),
+    ("Utilization", "utilisation_pct", "%", 1),
+    ("Wire length", "wire_length_um", "um", 1),
+    ("Router violations", "router_violations", "", 1),
+    ("DRC markers beyond stock rules", "drc_violations", "", 1),
+    ("Static IR drop, worst rail", "ir_drop_pct", "%", 1),
+    ("Power at the workload", "power_mw", "mW", 1),
+    ("Records per 1,000 cycles", "bench_records_per_kcycle", "", 1),
+    ("Record to event latency", "bench_event_latency_cycles", "cycles", 1),
+    ("Line coverage", "lines_percent", "%", 1),
+    ("Branch coverage", "branches_percent", "%", 1),
+    ("Mutants caught", "mutants_percent", "%", 1),
+    ("ECO cells changed", "eco_cells_changed", "", 1),
+    ("ECO registers added", "eco_registers_added", "", 1),
+]
+
+VERDICT = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s+\w+\s")
+
+
+def figure_text(report, key, unit, scale):
+    value = report.get("figures", {}).get(key)
+    if value is None:
+        return "not applicable" if key.startswith("eco_") else "not reported"
+    value *= scale
+    if unit in ("ps", "%", "mW"):
+        signed = "slack" in key
+        text = f"{value:+.1f}" if signed else f"{value:.2f}" if unit == "%" and value < 10 else f"{value:.1f}"
+    elif isinstance(value, float) and not value.is_integer():
+        text = f"{value:,.3f}" if abs(value) < 100 else f"{value:,.0f}"
+    else:
+        text = f"{int(value):,}"
+    return f"{text} {unit}".strip()
+
+
+def read_steps(path):
+    steps = []
+    for line in path.read_text().splitlines():
+        name, status, seconds, command = line.split("\t", 3)
+        steps.append((name, int(status), int(seconds), command))
+    return steps
+
+
+def log_lines(path, pattern):
+    if not path.exists():
+        return [f"(no log: {path.name})"]
+    return [line.rstrip() for line in path.read_text(errors="replace").splitlines() if pattern.search(line)]
+
+
+def check_lines(path):
+    """CHECK lines of a make log, marked where make ran them under '!' on a spoiled copy."""
+    if not path.exists():
+        return [f"(no log: {path.name})"]
+    lines, spoiled = [], False
+    for line in path.read_text(errors="replace").splitlines():
+        if line.startswith("CHECK "):
+            lines.append(line.rstrip() + ("   [spoiled copy: this run must fail]" if spoiled else ""))
+        elif re.match(r"(! |python3 |CLOCK_DEF=|sed |cp |rm |mkdir |make)", line):
+            spoiled = line.startswith("! ")
+    return lines
+
+
+def list_table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
+    lines.append("")
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+def code_block(lines):
+    return [".. code-block:: text", ""] + [f"   {line}" for line in lines] + [""]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--logs", required=True, type=pathlib.Path)
+    parser.add_argument("--report", required=True, type=pathlib.Path)
+    parser.add_argument("--eco-report", required=True, type=pathlib.Path)
+    parser.add_argument("--output", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    steps = read_steps(args.logs / "steps.txt")
+    reports = {}
+    for name, path in (("base", args.report), ("eco", args.eco_report)):
+        reports[name] = json.loads(path.read_text()) if path.exists() else {}
+    failures = [name for name, status, _, _ in steps if status != 0]
+    failures += [f"{name} sign-off verdict {report.get('verdict', 'missing')}" for name, report in reports.items()
+                 if report.get("verdict") != "PASS" or not report.get("release")]
+    date = datetime.datetime.fromtimestamp((args.logs / "steps.txt").stat().st_mtime, datetime.timezone.utc)
+    minutes = sum(seconds for _, _, seconds, _ in steps) / 60
+
+    title = f"Release {args.release}"
+    text = [f".. Written by tests/release_record.py from the logs of make release. Regenerate it; do not edit.", "",
+            title, "=" * len(title), ""]
+    outcome = ("Every step ended with exit status 0, and both sign-off runs ended SIGNOFF PASS with the release bars."
+               if not failures else f"Not released: {', '.join(failures)}.")
+    text += [f"Release {args.release} is commit ``{args.commit[:7]}`` ({args.commit}), built by ``make release`` "
+             f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
+             f"minutes of steps. {outcome}", ""]
+
+    text += ["Steps", "-----", ""]
+    rows = [[f"``{name}``", f"``{command}``", str(status), f"{seconds} s"] for name, status, seconds, command in steps]
+    text += list_table(["Step", "Command", "Exit", "Time"], rows, [14, 60, 6, 8]) + [""]
+
+    text += ["Figures", "-------", "",
+             "From the two sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named.", ""]
+    rows = [[label, figure_text(reports["base"], key, unit, scale), figure_text(reports["eco"], key, unit, scale)]
+            for label, key, unit, scale in FIGURES]
+    text += list_table(["Figure", "Base", "ECO revision"], rows) + [""]
+
+    for name, log, heading in (("signoff", "signoff.log", "Sign-off of the base revision"),
+                               ("eco-signoff", "eco-signoff.log", "Sign-off of the ECO revision")):
+        lines = log_lines(args.logs / log, re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s|^SIGNOFF |^figures: "))
+        text += [heading, "-" * len(heading), ""] + code_block(lines)
+
+    heading = "Own checks"
+    text += [heading, "-" * len(heading), "",
+             "Each own check also runs on a spoiled copy, and make fails unless that run fails. The lines of "
+             "those runs are marked.", ""]
+    for name in ("own-checks", "eco-own-checks", "handoff", "eco-handoff"):
+        lines = check_lines(args.logs / f"{name}.log")
+        text += [f"``make {name}``:", ""] + code_block(lines or ["(no CHECK line)"])
+    equal = {name: status for name, status, _, _ in steps if name in ("equivalence-routed", "eco-equivalence")}
+    text += ["The routed netlists were compared with their RTL by ``make equivalence-routed`` (base, exit "
+             f"{equal.get('equivalence-routed', 'not run')}) and ``make eco-equivalence`` (ECO revision, exit "
+             f"{equal.get('eco-equivalence', 'not run')}); only exit status 0 counts as equal.", ""]
+
+    args.output.write_text("\n".join(text))
+    print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
