@@ -106,6 +106,14 @@ estimate.
      - incremental, 298 nets
      - 0 (router), 0 (deck)
      - 189 cells added, none moved
+   * - release-1.0
+     - ``make release`` at commit ``f06999b`` from a clean clone: both layouts (the same DEF files as route-4 and eco-route4), both full sign-offs with ``--release``, SIGNOFF PASS
+     - +58.8 ps
+     - 0
+     - +15.6 ps
+     - 0 (1,411 edges over the reduced capacity)
+     - 0 (router), 0 (deck)
+     - core 40,520 um2, 53.3% full
 
 Records
 -------
@@ -137,6 +145,7 @@ Records
   revisions.
 - ``drc_windows.rst``: five DRC draws on each revision, and the windows that
   they covered, with ``drc_windows.txt``.
+- ``release-1.0.rst``: the record of release 1.0, written by ``make release``.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the

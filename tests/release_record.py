@@ -65,7 +65,9 @@ def read_steps(path):
 def log_lines(path, pattern):
     if not path.exists():
         return [f"(no log: {path.name})"]
-    return [line.rstrip() for line in path.read_text(errors="replace").splitlines() if pattern.search(line)]
+    # The lock check names the folder of the locked originals, which a clean clone lacks.
+    return [re.sub(r"there is no \S*/lock,", "the clone has no locked originals beside it,", line.rstrip())
+            for line in path.read_text(errors="replace").splitlines() if pattern.search(line)]
 
 
 def check_lines(path):
@@ -76,7 +78,7 @@ def check_lines(path):
     for line in path.read_text(errors="replace").splitlines():
         if line.startswith("CHECK "):
             lines.append(line.rstrip() + ("   [spoiled copy: this run must fail]" if spoiled else ""))
-        elif re.match(r"(! |python3 |CLOCK_DEF=|sed |cp |rm |mkdir |make)", line):
+        elif line and not line[0].isspace():
             spoiled = line.startswith("! ")
     return lines
 
@@ -125,6 +127,8 @@ def main():
              f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
              f"minutes of steps. {outcome}", ""]
 
+    text += ["The lock check has nothing to compare in a clean clone, which has no locked originals beside it, "
+             "so it reads N/A here. ``signoff lock`` compares the work tree of the same commit.", ""]
     text += ["Steps", "-----", ""]
     rows = [[f"``{name}``", f"``{command}``", str(status), f"{seconds} s"] for name, status, seconds, command in steps]
     text += list_table(["Step", "Command", "Exit", "Time"], rows, [14, 60, 6, 8]) + [""]
