@@ -69,7 +69,10 @@ The views carry the block's clock tree as clock tree paths. Time the top with pr
 clocks, because with an ideal clock the timer takes the tree's insertion delay off every
 clock-to-output arc. The SDC's derates are in the setup, hold, pulse width and period
 figures of the views, but not in the clock-to-output arcs or the tree, which the top's own
-derates cover.
+derates cover. The views leave out the constraints' exceptions that name an end point,
+which are the bounds on the crossings between ``clk`` and ``cfg_clk`` and the hold waivers
+between them, so they may be tighter than the block. Time the crossings flat from the
+netlist and SPEF where that matters.
 
 The kit has one set of extraction rules (``rcx_patterns.rules``) for every corner, so both
 SPEF files hold the same extraction. They are named by corner for ``read_spef -corner``.
@@ -410,8 +413,9 @@ Clocks, resets and test
 
 The clock trees are inside the block and balanced to the mean arrival at the
 registers behind the ports, which lies 256 ps (``clk``) and 220 ps
-(``cfg_clk``) after the pins at the slow corner (route4, the hand-off SDCs). The timing views carry these
-trees, so the top times the block with propagated clocks.
+(``cfg_clk``) after the pins at the slow corner (route4, the hand-off SDCs).
+The timing views carry these trees, so the top times the block with
+propagated clocks.
 
 Port budgets follow the specification: 530 ps of input delay on the record
 ports, 590 ps on the event port and 1.0 ns on the configuration link, each

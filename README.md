@@ -9,76 +9,87 @@ over a 64-bit configuration link. The block is implemented flat in ASAP7 at 850 
 0.63 V, 100 C) with 16 `fakeram_256x64` and 4 `fakeram7_256x32` macros, full scan and clock
 gating.
 
-![Routed layout](doc/layout.png)
+![Routed layout by unit](doc/layout.png)
 
-The picture shows the base revision (run `route4`) with only its clock wires drawn;
-`doc/layout_eco.png` shows the ECO revision (run `eco-route4`) drawn the same way.
+The picture shows the base revision's routed layout of release 1.0 (the same DEF as run
+`route4`), with the placed cells and SRAMs coloured by unit (`make picture`). Gates that
+synthesis named by number take the unit of most of their neighbours and are drawn lighter;
+repair and clock buffers stay grey. `doc/layout_clock.png` shows the same layout with only its
+clock wires, and `doc/layout_eco.png` the ECO revision by unit, its patch in black.
+
+## Release 1.0
+
+Release 1.0 is commit `f06999b`. `make release` ran from a clean clone with an empty build
+folder: both layouts, `signoff run --release` on both configurations, the own checks, both
+equivalence checks, both hand-off targets and the path excerpts. Both sign-off runs ended
+`SIGNOFF PASS` with the release bars, and every step passed (`runs/release-1.0.rst`). The
+layouts are the same DEF files as runs `route4` and `eco-route4`.
+
+Closed in release 1.0: specification, model, RTL (frozen at commit `90c9911`), testbench, the
+base revision's layout with scan, clock trees, routing, fill and GDS, and the ECO revision
+(critical-first event arbitration, `eco/README.rst`) as a scripted stage on the base's routed
+database, each signed off in both modes at every corner. The hand-off views of both revisions
+(GDS, netlist, LEF, pin file, a timing view and SPEF per corner, self-contained SDCs of both
+modes) are checked against the RTL top and each other (`doc/integration.rst`). `signoff/pending`
+holds no row.
+
+Open in release 1.0 are the known weaknesses below; none of them is a failed check.
+
+- The ECO's layout patch is 182 gates where the requirements expect about 100. The RTL patch
+  synthesizes to about 90 gates on its own, but placed in front of the routed arbiter it missed
+  `ev_data` by 137 ps, so the layout patch adds a second arbiter instead (`runs/eco.rst`).
+- The DRC deck runs on 93 of the die's 462 windows a draw. Five draws of each revision passed
+  and together covered 212 (base) and 216 (ECO) windows; 250 and 246 windows, mostly over the
+  SRAMs and at the die's ends, were never checked (`runs/drc_windows.rst`).
+- The drop and power figures rest on the SRAMs' Liberty power and the locked 4 mW and 2 mW a
+  macro, and the SRAM timing on typical-only views, so they are estimates. The drop also rests
+  on the SoC's bumps landing on the block's M9 straps at a 20 um pitch with 10 um pads. Bump
+  column offsets of 10.368 to 19.818 um were analysed at five points on the base and three on
+  the ECO revision (worst 2.53% VDD, 2.17% VSS), not in between (`runs/bump_range.rst`).
+- The interface timing table of the integration notes is read from the timing views at one
+  operating point (20 ps slew, 3.1 fF), counts from the views' mean tree delay (247 ps on
+  `clk`, against 256 ps measured) and leaves out clock uncertainty. The timing views leave out
+  the exceptions on the crossings, so they may be tighter than the block.
+- The hand-off SDCs are compared with the project's constraints at the slow corner only. Their
+  reference pins are the block's own instance names, which a flat top must prefix.
+- The merge loop's history starts at route4's own placement: place-1's RTL is in no commit and
+  could not be rebuilt. The global route stage of that history was timed by the router.
+- Two of 30 mutants survive, and no legal test reaches them (`tb/README.rst`).
+- The make rules rebuild a stage when its inputs' dates change, not their content.
 
 ## Targets and results
 
-The base revision is signed off: the full sign-off run `route4` (`make signoff
-SIGNOFF_FLAGS=--record` at commit `88f6b71`, whose RTL equals the freeze at `90c9911`) ended
-`SIGNOFF PASS`, and its figures stand in `runs/signoff.csv` and `runs/route4_signoff.txt`.
-Rows marked `eco-route4` come from the ECO revision's full sign-off (`make eco-signoff
-SIGNOFF_FLAGS=--record` at commit `70424a5`, `runs/eco_signoff.txt`).
-The own checks and the routed equivalence check ran in the same `make signoff`.
+Figures are from release 1.0 (`runs/release-1.0.rst`, commit `f06999b`) unless the Run column
+names another run. The base revision's rows are its sign-off run `release-1.0`; rows marked
+ECO are the ECO revision's. The own checks ran in the same release.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `route4` bench `workload` | met |
-| Record to event latency | at most 10 cycles | 9 | `route4` bench `latency` | met |
-| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `route4` | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `route4` | met |
-| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `route4` | met |
-| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `route4` | met |
-| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `route4` | met (6 entries) |
-| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `route4` | met |
-| Utilization | 52% starting | 53.3% of a 318 by 127 um core | `route4` | met |
-| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `route4` | met |
-| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `route4` | met (estimate: SRAM power from Liberty and the locked figures) |
-| DRC | no rule beyond a stock block's | 0 markers beyond them | `route4` | met |
-| Crossings, LVS, equivalence, gate simulation | as locked | pass | `route4` | met |
-| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `route4` | met |
-| Power at the workload | reported | 136.6 mW (TT) | `route4` | recorded |
-| ECO: event order | matches the changed reference model | 11 of 11 runs | `eco-route4` bench | met |
-| ECO: cells added or moved | at most 300 | 189 added, 0 moved | `eco-route4` | met |
-| ECO: flops added | at most 6 | 4 | `eco-route4` | met |
-| ECO: gates | about 100 | 182 patch gates and 3 inverters | `eco-route4` | larger than asked (see below) |
-| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | `eco-route4` | met |
+| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.0` bench `workload` | met |
+| Record to event latency | at most 10 cycles | 9 | `release-1.0` bench `latency` | met |
+| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `release-1.0` | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `release-1.0` | met |
+| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `release-1.0` | met |
+| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `release-1.0` | met |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.0` | met (6 entries) |
+| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.0` | met |
+| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.0` | met |
+| Die area | at most 42,700 um2 | 42,463 um2 | `release-1.0` | met |
+| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `release-1.0` | met |
+| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `release-1.0` | met (estimate) |
+| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn |
+| Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.0` | met |
+| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.0` | met |
+| Power at the workload | reported | 136.6 mW (TT) | `release-1.0` | recorded |
+| ECO: event order | matches the changed reference model | 11 of 11 runs | ECO `release-1.0` bench | met |
+| ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.0` | met |
+| ECO: flops added | at most 6 | 4 | ECO `release-1.0` | met |
+| ECO: gates | about 100 | 182 patch gates and 3 inverters | ECO `release-1.0` (`eco_patch.rpt`) | larger than asked |
+| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | ECO `release-1.0` | met |
 
-## What is closed and what is open
-
-Closed: specification, model, RTL, testbench and the base revision's layout at full size
-with scan, clock trees, routing, fill and GDS, signed off in both modes at every corner, and
-the own checks of `tests/checks/`. The RTL is frozen at commit `90c9911`: from then on an RTL
-change needs a reason from a report, a review or a failing test. `signoff/pending` is empty.
-
-Open: no check of either revision fails, so `signoff/pending` holds no row. The weaknesses
-below stay open as design notes.
-
-The SoC must place the block so that a column of its supply bumps lies 15.066 um east of the
-block's west edge, modulo 20 um; the drop figures rest on that plan (`doc/integration.rst`).
-
-The ECO revision (critical-first event arbitration, `eco/README.rst`) is signed off too. It
-is a scripted stage on the base's routed database: 189 cells added (4 flops), none moved, the
-SRAMs, clock tree and grid unchanged. Its full sign-off run `eco-route4` (`make eco-signoff
-SIGNOFF_FLAGS=--record` at commit `70424a5`) ended `SIGNOFF PASS` with setup +58.8 ps, hold
-+15.6 ps, the bench's event order equal to the changed reference model, and the routed ECO
-netlist proved equal to the ECO RTL (`runs/eco.rst`, `runs/eco_signoff.txt`). `make handoff`
-and `make eco-handoff` write each revision's GDS, netlist, LEF, timing views, SPEF and SDC.
-
-Known weaknesses, none of them a failed check:
-
-- The ECO's layout patch is 182 gates where the requirements expect about 100. The RTL patch
-  synthesizes to about 90 gates on its own, but placed in front of the routed arbiter it
-  missed `ev_data` by 137 ps, so the layout patch adds a second arbiter instead.
-- The DRC deck runs on 93 of the die's 462 windows, drawn by the sign-off command. A second
-  draw of each revision (`--only drc --seed 7` on the base, `--seed 11` on the ECO) also
-  passed; windows outside both draws are unchecked.
-- The drop and power figures rest on the SRAMs' Liberty power and the locked 4 mW and
-  2 mW a macro, and their timing on typical-only views, so they are estimates.
-- The feed points of the drop analysis are derived from the layout and must be written again
-  (`flow/power_sources.py`) whenever the outline or the grid changes.
+The block is placed so that a column of the SoC's supply bumps lies 10.368 to 19.818 um east
+of its west edge, modulo 20 um (15.066 um in the sign-off runs); `doc/integration.rst` gives
+the conditions of integration, the pin order and the interface timing.
 
 ## Building and testing
 
@@ -89,31 +100,43 @@ The test command is
 It checks that the generated test cases are current, runs the reference model's unit tests,
 runs the sign-off command's lock, design, bench, coverage and mutant checks, and runs the flow
 through placement with the floorplan check, the early sign-off and the equivalence check. It
-takes about 15 minutes on 4 cores. `make signoff` rebuilds the layout to GDS and runs the
-full sign-off and the own checks.
+took about 6 minutes on 4 cores at commit `f06999b`.
 
-Other targets: `make cases` regenerates `tests/cases` from the model, `make synth`,
-`make floorplan` and `make place` run the flow stage by stage into `build/`, `make handoff`
-writes the hand-off views, `make eco-rtl` applies the ECO patch to a copy of the RTL, and
-`make eco-gds` and `make eco-signoff` build and sign off the ECO revision on the routed base.
-`make signoff` runs both revisions' sign-off and the own checks.
+`make release` runs the whole release from a clean clone with an empty build folder (about
+80 minutes) and writes `runs/release-1.0.rst`. `make signoff` rebuilds the layout to GDS and
+runs both revisions' sign-off, the own checks and the routed equivalence checks. Other targets:
+
+| Target | Does |
+|---|---|
+| `make cases` | regenerates `tests/cases` from the model |
+| `make sim TEST=NAME` | runs one testbench case on the RTL in the simulator |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow stage by stage into `build/` |
+| `make eco-rtl`, `eco-gds`, `eco-signoff` | the ECO revision on the routed base |
+| `make handoff`, `eco-handoff` | each revision's hand-off views, then `check-handoff` |
+| `make interface-timing` | the interface timing tables of the integration notes |
+| `make paths`, `eco-paths`, `loops`, `eco-loops` | worst paths and loop timing with sign-off's parasitics |
+| `make bump-range` | the drop at other bump column offsets |
+| `make drc-draws`, `drc-windows` | further DRC draws and the windows they covered |
+| `make picture`, `eco-picture` | the layout pictures in `doc/` |
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), the
-OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, Verilator, Python 3 with pytest,
-and the synthesis, layout, simulation and equivalence tools listed with their versions and
-steps in `tools/README.rst`.
+OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, OpenROAD, KLayout's Python module,
+Verilator, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools
+listed with their versions and steps in `tools/README.rst`.
 
 ## Repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification (the plan), interface, design review, floorplan |
+| `doc/` | specification (the plan), interface, design review, floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | cycle-accurate reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected traces |
+| `tests/checks/` | own checks of what sign-off does not measure |
 | `tb/` | self-checking testbench and simulation models of the kit cells |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan generator and layout scripts |
+| `eco/` | the ECO revision's RTL patch and layout patch module |
+| `flow/` | floorplan generator, layout scripts and analysis scripts |
 | `tools/` | tool scripts and command lines |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | table of runs and run records |
+| `runs/` | table of runs, run records and the release record |
