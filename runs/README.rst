@@ -114,6 +114,22 @@ estimate.
      - 0 (1,411 edges over the reduced capacity)
      - 0 (router), 0 (deck)
      - core 40,520 um2, 53.3% full
+   * - drc-draws
+     - ``signoff run --only drc`` with seeds 13, 17 and 19 on route-4's and eco-route4's GDS, the commands that ``make drc-draws`` holds from commit ``b523386`` on (``drc_windows.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond the stock rules in all six draws
+     - 212 and 216 of 462 windows covered by five draws
+   * - bump-range
+     - ``flow/bump_range.py`` on route-4's and eco-route4's sign-off solver scripts, as ``make bump-range`` runs it from commit ``3ed98bc`` on: drop at bump offsets 10.368 and 19.818 um, and 12.69 and 17.442 um on the base (``bump_range.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - not run
+     - worst 2.53% VDD, 2.17% VSS
 
 Records
 -------
