@@ -41,7 +41,8 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# FUNC_SDC names the level's functional mode (constraints/func.sdc at 850 MHz).
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
