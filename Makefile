@@ -6,9 +6,17 @@ RESULTS_DIR = $(LAYOUT_DIR)
 REPORTS_DIR = $(LAYOUT_DIR)/reports
 EQ_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON = design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export FUNC_SDC = constraints/func.sdc
+FLOW_SETTINGS = flow/config.mk
 
+# A level other than the base revision, such as LEVEL=speed_grade, overrides these settings
+# in flow/LEVEL.mk and builds in a folder of its own.
 include flow/config.mk
+ifneq ($(LEVEL),)
+include flow/$(LEVEL).mk
+endif
 export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export RESULTS_DIR REPORTS_DIR
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -19,17 +27,33 @@ include model/cases.mk
 PLATFORM_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
+# Stages by content
+# Every stage's rule takes FORCE, which makes its recipe always start. The recipe redoes the
+# stage only when the content of an input differs from the record of its last run or an
+# output is missing, and never for dates alone. The record is written last, as
+# TARGET.inputs, and names the target and any further outputs that later rules read.
+STAGE_INPUTS = $(filter-out FORCE,$^)
+LAYOUT_INPUTS = flow/libraries.tcl flow/layout_sdc.tcl flow/stage_report.tcl flow/timing_report.tcl $(FUNC_SDC) \
+    constraints/frangipani_pmu.sdc $(FLOW_SETTINGS)
+unchanged = python3 flow/stage_inputs.py unchanged --build $(BUILD_DIR) $(1).inputs $(2)
+record = python3 flow/stage_inputs.py record --build $(BUILD_DIR) $(addprefix --output ,$(1) $(3)) $(1).inputs $(2)
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place cts grt route eco finish gds picture equivalence equivalence-routed early check-floorplan ci-flow \
     signoff own-checks check-power-sources eco function ci handoff check-handoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/frangipani_pmu.sdc
-	mkdir -p $(SYNTH_DIR)
-	$(run_synthesis)
-	python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false)
-	cat $(SYNTH_DIR)/cell_report.txt
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/frangipani_pmu.sdc FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(SYNTH_DIR); \
+	    $(run_synthesis); \
+	    python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false); \
+	    cat $(SYNTH_DIR)/cell_report.txt; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # ECO revision RTL
 # The patches go onto a fresh copy of rtl/ without fuzz. A hunk that fails or lands at an
@@ -53,67 +77,86 @@ eco-rtl:
 # Floorplan
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(FLOORPLAN_PLAN): $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
-	mkdir -p $(LAYOUT_DIR)
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings flow/config.mk \
-	    --lef $(PLATFORM_LEFS) --output $@
+$(FLOORPLAN_PLAN): $(SYNTH_NETLIST) flow/floorplan.py $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(LAYOUT_DIR); \
+	    python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings $(FLOW_SETTINGS) \
+	        --lef $(PLATFORM_LEFS) --output $@; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
-$(RESULTS_DIR)/2_floorplan.odb: $(FLOORPLAN_PLAN) flow/floorplan.tcl flow/libraries.tcl flow/pdn.tcl flow/scan_swap.tcl
-	mkdir -p $(REPORTS_DIR)
-	$(call run_layout,flow/floorplan.tcl,2_floorplan)
+$(RESULTS_DIR)/2_floorplan.odb: $(FLOORPLAN_PLAN) flow/floorplan.tcl flow/libraries.tcl flow/pdn.tcl flow/scan_swap.tcl \
+    $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(REPORTS_DIR); \
+	    $(call run_layout,flow/floorplan.tcl,2_floorplan); \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Placement
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
-	$(call run_layout,flow/place.tcl,3_place)
-	python3 flow/cell_report.py $(RESULTS_DIR)/3_place.v > $(REPORTS_DIR)/3_place_cells.txt \
-	    || (cat $(REPORTS_DIR)/3_place_cells.txt; false)
-	head -3 $(REPORTS_DIR)/3_place_timing.rpt
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/place.tcl,3_place); \
+	    python3 flow/cell_report.py $(RESULTS_DIR)/3_place.v > $(REPORTS_DIR)/3_place_cells.txt \
+	        || (cat $(REPORTS_DIR)/3_place_cells.txt; false); \
+	    head -3 $(REPORTS_DIR)/3_place_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS),$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v); }
 
 # Clock trees and timing repair
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/layout_sdc.tcl \
-    flow/stage_report.tcl
-	$(call run_layout,flow/cts.tcl,4_cts)
-	head -3 $(REPORTS_DIR)/4_cts_timing.rpt
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/sram_hold.tcl flow/layout_sdc.tcl \
+    flow/stage_report.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/cts.tcl,4_cts); \
+	    head -3 $(REPORTS_DIR)/4_cts_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS),$(RESULTS_DIR)/4_cts.def); }
 
 # Global route with repair, then detailed route
 grt: $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_2_route.odb
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl
-	$(call run_layout,flow/global_route.tcl,5_1_grt)
-	head -3 $(REPORTS_DIR)/5_1_grt_timing.rpt
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/global_route.tcl,5_1_grt); \
+	    head -3 $(REPORTS_DIR)/5_1_grt_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl
-	$(call run_layout,flow/route.tcl,5_2_route)
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/route.tcl,5_2_route); \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Repair on the routed design
 eco: $(RESULTS_DIR)/5_3_eco.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl
-	$(call run_layout,flow/eco.tcl,5_3_eco)
-	head -3 $(REPORTS_DIR)/5_3_eco_timing.rpt
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/eco.tcl,5_3_eco); \
+	    head -3 $(REPORTS_DIR)/5_3_eco_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Fill and final views
 finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 picture: doc/layout.png doc/layout_clock.png
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl
-	$(call run_layout,flow/finish.tcl,6_final)
-	grep 'router violations' $(LAYOUT_DIR)/6_final.log
-	head -3 $(REPORTS_DIR)/6_final_timing.rpt
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call run_layout,flow/finish.tcl,6_final); \
+	    grep 'router violations' $(LAYOUT_DIR)/6_final.log; \
+	    head -3 $(REPORTS_DIR)/6_final_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS),$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v); }
 
 # The SRAMs have no layout in the kit, so they stay empty cells, which sign-off reads as
 # black boxes with their LEF pins.
 GDS_VIEWS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_LEFS) \
     --cells $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) --allow-empty fakeram
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py
-	python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def $(GDS_VIEWS) --output $@
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def $(GDS_VIEWS) --output $@; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Placed cells and SRAMs by unit. Gates that synthesis named by number take the unit of most
 # of their neighbours on small nets, and are drawn lighter.
@@ -134,8 +177,8 @@ doc/layout_clock.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 # sign-off, and the patch module alone. flow/eco_patch.py finds the patch's inputs in the
 # routed base netlist and proves the patched netlist against the whole one by random
 # simulation, and flow/functional_eco.tcl edits, places and routes the base database.
-# Neither rebuilds the base: give make -o with the base's 6_final.odb where its dates are
-# older than the flow's files.
+# Neither rebuilds the base. A base layout from before the stages kept records of their
+# inputs would be redone from synthesis, so give make -o with its 6_final.odb there.
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
@@ -148,35 +191,54 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/6_final.gds
 
-$(ECO_DIR)/patch.log: $(RTL_FILES) $(ECO_PATCHES)
-	$(MAKE) eco-rtl || (rm -f $@; false)
+# The record goes on a line of its own, because make runs a line that calls make even under
+# -n, and a dry run must not record the patches as applied.
+$(ECO_DIR)/patch.log: $(RTL_FILES) $(ECO_PATCHES) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || $(MAKE) eco-rtl || (rm -f $@; false)
+	$(call unchanged,$@,$(STAGE_INPUTS)) > /dev/null || $(call record,$@,$(STAGE_INPUTS),$(ECO_RTL_FILES))
+
+# The patched sources are inputs of the ECO synthesis, because an RTL change that the
+# patches take without complaint leaves patch.log as it was.
+$(ECO_RTL_FILES): $(ECO_DIR)/patch.log ;
 
 $(ECO_SYNTH_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/patch.log tools/synth.tcl constraints/func.sdc constraints/frangipani_pmu.sdc
-	mkdir -p $(SYNTH_DIR)
-	$(run_synthesis)
-	python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/patch.log $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc \
+    constraints/frangipani_pmu.sdc FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(SYNTH_DIR); \
+	    $(run_synthesis); \
+	    python3 flow/cell_report.py $@ > $(SYNTH_DIR)/cell_report.txt || (cat $(SYNTH_DIR)/cell_report.txt; false); \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
-$(ECO_PATCH_NETLIST): eco/$(ECO_PATCH).sv eco/$(ECO_PATCH).sdc
-	mkdir -p $(dir $@)
-	$(call run_module_synthesis,$(ECO_PATCH),$@,eco/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv)
-	grep -h 'cells$$' $(basename $@).cells
+$(ECO_PATCH_NETLIST): eco/$(ECO_PATCH).sv eco/$(ECO_PATCH).sdc $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(dir $@); \
+	    $(call run_module_synthesis,$(ECO_PATCH),$@,eco/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv); \
+	    grep -h 'cells$$' $(basename $@).cells; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
-$(ECO_LAYOUT_DIR)/eco_patch.tcl: $(RESULTS_DIR)/6_final.odb $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_patch.py
-	mkdir -p $(ECO_LAYOUT_DIR)/reports
-	python3 flow/eco_patch.py --netlist $(RESULTS_DIR)/6_final.v --patch $(ECO_PATCH_NETLIST) \
-	    --reference $(ECO_SYNTH_NETLIST) --liberty $(ASAP7_SLOW_LIBS) --tcl $@ --report $(ECO_LAYOUT_DIR)/eco_patch.rpt
+$(ECO_LAYOUT_DIR)/eco_patch.tcl: $(RESULTS_DIR)/6_final.odb $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_patch.py \
+    $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(ECO_LAYOUT_DIR)/reports; \
+	    python3 flow/eco_patch.py --netlist $(RESULTS_DIR)/6_final.v --patch $(ECO_PATCH_NETLIST) \
+	        --reference $(ECO_SYNTH_NETLIST) --liberty $(ASAP7_SLOW_LIBS) --tcl $@ --report $(ECO_LAYOUT_DIR)/eco_patch.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 $(ECO_LAYOUT_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/eco_patch.tcl flow/functional_eco.tcl \
-    flow/layout_sdc.tcl flow/stage_report.tcl
-	ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_LAYOUT_DIR)/eco_patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
-	    REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports $(call run_layout,flow/functional_eco.tcl,6_final,$(ECO_LAYOUT_DIR))
-	grep -E '^(eco cells|fill cells|router violations)' $(ECO_LAYOUT_DIR)/6_final.log
-	head -3 $(ECO_LAYOUT_DIR)/reports/6_final_timing.rpt
+    flow/layout_sdc.tcl flow/stage_report.tcl $(LAYOUT_INPUTS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_LAYOUT_DIR)/eco_patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+	        REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports $(call run_layout,flow/functional_eco.tcl,6_final,$(ECO_LAYOUT_DIR)); \
+	    grep -E '^(eco cells|fill cells|router violations)' $(ECO_LAYOUT_DIR)/6_final.log; \
+	    head -3 $(ECO_LAYOUT_DIR)/reports/6_final_timing.rpt; \
+	    $(call record,$@,$(STAGE_INPUTS),$(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.v); }
 
-$(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py
-	python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@
+$(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Picture of the ECO revision's layout by unit
 .PHONY: eco-picture
@@ -290,11 +352,11 @@ interface-timing:
 # Checks
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.
 check-floorplan: $(RESULTS_DIR)/3_place.odb
-	python3 flow/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --settings flow/config.mk \
+	python3 flow/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --settings $(FLOW_SETTINGS) \
 	    --lef $(PLATFORM_LEFS)
 	sed '0,/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(RESULTS_DIR)/3_place.def \
 	    > $(LAYOUT_DIR)/3_place_turned_macro.def
-	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_turned_macro.def --settings flow/config.mk \
+	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_turned_macro.def --settings $(FLOW_SETTINGS) \
 	    --lef $(PLATFORM_LEFS)
 
 early: $(RESULTS_DIR)/3_place.odb
@@ -330,7 +392,7 @@ OWN_CHECKS_MK = tests/checks/checks.mk
 -include $(OWN_CHECKS_MK)
 
 check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
-	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings flow/config.mk --lef $(PLATFORM_LEFS) \
+	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) \
 	    --check $(SIGNOFF_CONFIG)
 
 # Static drop with the bump columns at other x origins, from the full sign-offs of both revisions
@@ -341,7 +403,7 @@ bump-range: flow/bump_range.py flow/power_sources.py
 	status=0; for design in $(DESIGN) $(DESIGN)_eco; do for origin in $(BUMP_ORIGINS); do \
 	    python3 flow/bump_range.py --ir $(BUILD_DIR)/signoff/$$design/ir --origin $$origin \
 	        --work $(BUILD_DIR)/bump_range/$$design/$$origin --def $(BUILD_DIR)/signoff/$$design/layout/final.def \
-	        --settings flow/config.mk --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml || status=1; \
+	        --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml || status=1; \
 	done; done; exit $$status
 
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
@@ -430,3 +492,32 @@ RELEASE ?= 1.0
 .PHONY: release
 release:
 	RELEASE=$(RELEASE) BUILD_DIR=$(BUILD_DIR) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash tests/release.sh
+
+# Every setup endpoint under SLACK_MAX at one stage: stage, layout, parasitics, clock tree
+# built, SDC, output file
+define endpoint_paths
+TIMING_CORNER=SS TIMING_LAYOUT=$(2) TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMING_SDC=$(5) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+    SLACK_MAX=$(SLACK_MAX) ENDPOINTS_FILE=$(6) $(TIMING_SESSION) flow/endpoint_paths.tcl > $(basename $(6)).log 2>&1 \
+    || { grep Error $(basename $(6)).log; false; }
+endef
+
+# Triage of the speed grade
+# The base revision's routed layout with its sign-off parasitics, and its clock tree stage,
+# timed with the speed grade's constraints. Run make signoff first.
+TRIAGE_DIR = $(BUILD_DIR)/triage
+SLACK_MAX ?= 200
+
+.PHONY: speed-grade-triage
+speed-grade-triage:
+	mkdir -p $(TRIAGE_DIR)
+	$(call endpoint_paths,6_final,$(RESULTS_DIR)/6_final.def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,constraints/func_1ghz.sdc,$(TRIAGE_DIR)/6_final.tsv)
+	$(call endpoint_paths,4_cts,$(RESULTS_DIR)/4_cts.def,placement,1,constraints/func_1ghz.sdc,$(TRIAGE_DIR)/4_cts.tsv)
+	python3 flow/endpoint_groups.py --list $(TRIAGE_DIR)/6_final.tsv > runs/speed_grade_triage_endpoints.txt
+	python3 flow/endpoint_groups.py $(TRIAGE_DIR)/4_cts.tsv > runs/speed_grade_triage_4_cts.txt
+
+# The 1 GHz speed grade
+# Its targets are the base's, run in a build folder of its own: make speed-grade-gds, for one.
+SPEED_GRADE_BUILD = $(BUILD_DIR)/speed_grade
+
+speed-grade-%:
+	$(MAKE) LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) $*

@@ -1,4 +1,6 @@
-# Constraints of frangipani_pmu, read through func.sdc or shift.sdc (ps, fF)
+# Constraints of frangipani_pmu, read through func.sdc, func_1ghz.sdc or shift.sdc (ps, fF)
+# A mode file may set func_clk_period, func_record_budget and func_event_budget first; the
+# 850 MHz values below stand where it does not.
 
 source /opt/signoff/sdc.tcl
 
@@ -12,7 +14,7 @@ if {$sdc_mode eq "shift"} {
     set clk_period 10000
     set cfg_clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period [expr {[info exists func_clk_period] ? $func_clk_period : 1176}]
     set cfg_clk_period 2500
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -58,8 +60,8 @@ if {$sdc_mode eq "shift"} {
     set event_budget 2000
     set link_budget 2000
 } else {
-    set record_budget 530
-    set event_budget 590
+    set record_budget [expr {[info exists func_record_budget] ? $func_record_budget : 530}]
+    set event_budget [expr {[info exists func_event_budget] ? $func_event_budget : 590}]
     set link_budget 1000
 }
 

@@ -86,7 +86,7 @@ def main():
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--origin", type=float, help="x origin of the bump columns in um; without it sign-off's sources are kept")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that sign-off analysed")
-    parser.add_argument("--settings", required=True, help="flow settings with the BUMP_* values")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings with the BUMP_* values")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--limits", required=True, help="sign-off limits with ir_drop_pct")
     args = parser.parse_args()
@@ -101,7 +101,7 @@ def main():
     # Feed points of the origin
     if args.origin is not None:
         written = subprocess.run([sys.executable, str(pathlib.Path(__file__).resolve().parent / "power_sources.py"),
-                                  "--def", args.def_file, "--settings", args.settings, "--lef", *args.lef,
+                                  "--def", args.def_file, "--settings", *args.settings, "--lef", *args.lef,
                                   "--origin", str(args.origin)], capture_output=True, text=True)
         if written.returncode:
             sys.stderr.write(written.stderr)

@@ -17,12 +17,14 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M8", "M9"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one or more make files; a later file overrides an earlier one."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -131,9 +133,15 @@ def check(design, settings, sizes):
         width, height = sizes[master]
         used += width * height
     utilization = 100.0 * used / (core_width * core_height)
-    target = float(settings["CORE_UTILIZATION"])
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {utilization:.1f}%, planned {target:.0f}%")
+    if "CORE_WIDTH" in settings:
+        # A fixed outline: the core must be exactly the one given.
+        planned = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+        if abs(core_width - planned[0]) > 1e-3 or abs(core_height - planned[1]) > 1e-3:
+            faults.append(f"core {core_width:.3f} x {core_height:.3f} um, planned {planned[0]} x {planned[1]} um")
+    else:
+        target = float(settings["CORE_UTILIZATION"])
+        if abs(utilization - target) > UTILIZATION_TOLERANCE:
+            faults.append(f"utilization {utilization:.1f}%, planned {target:.0f}%")
 
     # Macros
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
@@ -288,7 +296,7 @@ def check(design, settings, sizes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 

@@ -139,6 +139,9 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+if {[info exists ::env(SRAM_HOLD_REGISTERS)]} {
+    source flow/sram_hold.tcl
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement

@@ -16,12 +16,14 @@ SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(", re.M)
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one or more make files; a later file overrides an earlier one."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -62,7 +64,7 @@ def snap_up(value, grid):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -108,6 +110,13 @@ def main():
         tap_area = rows * taps_per_row * tap_width * tap_height
     core_height = round(math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT, 4)
     core_width = round(math.ceil(core_area / core_height / SITE_WIDTH) * SITE_WIDTH, 4)
+
+    # A level that keeps another's outline gives the core's size, and its utilization follows.
+    if "CORE_WIDTH" in settings:
+        core_width = float(settings["CORE_WIDTH"])
+        core_height = float(settings["CORE_HEIGHT"])
+        rows = core_height / ROW_HEIGHT
+        tap_area = rows * (core_width / tap_distance + 2 + 10) * tap_width * tap_height
 
     # Macro columns, west to east: four pairs of bank columns, then the histogram pair
     column_widths = [bank_width] * 8 + [histogram_width] * 2

@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST)
 link_design frangipani_pmu
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $::env(FLOORPLAN_PLAN)
 
 # Outline

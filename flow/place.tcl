@@ -2,7 +2,7 @@
 
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

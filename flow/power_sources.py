@@ -15,12 +15,14 @@ import tomllib
 NETS = ("VDD", "VSS")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one or more make files; a later file overrides an earlier one."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -135,7 +137,7 @@ def on_strap(point, boxes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--check", help="sign-off configuration whose [power] sources must equal the points")
     parser.add_argument("--origin", type=float, help="x origin of the bump columns in um, instead of the chosen one")

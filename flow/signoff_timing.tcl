@@ -46,7 +46,13 @@ if {[string match *.odb $layout]} {
     }
     read_lef $platform_dir/lef/fakeram_256x64.lef
     read_lef $platform_dir/lef/fakeram7_256x32.lef
-    read_def $layout
+    if {[string match *.v $layout]} {
+        # A synthesized netlist, timed with ideal clocks and no wires
+        read_verilog $layout
+        link_design frangipani_pmu
+    } else {
+        read_def $layout
+    }
 }
 
 # Parasitics
@@ -55,6 +61,8 @@ proc load_parasitics {parasitics} {
     switch -glob $parasitics {
         *.spef {
             read_spef $parasitics
+        }
+        none {
         }
         placement {
             source $platform_dir/setRC.tcl
@@ -76,8 +84,9 @@ load_parasitics $parasitics
 # Constraints
 # The port budgets count from the mean clock arrival, which the SDC measures on the loaded
 # wires, so the parasitics go in before it and once more after it, as sign-off does.
+# TIMING_SDC gives another level's functional mode, such as constraints/func_1ghz.sdc.
 set ::clock_tree_built $::env(TIMING_TREE)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/func.sdc"}]
 if {$::clock_tree_built} {
     foreach clock [all_clocks] {
         set_propagated_clock $clock

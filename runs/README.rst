@@ -130,6 +130,30 @@ estimate.
      - no new route
      - not run
      - worst 2.53% VDD, 2.17% VSS
+   * - triage-1ghz
+     - route-4 timed at 1,000 ps with its sign-off parasitics (``make speed-grade-triage``) and its drop at the speed grade's power, ``signoff run signoff/frangipani_pmu_1ghz.toml -D build=build --only power,ir`` and ``flow/bump_range.py`` at four more origins (``speed_grade_triage.rst``)
+     - -117.2 ps
+     - 6,435 endpoints under +200 ps
+     - not timed
+     - not routed again
+     - not drawn
+     - drop 2.97% VDD at 17.442 um
+   * - sg-0
+     - the speed grade with the released RTL, ``make speed-grade-gds`` to GDS, and ``signoff run signoff/frangipani_pmu_1ghz.toml --only slack,electrical,clocks``: slack and electrical pass
+     - +41.7 ps (flow, final)
+     - 0
+     - +15.6 ps (flow)
+     - 0
+     - not drawn
+     - core 40,520 um2, 52.7% full at placement
+   * - sg-1
+     - sg-0 with the SRAM write-data hold met ahead of the multiplexer (``flow/sram_hold.tcl``): 920 delay cells on the short legs, and 1,019 of 1,024 ``wd_in`` pins with no buffer behind the multiplexer
+     - +35.5 ps (flow, final)
+     - 0
+     - +17.5 ps (flow)
+     - 0
+     - not drawn
+     - 60,635 cells
 
 Records
 -------
@@ -162,6 +186,8 @@ Records
 - ``drc_windows.rst``: five DRC draws on each revision, and the windows that
   they covered, with ``drc_windows.txt``.
 - ``release-1.0.rst``: the record of release 1.0, written by ``make release``.
+- ``speed_grade_triage.rst``: route-4 timed at 1 GHz, every endpoint under
+  +200 ps by loop, and its drop at 1 GHz power at five bump origins.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the

@@ -24,11 +24,11 @@ $(CHECKS_DIR):
 # Utilization at placement
 # The spoiled copy has lost its SRAMs.
 own-check-utilization: | $(CHECKS_DIR)
-	python3 tests/checks/utilization.py --def $(RESULTS_DIR)/3_place.def --settings flow/config.mk \
+	python3 tests/checks/utilization.py --def $(RESULTS_DIR)/3_place.def --settings $(FLOW_SETTINGS) \
 	    --lef $(PLATFORM_LEFS)
 	sed '/^    - [^ ]* fakeram/d' $(RESULTS_DIR)/3_place.def > $(CHECKS_DIR)/3_place_no_macros.def
 	! python3 tests/checks/utilization.py --def $(CHECKS_DIR)/3_place_no_macros.def \
-	    --settings flow/config.mk --lef $(PLATFORM_LEFS)
+	    --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS)
 
 # Pin order against the interface description
 # The pin file is written as for the hand-off. The spoiled copy has two record data pins
@@ -58,12 +58,12 @@ own-check-outputs: | $(CHECKS_DIR)
 # Known control outputs after reset
 # The spoiled copy of the RTL has lost the reset of ev_valid.
 own-check-reset: | $(CHECKS_DIR)
-	python3 tests/checks/reset_outputs.py --design design.json --models tb/models/*.sv \
+	python3 tests/checks/reset_outputs.py --design $(DESIGN_JSON) --models tb/models/*.sv \
 	    --work $(CHECKS_DIR)/reset --simulator "$(SIMULATOR)"
 	rm -rf $(CHECKS_DIR)/rtl_no_reset
 	cp -r rtl $(CHECKS_DIR)/rtl_no_reset
 	sed -i "s/ev_valid <= 1'b0;/ev_valid <= ev_valid;/" $(CHECKS_DIR)/rtl_no_reset/pmu_event_queue.sv
-	! python3 tests/checks/reset_outputs.py --design design.json --rtl-dir $(CHECKS_DIR)/rtl_no_reset \
+	! python3 tests/checks/reset_outputs.py --design $(DESIGN_JSON) --rtl-dir $(CHECKS_DIR)/rtl_no_reset \
 	    --models tb/models/*.sv --work $(CHECKS_DIR)/reset_no_reset --simulator "$(SIMULATOR)"
 
 # Scan shift

@@ -40,7 +40,7 @@ foreach clock {clk cfg_clk} {
 set extracted_spef [file join $work_dir "[file rootname [file tail $def_file]].spef"]
 if {[catch {
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
     if {$spef_file ne "" && [file exists $spef_file]} {
         read_spef $spef_file
         set parasitics "RC from $spef_file"

@@ -14,7 +14,7 @@ MACROS = ("fakeram_256x64", "fakeram7_256x32")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--low", type=float, default=45.0)
     parser.add_argument("--high", type=float, default=60.0)
@@ -25,7 +25,8 @@ def main():
         return 1
     design = Design(args.def_path)
     sizes = read_sizes(args.lef)
-    target = float(read_settings(args.settings)["CORE_UTILIZATION"])
+    settings = read_settings(args.settings)
+    target = "fixed outline" if "CORE_WIDTH" in settings else f"target {float(settings['CORE_UTILIZATION']):.0f}%"
 
     # Core from the rows
     # Rows are cut around the macros, but every edge of the core still has rows along it.
@@ -55,7 +56,7 @@ def main():
     passed = args.low <= utilization <= args.high
     print(f"CHECK utilization {'PASS' if passed else 'FAIL'} {utilization:.1f}% of a {core:,.0f} um2 core "
           f"(cells {areas['cells']:,.0f}, taps {areas['taps']:,.0f}, macros {areas['macros']:,.0f} um2), "
-          f"target {target:.0f}%, limits {args.low:.0f} to {args.high:.0f}%")
+          f"{target}, limits {args.low:.0f} to {args.high:.0f}%")
     return 0 if passed else 1
 
 

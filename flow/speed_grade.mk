@@ -1,0 +1,18 @@
+# Settings of the 1 GHz speed grade, read after flow/config.mk
+
+DESIGN_JSON = speed_grade/design.json
+FUNC_SDC = constraints/func_1ghz.sdc
+SIGNOFF_CONFIG = signoff/frangipani_pmu_1ghz.toml
+FLOW_SETTINGS = flow/config.mk flow/speed_grade.mk
+
+# Floorplan
+# The core of release 1.0, so that the die, the pins and the SRAM columns stay where they are
+export CORE_WIDTH = 317.952
+export CORE_HEIGHT = 127.44
+
+# Timing repair
+# The bank SRAMs' write-data hold is met on the multiplexer's short legs (flow/sram_hold.tcl).
+export SRAM_HOLD_REGISTERS = pending_data drain_valid sweep_active
+export SRAM_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+export SRAM_HOLD_EXTRA = 10
+export SRAM_HOLD_ROUNDS = 4
