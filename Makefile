@@ -349,6 +349,12 @@ interface-timing:
 	python3 flow/interface_timing.py --design $(DESIGN) --base $(HANDOFF_DIR) --eco $(ECO_DIR)/handoff \
 	    --document doc/integration.rst
 
+# The speed grade's table, from its own hand-off views
+.PHONY: speed-grade-interface-timing
+speed-grade-interface-timing:
+	python3 flow/interface_timing.py --design $(DESIGN) --speed-grade $(SPEED_GRADE_BUILD)/handoff \
+	    --document doc/integration.rst
+
 # Checks
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.
 check-floorplan: $(RESULTS_DIR)/3_place.odb
@@ -407,16 +413,16 @@ bump-range: flow/bump_range.py flow/power_sources.py
 	done; done; exit $$status
 
 signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	    || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
 	    else echo "no own checks: $(OWN_CHECKS_MK) is missing"; status=1; fi; \
 	    $(MAKE) equivalence-routed || status=1; \
-	    $(MAKE) eco-signoff || status=1; \
-	    $(MAKE) eco-own-checks || status=1; exit $$status
+	    $(if $(LEVEL),,$(MAKE) eco-signoff || status=1; $(MAKE) eco-own-checks || status=1;) exit $$status
 
 # Worst paths and loops with sign-off's parasitics
 # Both read the sign-off output of a layout, so make signoff must have run on it first.
-SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN)
+SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN)_eco
 PATHS_DIR ?= $(REPORTS_DIR)
 ECO_PATHS_DIR ?= $(ECO_LAYOUT_DIR)/reports
@@ -429,6 +435,7 @@ define write_paths
 mkdir -p $(3)
 for corner in SS FF; do \
     TIMING_CORNER=$$corner TIMING_LAYOUT=$(1)/6_final.def TIMING_PARASITICS=$(2)/parasitics/$$corner.spef TIMING_TREE=1 \
+    TIMING_SDC=$(FUNC_SDC) \
     SIGNOFF_OUT=$(2) PATHS_FILE=$(3)/worst_paths.txt $(TIMING_SESSION) flow/worst_paths.tcl > $(3)/worst_paths_$$corner.log 2>&1 \
     || { grep Error $(3)/worst_paths_$$corner.log; exit 1; }; \
 done
@@ -443,7 +450,7 @@ eco-paths:
 
 # One stage's loops at SS: stage, layout, parasitics, clock tree built, sign-off output, output folder
 define time_loops
-LOOPS_STAGE=$(1) TIMING_LAYOUT=$(2) TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMING_CORNER=SS SIGNOFF_OUT=$(5) \
+LOOPS_STAGE=$(1) TIMING_LAYOUT=$(2) TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMING_CORNER=SS SIGNOFF_OUT=$(5) TIMING_SDC=$(FUNC_SDC) \
     LOOPS_FILE=$(6)/loop_paths.txt $(TIMING_SESSION) flow/loop_paths.tcl > $(6)/loop_paths_$(1).log 2>&1 \
     || { grep Error $(6)/loop_paths_$(1).log; false; }
 endef
@@ -455,7 +462,7 @@ loops:
 	$(call time_loops,3_place,$(RESULTS_DIR)/3_place.def,placement,0,$(SIGNOFF_OUT),$(PATHS_DIR))
 	$(call time_loops,4_cts,$(RESULTS_DIR)/4_cts.def,placement,1,$(SIGNOFF_OUT),$(PATHS_DIR))
 	LOOPS_STAGE=5_1_grt TIMING_LAYOUT=$(RESULTS_DIR)/5_1_grt.odb TIMING_PARASITICS=global_routing TIMING_TREE=1 \
-	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
+	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(FUNC_SDC) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
 	    $(call run_layout,flow/loop_paths.tcl,loop_paths_5_1_grt,$(PATHS_DIR))
 	$(call time_loops,6_final,$(RESULTS_DIR)/6_final.def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,$(SIGNOFF_OUT),$(PATHS_DIR))
 	cat $(PATHS_DIR)/loop_paths.txt
@@ -521,3 +528,45 @@ SPEED_GRADE_BUILD = $(BUILD_DIR)/speed_grade
 
 speed-grade-%:
 	$(MAKE) LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) $*
+
+# The speed grade's routed netlist against the released RTL of the base revision. Its own
+# RTL is proved against the same netlist by make speed-grade-equivalence-routed.
+SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
+
+.PHONY: speed-grade-released-equivalence
+speed-grade-released-equivalence: private EQ_NETLIST = $(SPEED_GRADE_BUILD)/layout/6_final.v
+speed-grade-released-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/speed_grade/equivalence_released
+speed-grade-released-equivalence: private SYNTH_DIR = $(SPEED_GRADE_BUILD)/synth
+speed-grade-released-equivalence:
+	$(run_equivalence)
+
+# The speed grade's picture by unit
+.PHONY: speed-grade-picture
+speed-grade-picture:
+	python3 flow/unit_picture.py --def $(SPEED_GRADE_BUILD)/layout/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+	    --title "frangipani_pmu 1 GHz speed grade, placed cells by unit" --output doc/layout_speed_grade.png \
+	    > $(SPEED_GRADE_BUILD)/layout/unit_picture.log
+	cat $(SPEED_GRADE_BUILD)/layout/unit_picture.log
+	test -s doc/layout_speed_grade.png
+
+# Further DRC draws and the drop at the other bump origins, from the speed grade's full
+# sign-off
+SPEED_GRADE_DRC_SEEDS ?= 13 17 19
+
+.PHONY: speed-grade-drc-draws speed-grade-drc-windows speed-grade-bump-range
+speed-grade-drc-draws:
+	status=0; $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),signoff run signoff/$(DESIGN)_1ghz.toml -D build=$(SPEED_GRADE_BUILD) \
+	    --only drc --seed $(seed) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/drc_speed_grade_seed$(seed) > /dev/null \
+	    || status=1;) exit $$status
+
+speed-grade-drc-windows:
+	python3 flow/drc_windows.py --runs default=$(SPEED_GRADE_SIGNOFF_OUT) \
+	    $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_speed_grade_seed$(seed))
+
+speed-grade-bump-range:
+	status=0; for origin in $(BUMP_ORIGINS); do \
+	    python3 flow/bump_range.py --ir $(SPEED_GRADE_SIGNOFF_OUT)/ir --origin $$origin \
+	        --work $(BUILD_DIR)/bump_range/$(DESIGN)_1ghz/$$origin --def $(SPEED_GRADE_SIGNOFF_OUT)/layout/final.def \
+	        --settings flow/config.mk flow/speed_grade.mk --lef $(PLATFORM_LEFS) \
+	        --limits signoff/$(DESIGN)_1ghz.limits.toml || status=1; \
+	done; exit $$status

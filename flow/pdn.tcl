@@ -32,17 +32,26 @@ pdngen -failed_via_report $::env(RESULTS_DIR)/2_pdn_failed_vias.rpt
 # M8
 # M8 runs parallel to the rails, so pdngen's channel check rejects it in the rails' grid,
 # and a wide strap would cut off every rail of the other net beneath it. We add it in a
-# second pass, each strap narrow and centred on a rail of its own net: the first row has
-# VDD at its foot, VDD straps lie an even number of rows up and VSS straps an odd number.
+# second pass with narrow straps, and pdngen drops each piece that meets a stack of the
+# other net.
 set m8_width $::env(PDN_M8_WIDTH)
 set m8_pitch $::env(PDN_M8_PITCH)
+# The offset is measured to the strap's centre and the first row has VSS at its foot, so the
+# default offset puts each strap 0.12 um from a rail of the other net, over that net's stacks,
+# and only the pieces over the SRAMs are kept. PDN_M8_OFFSET = 0.27 centres each strap on a
+# rail of its own net, as long as half the pitch is an odd number of rows. The 850 MHz
+# revisions leave it unset and keep the grid they were signed off with.
+if {[info exists ::env(PDN_M8_OFFSET)] && $::env(PDN_M8_OFFSET) ne ""} {
+    set m8_offset $::env(PDN_M8_OFFSET)
+} else {
+    set m8_offset [expr {$m8_pitch / 2 - 0.27 - $m8_width / 2}]
+}
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name rails_and_m9
 define_pdn_grid -name m8_grid -voltage_domains CORE
 add_pdn_stripe -grid m8_grid -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-    -pitch $m8_pitch -offset [expr {$m8_pitch / 2 - 0.27 - $m8_width / 2}] -starts_with POWER \
-    -extend_to_boundary
+    -pitch $m8_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid m8_grid -layers {M8 M9} -cut_pitch $cut_pitch
 pdngen -dont_add_pins
 

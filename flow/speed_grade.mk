@@ -10,9 +10,19 @@ FLOW_SETTINGS = flow/config.mk flow/speed_grade.mk
 export CORE_WIDTH = 317.952
 export CORE_HEIGHT = 127.44
 
+# Power grid
+# M8 straps on rails of their own net, one every two rows, for the drop at 1 GHz power
+export PDN_M8_OFFSET = 0.27
+export PDN_M8_WIDTH = 0.2
+export PDN_M8_PITCH = 0.54
+
 # Timing repair
 # The bank SRAMs' write-data hold is met on the multiplexer's short legs (flow/sram_hold.tcl).
 export SRAM_HOLD_REGISTERS = pending_data drain_valid sweep_active
 export SRAM_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export SRAM_HOLD_EXTRA = 10
 export SRAM_HOLD_ROUNDS = 4
+
+# Checks
+# The pins of release 1.0, which the speed grade keeps
+RELEASE_PINS = speed_grade/release-1.0.pins

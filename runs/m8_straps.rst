@@ -83,3 +83,14 @@ pad; four make it 0.366 um, which is no multiple at all:
 The drop figures rest on the SRAMs' power from their Liberty and the locked
 4 mW and 2 mW a macro, so they are estimates. ``drc2`` ran on the layout with
 the thin M8 straps; the wider straps are judged by the next full sign-off.
+
+Correction
+----------
+
+The M8 straps of this grid do not lie on rails of their own net. pdngen
+measures the offset to a strap's centre and the first row has VSS at its foot,
+so every strap came 0.12 um from a rail of the other net and pdngen dropped the
+pieces that met that net's stacks. Route4 has 894 um of VDD and 998 um of VSS
+on M8, all over the SRAMs (``speed_grade_triage.rst`` and
+``speed_grade_grid.rst``). The drop figures above were measured on that grid
+and stand; the 850 MHz revisions keep it as signed off.

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Release build of both revisions from a clean clone; writes runs/release-$RELEASE.rst.
+# Release build of the 850 MHz revisions and the 1 GHz speed grade from a clean clone; writes
+# runs/release-$RELEASE.rst.
 # Every step runs even after a failure, so that the record shows all of them.
 
 set -u
@@ -34,8 +35,11 @@ step() {
 }
 
 # Layouts
+# The 850 MHz revisions must come out as release 1.0's layouts.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
+step layouts-1.0 bash -c "cd $build && sha256sum -c $PWD/runs/release-1.0_layouts.sha256"
+step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 
 # Base revision
 step signoff signoff run signoff/frangipani_pmu.toml --release -j "$jobs" \
@@ -53,10 +57,20 @@ step eco-own-checks make --no-print-directory eco-own-checks
 step eco-handoff make --no-print-directory eco-handoff
 step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/layout/reports/worst_paths.txt runs/eco-route4_paths.txt"
 
+# Speed grade
+step speed-grade-signoff signoff run signoff/frangipani_pmu_1ghz.toml --release -D build="$build/speed_grade" \
+  -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz"
+step speed-grade-own-checks make --no-print-directory speed-grade-own-checks
+step speed-grade-equivalence-routed make --no-print-directory speed-grade-equivalence-routed
+step speed-grade-released-equivalence make --no-print-directory speed-grade-released-equivalence
+step speed-grade-handoff make --no-print-directory speed-grade-handoff
+step speed-grade-paths bash -c "make --no-print-directory speed-grade-paths && cmp $build/speed_grade/layout/reports/worst_paths.txt runs/speed_grade_paths.txt"
+
 # Committed views of the layouts, which must come out the same
-step interface-timing bash -c "make --no-print-directory interface-timing && git diff --exit-code doc/integration.rst"
-step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_eco.png && make --no-print-directory picture eco-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_eco.png"
+step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing && git diff --exit-code doc/integration.rst"
+step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_eco.png && make --no-print-directory picture eco-picture speed-grade-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_eco.png doc/layout_speed_grade.png"
 
 python3 tests/release_record.py --release "$release" --commit "$commit" --logs "$log_dir" \
   --report "$build/signoff/frangipani_pmu/report.json" --eco-report "$build/signoff/frangipani_pmu_eco/report.json" \
+  --speed-grade-report "$build/speed_grade/signoff/frangipani_pmu_1ghz/report.json" \
   --output "runs/release-$release.rst"

@@ -105,12 +105,13 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--eco-report", required=True, type=pathlib.Path)
+    parser.add_argument("--speed-grade-report", required=True, type=pathlib.Path)
     parser.add_argument("--output", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
     steps = read_steps(args.logs / "steps.txt")
     reports = {}
-    for name, path in (("base", args.report), ("eco", args.eco_report)):
+    for name, path in (("base", args.report), ("eco", args.eco_report), ("speed grade", args.speed_grade_report)):
         reports[name] = json.loads(path.read_text()) if path.exists() else {}
     failures = [name for name, status, _, _ in steps if status != 0]
     failures += [f"{name} sign-off verdict {report.get('verdict', 'missing')}" for name, report in reports.items()
@@ -121,7 +122,7 @@ def main():
     title = f"Release {args.release}"
     text = [f".. Written by tests/release_record.py from the logs of make release. Regenerate it; do not edit.", "",
             title, "=" * len(title), ""]
-    outcome = ("Every step ended with exit status 0, and both sign-off runs ended SIGNOFF PASS with the release bars."
+    outcome = ("Every step ended with exit status 0, and all three sign-off runs ended SIGNOFF PASS with the release bars."
                if not failures else f"Not released: {', '.join(failures)}.")
     text += [f"Release {args.release} is commit ``{args.commit[:7]}`` ({args.commit}), built by ``make release`` "
              f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
@@ -134,13 +135,14 @@ def main():
     text += list_table(["Step", "Command", "Exit", "Time"], rows, [14, 60, 6, 8]) + [""]
 
     text += ["Figures", "-------", "",
-             "From the two sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named.", ""]
-    rows = [[label, figure_text(reports["base"], key, unit, scale), figure_text(reports["eco"], key, unit, scale)]
+             "From the three sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named.", ""]
+    rows = [[label] + [figure_text(reports[name], key, unit, scale) for name in ("base", "eco", "speed grade")]
             for label, key, unit, scale in FIGURES]
-    text += list_table(["Figure", "Base", "ECO revision"], rows) + [""]
+    text += list_table(["Figure", "Base", "ECO revision", "Speed grade"], rows) + [""]
 
     for name, log, heading in (("signoff", "signoff.log", "Sign-off of the base revision"),
-                               ("eco-signoff", "eco-signoff.log", "Sign-off of the ECO revision")):
+                               ("eco-signoff", "eco-signoff.log", "Sign-off of the ECO revision"),
+                               ("speed-grade-signoff", "speed-grade-signoff.log", "Sign-off of the speed grade")):
         lines = log_lines(args.logs / log, re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s|^SIGNOFF |^figures: "))
         text += [heading, "-" * len(heading), ""] + code_block(lines)
 
@@ -148,13 +150,18 @@ def main():
     text += [heading, "-" * len(heading), "",
              "Each own check also runs on a spoiled copy, and make fails unless that run fails. The lines of "
              "those runs are marked.", ""]
-    for name in ("own-checks", "eco-own-checks", "handoff", "eco-handoff"):
+    for name in ("own-checks", "eco-own-checks", "speed-grade-own-checks", "handoff", "eco-handoff",
+                 "speed-grade-handoff"):
         lines = check_lines(args.logs / f"{name}.log")
         text += [f"``make {name}``:", ""] + code_block(lines or ["(no CHECK line)"])
-    equal = {name: status for name, status, _, _ in steps if name in ("equivalence-routed", "eco-equivalence")}
+    equal = {name: status for name, status, _, _ in steps}
     text += ["The routed netlists were compared with their RTL by ``make equivalence-routed`` (base, exit "
-             f"{equal.get('equivalence-routed', 'not run')}) and ``make eco-equivalence`` (ECO revision, exit "
-             f"{equal.get('eco-equivalence', 'not run')}); only exit status 0 counts as equal.", ""]
+             f"{equal.get('equivalence-routed', 'not run')}), ``make eco-equivalence`` (ECO revision, exit "
+             f"{equal.get('eco-equivalence', 'not run')}) and ``make speed-grade-equivalence-routed`` (speed grade, "
+             f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}), and the speed grade's routed netlist "
+             "with the released RTL of the base revision by ``make speed-grade-released-equivalence`` (exit "
+             f"{equal.get('speed-grade-released-equivalence', 'not run')}); only exit status 0 counts as equal. "
+             "Step ``layouts-1.0`` compares the 850 MHz DEF files with release 1.0's by their SHA-256 sums.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")

@@ -40,6 +40,20 @@ own-check-pins: | $(CHECKS_DIR)
 	    $(CHECKS_DIR)/$(DESIGN).pins > $(CHECKS_DIR)/pins_swapped.pins
 	! python3 tests/checks/pin_order.py --pins $(CHECKS_DIR)/pins_swapped.pins --interface doc/interface.rst
 
+# Pins of another release
+# A level that keeps another's pins names that release's pin file in RELEASE_PINS. The
+# spoiled copy has rec0_valid moved by one pin pitch.
+ifneq ($(RELEASE_PINS),)
+own-checks: own-check-release-pins
+endif
+
+.PHONY: own-check-release-pins
+own-check-release-pins: | $(CHECKS_DIR)
+	python3 flow/pin_file.py --def $(CHECK_DEF) --output $(CHECKS_DIR)/$(DESIGN).pins
+	python3 tests/checks/same_pins.py --pins $(CHECKS_DIR)/$(DESIGN).pins --reference $(RELEASE_PINS)
+	sed 's/^\(1 rec0_valid input south M5\) [0-9.]*/\1 0.000/' $(CHECKS_DIR)/$(DESIGN).pins > $(CHECKS_DIR)/pin_moved.pins
+	! python3 tests/checks/same_pins.py --pins $(CHECKS_DIR)/pin_moved.pins --reference $(RELEASE_PINS)
+
 # SLVT share
 # The spoiled copy has every RVT cell turned into SLVT.
 own-check-slvt: | $(CHECKS_DIR)

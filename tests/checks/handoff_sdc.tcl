@@ -12,7 +12,7 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 set_mode constraints
-read_sdc constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
 
 # Hand-off constraints, a mode of their own at the slow corner
 read_spef -name slow_wires $::env(HANDOFF_DIR)/${design}_slow.spef
