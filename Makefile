@@ -105,7 +105,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/s
 # Clock trees and timing repair
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/sram_hold.tcl flow/layout_sdc.tcl \
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/port_buffers.tcl flow/sram_hold.tcl flow/sram_clocks.tcl flow/layout_sdc.tcl \
     flow/stage_report.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    $(call run_layout,flow/cts.tcl,4_cts); \
@@ -199,7 +199,7 @@ $(ECO_DIR)/patch.log: $(RTL_FILES) $(ECO_PATCHES) FORCE
 
 # The patched sources are inputs of the ECO synthesis, because an RTL change that the
 # patches take without complaint leaves patch.log as it was.
-$(ECO_RTL_FILES): $(ECO_DIR)/patch.log ;
+$(filter $(ECO_DIR)/%,$(ECO_RTL_FILES)): $(ECO_DIR)/patch.log ;
 
 $(ECO_SYNTH_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
@@ -384,6 +384,15 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out $(BUILD_DIR)/signoff/function
+
+# The record of a stage's inputs, on small files of its own; a broken copy of the script
+# must fail the same test.
+.PHONY: check-stage-inputs
+check-stage-inputs:
+	bash tests/checks/stage_inputs_test.sh
+	mkdir -p $(BUILD_DIR)/checks
+	sed 's/^        return 1$$/        return 0/' flow/stage_inputs.py > $(BUILD_DIR)/checks/stage_inputs_broken.py
+	! bash tests/checks/stage_inputs_test.sh $(BUILD_DIR)/checks/stage_inputs_broken.py
 
 # Checks of every landing
 ci:

@@ -171,3 +171,64 @@ requirements in the same way. It then looked only at the FIFO heads.
      - *Frangipani-PMU interface*, section Event, gives each revision's pick rule, the
        pointers and their reset, and a row for banks that meet at the event output.
      - ``critical``, ``overflow``
+
+Review of the speed grade plan
+==============================
+
+The plan's section on the 1 GHz speed grade was reviewed against release 1.0's records. Each
+row gives the finding, the change it led to and the run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - SG-1
+     - The plan's list of paths came from the three worst endpoints of each group and left out
+       the histogram's read, increment and write (-37 ps at 1,000 ps), the crossbar loops,
+       which are about 100 ps worse at the clock tree stage than routed, and ``ev_ready``.
+     - high
+     - Route4 timed at 1,000 ps with every endpoint under +200 ps listed by loop, at the clock
+       tree stage as well. Prefix incrementers in the histogram and the counters, a split
+       prefix adder in the bank, late selects in the configuration response and the event
+       FIFO counts.
+     - run ``triage-1ghz`` (*Triage of route4 at 1 GHz*), and the speed grade's routed worst
+       paths (``runs/speed_grade_paths.txt``, release 1.1)
+   * - SG-2
+     - Route4's drop scaled to 1 GHz comes to the limit, and bank 12's SRAM is fed sideways
+       over M8 with nothing left to widen.
+     - high
+     - The drop at 1 GHz power was analysed on route4 at five bump origins (2.97% at
+       17.442 um). The M8 straps turned out to be off their rails; the speed grade puts them on
+       rails of their own net at twice the density, with the bump landing unchanged.
+     - run ``triage-1ghz``, *Power grid of the speed grade*, and the speed grade's sign-off drop
+       and ``make speed-grade-bump-range`` in release 1.1
+   * - SG-3
+     - The record input path needs 470 ps, so at the 850 MHz input delay of 530 ps it misses by
+       35 ps at 1,000 ps, and ``ev_ready`` loses 83 ps at 590 ps.
+     - medium
+     - The budgets keep their share of the period (451 and 502 ps), which is a condition on
+       the neighbour. The integration notes state it and give the block's room at both splits.
+     - the speed grade's interface timing tables in *Integration notes*, section The 1 GHz
+       speed grade
+   * - SG-4
+     - Sign-off runs the bench at 1.0 ns while ``cfg_clk`` stays at 2.5 ns, a link beat of 2.5
+       ``clk`` cycles where the cases were checked from 2.0 to 2.4.
+     - medium
+     - None in the cases, which are locked. A case that fails for its stimulus timing would
+       stay in as a listed miss.
+     - the locked bench and gate-level runs in the speed grade's sign-off (release 1.1)
+   * - SG-5
+     - Hold repair put 94 to 123 ps of buffers between the write-data multiplexer and
+       ``wd_in``, on the forward's shared endpoint, which turns +58.8 ps into -117 ps at
+       1,000 ps.
+     - medium
+     - The speed grade meets that hold with delay cells on the multiplexer's short legs
+       (``pending_data``, ``drain_valid``, ``sweep_active``) before hold repair
+       (``flow/sram_hold.tcl``), so the forward has no hold buffer.
+     - the forward's routed worst path at SS and the SRAM's worst hold at FF of the speed
+       grade (``runs/merge_loop.rst``)

@@ -131,6 +131,9 @@ detailed_placement
 set ::clock_tree_built 1
 source flow/layout_sdc.tcl
 estimate_parasitics -placement
+if {[info exists ::env(SRAM_CLOCK_WINDOW)]} {
+    source flow/sram_clocks.tcl
+}
 set stage 4_1_tree
 source flow/stage_report.tcl
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -148,7 +148,7 @@ def liberty_figures(path, design, slew, load):
     return figures, {clock: sum(values) / len(values) for clock, values in trees.items()}
 
 
-def interface_rows(figures, trees, periods=PERIODS, rows_of=INTERFACES):
+def interface_rows(figures, trees, periods=PERIODS, rows_of=INTERFACES, setup_only=False):
     rows = []
     for label, clock, budget, patterns in rows_of:
         pins = [name for name in figures if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
@@ -169,9 +169,9 @@ def interface_rows(figures, trees, periods=PERIODS, rows_of=INTERFACES):
         allowed = periods[clock] - budget
         rooms = [room for room in (
             None if setup is None else allowed - setup,
-            None if hold is None else -hold,
+            None if hold is None or setup_only else -hold,
             None if latest is None else allowed - latest,
-            earliest,
+            None if setup_only else earliest,
         ) if room is not None]
         rows.append((label, clock, budget, setup, hold, earliest, latest, min(rooms)))
     return rows
@@ -266,7 +266,7 @@ def write_speed_grade(args):
         try:
             figures, clock_trees = liberty_figures(path, args.design, args.slew, args.load)
             rows = interface_rows(figures, clock_trees, GRADE_PERIODS, GRADE_INTERFACES)
-            old_split = interface_rows(figures, clock_trees, GRADE_PERIODS, GRADE_OLD_SPLIT)
+            old_split = interface_rows(figures, clock_trees, GRADE_PERIODS, GRADE_OLD_SPLIT, setup_only=True)
         except (OSError, ValueError, StopIteration, KeyError, IndexError) as error:
             print(f"cannot take the interface timing from {path}: {error!r}")
             return 1
@@ -275,7 +275,8 @@ def write_speed_grade(args):
                   f"Mean clock tree delay: {clock_trees['clk']:.0f} ps on ``clk``, "
                   f"{clock_trees['cfg_clk']:.0f} ps on ``cfg_clk``.", ""]
         lines += table(rows) + [""]
-        lines += ["At the 850 MHz budgets, with ``clk`` at 1,000 ps:", ""] + table(old_split) + [""]
+        lines += ["At the 850 MHz budgets, with ``clk`` at 1,000 ps, Room counts setup and the latest output "
+                  "only, because the hold side does not change with the split:", ""] + table(old_split) + [""]
     lines.append(GRADE_END)
 
     document = pathlib.Path(args.document)

@@ -16,6 +16,10 @@ export PDN_M8_OFFSET = 0.27
 export PDN_M8_WIDTH = 0.2
 export PDN_M8_PITCH = 0.54
 
+# Clock tree
+# SRAM clocks within 25 ps of the flops' mean arrival (flow/sram_clocks.tcl)
+export SRAM_CLOCK_WINDOW = 25
+
 # Timing repair
 # The bank SRAMs' write-data hold is met on the multiplexer's short legs (flow/sram_hold.tcl).
 export SRAM_HOLD_REGISTERS = pending_data drain_valid sweep_active

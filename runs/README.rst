@@ -154,6 +154,30 @@ estimate.
      - 0
      - not drawn
      - 60,635 cells
+   * - sg-grid
+     - four grids of the speed grade on sg-0's RTL, each to GDS with ``signoff --only power,ir`` and ``flow/bump_range.py`` at five origins; the chosen one also with ``--only grid,routing,drc`` (``speed_grade_grid.rst``)
+     - +35.4 ps (flow, final, chosen grid)
+     - 0
+     - +17.7 ps (flow)
+     - 50 edges over the reduced capacity
+     - 0 (router), 0 beyond stock rules (deck, 93 windows)
+     - worst drop 1.30% over five origins
+   * - sg-2
+     - the speed grade's RTL (prefix logic, late selects) and grid at commit ``91bfcf4``, to GDS, then ``make speed-grade-signoff``: every check passed but mutants (25 of 30) and record; the own clock tree check failed, bank 5's SRAM clock 91 ps early
+     - +55.6 ps (sign-off SPEF)
+     - 0
+     - +3.5 ps (FF)
+     - 0
+     - 0 (router), 0 beyond stock rules (deck)
+     - 65,059 cells, 53.9% at placement
+   * - sg-4
+     - sg-2 with each early SRAM clock delayed to within 25 ps of the flops' mean arrival (``flow/sram_clocks.tcl``, 4 buffers before bank 5's SRAM), ``make speed-grade-signoff SIGNOFF_FLAGS=--record``
+     - see ``release-1.1``
+     - 0
+     - see ``release-1.1``
+     - 0
+     - 0 (router)
+     - 65,148 cells
 
 Records
 -------
@@ -188,6 +212,10 @@ Records
 - ``release-1.0.rst``: the record of release 1.0, written by ``make release``.
 - ``speed_grade_triage.rst``: route-4 timed at 1 GHz, every endpoint under
   +200 ps by loop, and its drop at 1 GHz power at five bump origins.
+- ``speed_grade_grid.rst``: why route4's M8 straps were mostly missing, and
+  the speed grade's grid with a worst drop of 1.30%.
+- ``speed_grade_paths.txt``: the speed grade's routed worst paths of each
+  group, setup at SS and hold at FF, written by ``make speed-grade-paths``.
 
 place-1 is the first full synthesis of the RTL (54,450 cells, 13,234
 registers), whose worst path ran from a histogram SRAM's read through the

@@ -198,3 +198,56 @@ Unchecked: the global route stage exists only as the router's database, so
 the router timed it with the same script, libraries and SDC, where the other
 stages were timed in OpenROAD from their DEF. The SRAM timing rests on their
 typical-only views with a doubled derate.
+
+At 1 GHz
+--------
+
+The speed grade closes the same loops in 1,000 ps. Its bank splits the stall
+count into a 16-bit prefix adder for the low half and an increment of the
+high half from the read data alone, which the low half's carry selects last,
+and the merge's adders are prefix adders. The SRAM write-data hold is met by
+delay cells on the multiplexer's short legs (``flow/sram_hold.tcl``), so the
+forward's shared endpoint carries no hold buffer. ``make speed-grade-loops``
+timed the speed grade's layout (run ``sg-4``, the layout of release 1.1) with
+``constraints/func_1ghz.sdc``, the final stage with its sign-off SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Merge, record into entry
+     - Merge, entry into entry
+     - SRAM read data to write data
+     - Drained entry to write data
+   * - placement
+     - +59.9 ps (18 cells)
+     - +64.7 ps (18)
+     - +68.7 ps (15)
+     - +28.8 ps (17)
+   * - clock tree
+     - +44.2 ps
+     - +56.3 ps
+     - +97.6 ps
+     - +58.1 ps
+   * - global route (timed by the router)
+     - +44.3 ps
+     - +54.8 ps
+     - +94.5 ps
+     - +41.9 ps
+   * - final, sign-off SPEF
+     - +69.1 ps (16 cells)
+     - +75.6 ps (18)
+     - +102.4 ps (14)
+     - +64.1 ps (18)
+
+Beside release 1.0 at 1,176 ps (final: merge +103.9 and +105.3 ps, forward
++63.6 and +58.8 ps), the speed grade keeps 64 to 76 ps on the merge and the
+drained-entry forward with 176 ps less period, and the SRAM's own read to
+write path went from +63.6 to +102.4 ps, as it lost both the ripple carry and
+the hold buffers. Of the 1,024 ``wd_in`` pins, 1,015 have no buffer between
+the multiplexer and the pin; 2 carry a hold buffer that the clock tree step's
+repair added (banks 8 and 11) and 7 a setup buffer (banks 0 and 8). The worst
+hold into the SRAMs at FF is +19.2 ps, on a histogram SRAM's address
+(``runs/speed_grade_paths.txt``). Into a bank SRAM's ``wd_in`` it is +20.5 ps,
+from ``g_bank[15].u_bank.pending_data[20]`` through its delay cells, timed with
+the FF SPEF of the same sign-off in OpenROAD.

@@ -5,6 +5,8 @@ steps=(
   "check-cases"
   "model-test"
   "function"
+  "speed-grade-function"
+  "check-stage-inputs"
   "ci-flow"
 )
 passed=0

@@ -20,6 +20,7 @@ fi
 commit=$(git rev-parse HEAD)
 mkdir -p "$log_dir"
 : > "$log_dir/steps.txt"
+date +%s > "$log_dir/start.txt"
 
 step() {
   local name=$1
@@ -41,9 +42,17 @@ step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "cd $build && sha256sum -c $PWD/runs/release-1.0_layouts.sha256"
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 
-# Base revision
+# Sign-off
+# The three runs go side by side, each with its own folder and log (about 10 GB each).
 step signoff signoff run signoff/frangipani_pmu.toml --release -j "$jobs" \
-  --out "$build/signoff/frangipani_pmu"
+  --out "$build/signoff/frangipani_pmu" &
+step eco-signoff signoff run signoff/frangipani_pmu_eco.toml --release -j "$jobs" \
+  --out "$build/signoff/frangipani_pmu_eco" &
+step speed-grade-signoff signoff run signoff/frangipani_pmu_1ghz.toml --release -D build="$build/speed_grade" \
+  -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz" &
+wait
+
+# Base revision
 step own-checks make --no-print-directory own-checks
 step equivalence-routed make --no-print-directory equivalence-routed
 step handoff make --no-print-directory handoff
@@ -51,15 +60,11 @@ step paths bash -c "make --no-print-directory paths && cmp $build/layout/reports
 
 # ECO revision
 step eco-equivalence make --no-print-directory eco-equivalence
-step eco-signoff signoff run signoff/frangipani_pmu_eco.toml --release -j "$jobs" \
-  --out "$build/signoff/frangipani_pmu_eco"
 step eco-own-checks make --no-print-directory eco-own-checks
 step eco-handoff make --no-print-directory eco-handoff
 step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/layout/reports/worst_paths.txt runs/eco-route4_paths.txt"
 
 # Speed grade
-step speed-grade-signoff signoff run signoff/frangipani_pmu_1ghz.toml --release -D build="$build/speed_grade" \
-  -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz"
 step speed-grade-own-checks make --no-print-directory speed-grade-own-checks
 step speed-grade-equivalence-routed make --no-print-directory speed-grade-equivalence-routed
 step speed-grade-released-equivalence make --no-print-directory speed-grade-released-equivalence

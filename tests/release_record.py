@@ -117,7 +117,11 @@ def main():
     failures += [f"{name} sign-off verdict {report.get('verdict', 'missing')}" for name, report in reports.items()
                  if report.get("verdict") != "PASS" or not report.get("release")]
     date = datetime.datetime.fromtimestamp((args.logs / "steps.txt").stat().st_mtime, datetime.timezone.utc)
-    minutes = sum(seconds for _, _, seconds, _ in steps) / 60
+    started = args.logs / "start.txt"
+    if started.exists():
+        minutes = ((args.logs / "steps.txt").stat().st_mtime - int(started.read_text())) / 60
+    else:
+        minutes = sum(seconds for _, _, seconds, _ in steps) / 60
 
     title = f"Release {args.release}"
     text = [f".. Written by tests/release_record.py from the logs of make release. Regenerate it; do not edit.", "",
@@ -126,7 +130,7 @@ def main():
                if not failures else f"Not released: {', '.join(failures)}.")
     text += [f"Release {args.release} is commit ``{args.commit[:7]}`` ({args.commit}), built by ``make release`` "
              f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
-             f"minutes of steps. {outcome}", ""]
+             f"minutes, the three sign-off runs side by side. {outcome}", ""]
 
     text += ["The lock check has nothing to compare in a clean clone, which has no locked originals beside it, "
              "so it reads N/A here. ``signoff lock`` compares the work tree of the same commit.", ""]

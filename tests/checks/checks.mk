@@ -75,7 +75,8 @@ own-check-reset: | $(CHECKS_DIR)
 	python3 tests/checks/reset_outputs.py --design $(DESIGN_JSON) --models tb/models/*.sv \
 	    --work $(CHECKS_DIR)/reset --simulator "$(SIMULATOR)"
 	rm -rf $(CHECKS_DIR)/rtl_no_reset
-	cp -r rtl $(CHECKS_DIR)/rtl_no_reset
+	mkdir -p $(CHECKS_DIR)/rtl_no_reset
+	cp $(RTL_FILES) $(CHECKS_DIR)/rtl_no_reset
 	sed -i "s/ev_valid <= 1'b0;/ev_valid <= ev_valid;/" $(CHECKS_DIR)/rtl_no_reset/pmu_event_queue.sv
 	! python3 tests/checks/reset_outputs.py --design $(DESIGN_JSON) --rtl-dir $(CHECKS_DIR)/rtl_no_reset \
 	    --models tb/models/*.sv --work $(CHECKS_DIR)/reset_no_reset --simulator "$(SIMULATOR)"

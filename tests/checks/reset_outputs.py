@@ -27,7 +27,8 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
-    root = pathlib.Path(args.design).resolve().parent
+    # The file list counts from the project's root, as sign-off reads it.
+    root = pathlib.Path.cwd()
     sources = []
     for name in design["files"]:
         path = root / name

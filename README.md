@@ -118,6 +118,11 @@ runs both revisions' sign-off, the own checks and the routed equivalence checks.
 | `make bump-range` | the drop at other bump column offsets |
 | `make drc-draws`, `drc-windows` | further DRC draws and the windows they covered |
 | `make picture`, `eco-picture` | the layout pictures in `doc/` |
+| `make speed-grade-TARGET` | any target above for the 1 GHz speed grade, in `build/speed_grade` (`speed-grade-gds`, `speed-grade-signoff`, `speed-grade-handoff`, `speed-grade-paths`, `speed-grade-loops`) |
+| `make speed-grade-triage` | route4 timed at 1 GHz, every endpoint under +200 ps by loop |
+| `make speed-grade-released-equivalence` | the speed grade's routed netlist against the released RTL |
+| `make speed-grade-interface-timing`, `speed-grade-picture`, `speed-grade-drc-draws`, `speed-grade-bump-range` | the speed grade's tables, picture, DRC draws and bump origins |
+| `make check-stage-inputs` | the test of the records that decide when a stage is redone |
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), the
 OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, OpenROAD, KLayout's Python module,
@@ -130,11 +135,12 @@ listed with their versions and steps in `tools/README.rst`.
 |---|---|
 | `doc/` | specification (the plan), interface, design review, floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `speed_grade/` | the 1 GHz speed grade's file list, its own modules (`speed_grade/rtl/`) and release 1.0's pin file |
 | `model/` | cycle-accurate reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected traces |
 | `tests/checks/` | own checks of what sign-off does not measure |
 | `tb/` | self-checking testbench and simulation models of the kit cells |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and `func` of the speed grade |
 | `eco/` | the ECO revision's RTL patch and layout patch module |
 | `flow/` | floorplan generator, layout scripts and analysis scripts |
 | `tools/` | tool scripts and command lines |
