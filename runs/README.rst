@@ -172,12 +172,20 @@ estimate.
      - 65,059 cells, 53.9% at placement
    * - sg-4
      - sg-2 with each early SRAM clock delayed to within 25 ps of the flops' mean arrival (``flow/sram_clocks.tcl``, 4 buffers before bank 5's SRAM), ``make speed-grade-signoff SIGNOFF_FLAGS=--record``
-     - see ``release-1.1``
+     - +64.1 ps (sign-off, SS)
      - 0
-     - see ``release-1.1``
+     - +4.5 ps (sign-off, FF)
      - 0
      - 0 (router)
      - 65,148 cells
+   * - sg-4-bump
+     - ``make speed-grade-bump-range`` on sg-4's sign-off solver scripts, origins 10.368, 12.690, 17.442 and 19.818 um (``speed_grade_grid.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - not run
+     - worst 1.30% VDD, 1.20% VSS over five origins
 
 Records
 -------

@@ -95,3 +95,47 @@ now count more M8 markers (M8.W.2 8,898, M8.S.8 576 and M8.S.6 83 in that
 draw, against 21 M8.S.8 in a draw of route4), because the M8 gaps are 0.07 um.
 Four M8 to M9 vias of VSS at x = 85.26 um were left out by pdngen (PDN-0110);
 the grid check still passes.
+
+On the speed grade's layout
+---------------------------
+
+The speed grade's own layout (run ``sg-4``, the layout of release 1.1) has its
+RTL, delay cells and clock buffers on the chosen grid. Its full sign-off gave
+the drop at 15.066 um, and ``make speed-grade-bump-range`` the other origins
+from that run's solver scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - VDD
+     - VSS
+     - Worst instance (VDD, VSS)
+   * - 10.368 um
+     - 0.94%
+     - 0.94%
+     - ``g_bank[9]``, ``g_bank[15]``
+   * - 12.690 um
+     - 0.93%
+     - 0.93%
+     - ``g_bank[10]``, ``g_bank[9]``
+   * - 15.066 um (sign-off)
+     - 1.26%
+     - 1.19%
+     - ``g_bank[12]``, ``g_bank[11]``
+   * - 17.442 um
+     - 1.27%
+     - 1.20%
+     - ``g_bank[12]``, ``g_bank[11]``
+   * - 19.818 um
+     - 1.30%
+     - 1.08%
+     - ``g_bank[8]``, ``g_bank[8]``
+
+.. code-block:: text
+
+   pass drop/VDD: 1.263 % (at most 3), 8.84 mV at g_bank[12].u_bank.u_ram.u_ram (144.332, 108.768)
+   pass drop/VDD: 1.3024 % (at most 3), 9.12 mV at g_bank[8].u_bank.u_ram.u_ram (10.52, 108.768)   (origin 19.818 um)
+
+The worst over the five origins is 1.30% on VDD, at 160.3 mW. Origins between
+the analysed ones were not solved.

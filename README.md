@@ -7,7 +7,8 @@ bins episode durations into a histogram per victim, and sends an overflow event 
 bandwidth regulator when an armed count wraps. Software preloads, reads and clears the counters
 over a 64-bit configuration link. The block is implemented flat in ASAP7 at 850 MHz (SS,
 0.63 V, 100 C) with 16 `fakeram_256x64` and 4 `fakeram7_256x32` macros, full scan and clock
-gating.
+gating. A 1 GHz speed grade of the base revision (level `frangipani_pmu_1ghz`) has the same
+function, ports, pins, SRAMs and die.
 
 ![Routed layout by unit](doc/layout.png)
 
@@ -16,6 +17,49 @@ The picture shows the base revision's routed layout of release 1.0 (the same DEF
 synthesis named by number take the unit of most of their neighbours and are drawn lighter;
 repair and clock buffers stay grey. `doc/layout_clock.png` shows the same layout with only its
 clock wires, and `doc/layout_eco.png` the ECO revision by unit, its patch in black.
+`doc/layout_speed_grade.png` shows the speed grade's layout by unit (run `sg-4`).
+
+## Release 1.1
+
+Release 1.1 adds the 1 GHz speed grade. It is the base revision's function at 1,000 ps at SS
+with release 1.0's ports, pin file, 20 SRAMs and die. Its RTL replaces the bank engine, the
+configuration unit, the histogram and the event queue by files of its own
+(`speed_grade/rtl/`) with prefix adders and incrementers and late selects, chosen from route4
+timed at 1 GHz (`runs/speed_grade_triage.rst`). The 850 MHz RTL is unchanged, and the 850 MHz
+revisions still rebuild to release 1.0's DEF files. The speed grade's grid puts its M8
+straps on rails of their own net (`runs/speed_grade_grid.rst`), its SRAM write-data hold is
+met ahead of the write-data multiplexer and its early SRAM clocks are delayed to the flops'
+mean arrival.
+
+Figures of the speed grade below are from its sign-off run `sg-4` at commit `c29c2c7`, the
+layout that `make release` rebuilds for release 1.1 (`runs/release-1.1.rst`).
+
+Closed in release 1.1: the speed grade's RTL (the locked testbench passes at 1.0 ns on the RTL
+and on gate level, and its routed netlist is proved equal both to its own RTL and to the
+released RTL), layout, hand-off views with `check-handoff`, the pin file of release 1.0 (own
+check `same_pins`), the interface timing at both budget splits (`doc/integration.rst`), and
+every sign-off check of the speed grade but one. The stages of the flow are now redone when
+the content of an input changes, not its date (`flow/stage_inputs.py`).
+
+Open in release 1.1:
+
+- The speed grade's mutants: 25 of 30 caught, under the bar of 85%, so its sign-off ends
+  `SIGNOFF OPEN` and `signoff/pending` lists the item. Three survivors sit in the speed
+  grade's new logic: a FIFO count bit that only a push into a full FIFO could set, which the
+  bank's credits forbid, a histogram sum carry past bit 16 and a configuration counter's
+  carry into its upper half, which the locked cases never reach. The testbench and cases are
+  locked for this level, so no test was added.
+- The speed grade's hold is +4.5 ps at FF, from `scan_in[1]` to a scan flop's SI in `func`.
+  A flat top timed 4 to 6 ps worse than the block alone on other designs, so the top should
+  check this input.
+- Of the 1,024 bank SRAM `wd_in` pins, 2 still carry a hold buffer and 7 a setup buffer after
+  the multiplexer (`runs/merge_loop.rst`).
+- The equivalence proofs run with registers free, not paired one to one, because synthesis
+  drops an unread register bit of the released port unit.
+- The 850 MHz revisions keep release 1.0's grid, whose M8 straps are mostly off their rails
+  (894 um of VDD M8 of about 12,700 planned); their drop figures were measured on it.
+- The content records of the stages cover the files that each rule names, not the kit's
+  files or `tools/tools.mk`.
 
 ## Release 1.0
 
@@ -55,37 +99,40 @@ Open in release 1.0 are the known weaknesses below; none of them is a failed che
 - The merge loop's history starts at route4's own placement: place-1's RTL is in no commit and
   could not be rebuilt. The global route stage of that history was timed by the router.
 - Two of 30 mutants survive, and no legal test reaches them (`tb/README.rst`).
-- The make rules rebuild a stage when its inputs' dates change, not their content.
+- The make rules rebuild a stage when its inputs' dates change, not their content (closed in
+  release 1.1).
 
 ## Targets and results
 
 Figures are from release 1.0 (`runs/release-1.0.rst`, commit `f06999b`) unless the Run column
-names another run. The base revision's rows are its sign-off run `release-1.0`; rows marked
-ECO are the ECO revision's. The own checks ran in the same release.
+names another run. The last column holds the speed grade's figures from its sign-off run
+`sg-4` at commit `c29c2c7`, against the locked limits of `frangipani_pmu_1ghz` (1.0 ns, the
+same outline, SRAM power scaled to 1 GHz), with own checks of the same layout. The base
+revision's rows are its sign-off run `release-1.0`; rows marked ECO are the ECO revision's. The own checks ran in the same release.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.0` bench `workload` | met |
-| Record to event latency | at most 10 cycles | 9 | `release-1.0` bench `latency` | met |
-| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `release-1.0` | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `release-1.0` | met |
-| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `release-1.0` | met |
-| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `release-1.0` | met |
-| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.0` | met (6 entries) |
-| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.0` | met |
-| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.0` | met |
-| Die area | at most 42,700 um2 | 42,463 um2 | `release-1.0` | met |
-| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `release-1.0` | met |
-| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `release-1.0` | met (estimate) |
-| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn |
-| Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.0` | met |
-| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.0` | met |
-| Power at the workload | reported | 136.6 mW (TT) | `release-1.0` | recorded |
-| ECO: event order | matches the changed reference model | 11 of 11 runs | ECO `release-1.0` bench | met |
-| ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.0` | met |
-| ECO: flops added | at most 6 | 4 | ECO `release-1.0` | met |
-| ECO: gates | about 100 | 182 patch gates and 3 inverters | ECO `release-1.0` (`eco_patch.rpt`) | larger than asked |
-| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | ECO `release-1.0` | met |
+| Target | Limit | Measured | Run | State | Speed grade (`sg-4`) |
+|---|---|---|---|---|---|
+| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.0` bench `workload` | met | 8,000 |
+| Record to event latency | at most 10 cycles | 9 | `release-1.0` bench `latency` | met | 9 |
+| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `release-1.0` | met | +64.1 ps at 1.0 ns |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `release-1.0` | met | +4.5 ps worst (FF) |
+| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `release-1.0` | met | setup +7.50 ns, hold +4.5 ps |
+| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `release-1.0` | met | 19.9 ps (limit 50 ps) |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.0` | met (6 entries) | 55,039 after synthesis, 65,148 placed |
+| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.0` | met | 1.0% |
+| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.0` | met | 53.9% at placement (own check), 55.1% routed, same core |
+| Die area | at most 42,700 um2 | 42,463 um2 | `release-1.0` | met | 42,463 um2 |
+| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `release-1.0` | met | 0 router violations, 0 opens, 0 shorts |
+| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `release-1.0` | met (estimate) | 1.26% VDD, 1.19% VSS; 1.30% worst over five bump origins |
+| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn | 0 markers beyond them in the default draw |
+| Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.0` | met | pass |
+| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.0` | met | 99.7% lines, 99.2% branches, mutants 25 of 30 (open) |
+| Power at the workload | reported | 136.6 mW (TT) | `release-1.0` | recorded | 160.3 mW (TT) |
+| ECO: event order | matches the changed reference model | 11 of 11 runs | ECO `release-1.0` bench | met | not applicable |
+| ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.0` | met | not applicable |
+| ECO: flops added | at most 6 | 4 | ECO `release-1.0` | met | not applicable |
+| ECO: gates | about 100 | 182 patch gates and 3 inverters | ECO `release-1.0` (`eco_patch.rpt`) | larger than asked | not applicable |
+| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | ECO `release-1.0` | met | not applicable |
 
 The block is placed so that a column of the SoC's supply bumps lies 10.368 to 19.818 um east
 of its west edge, modulo 20 um (15.066 um in the sign-off runs); `doc/integration.rst` gives
@@ -98,13 +145,18 @@ The test command is
     make ci
 
 It checks that the generated test cases are current, runs the reference model's unit tests,
-runs the sign-off command's lock, design, bench, coverage and mutant checks, and runs the flow
-through placement with the floorplan check, the early sign-off and the equivalence check. It
-took about 6 minutes on 4 cores at commit `f06999b`.
+runs the sign-off command's lock, design, bench, coverage and mutant checks on the base
+revision and on the speed grade (whose mutants are an open item, so that run ends `SIGNOFF
+OPEN`), tests the records that decide when a stage is redone, and runs the flow through
+placement with the floorplan check, the early sign-off and the equivalence check. It took 12
+minutes in a clean clone with an empty HOME at commit `c29c2c7`, beside a release build on the
+same machine.
 
-`make release` runs the whole release from a clean clone with an empty build folder (about
-80 minutes) and writes `runs/release-1.0.rst`. `make signoff` rebuilds the layout to GDS and
-runs both revisions' sign-off, the own checks and the routed equivalence checks. Other targets:
+`make release RELEASE=1.1` runs the whole release from a clean clone with an empty build
+folder, all three levels with their sign-off runs side by side, and writes
+`runs/release-1.1.rst`. `make signoff` rebuilds the layout to GDS and runs both 850 MHz
+revisions' sign-off, the own checks and the routed equivalence checks, and `make
+speed-grade-signoff` does the same for the speed grade. Other targets:
 
 | Target | Does |
 |---|---|
