@@ -178,6 +178,14 @@ estimate.
      - 0
      - 0 (router)
      - 65,148 cells
+   * - release-1.1
+     - ``make release RELEASE=1.1`` at commit ``c29c2c7`` from a clean clone: the 850 MHz DEF files equal release 1.0's by SHA-256, the speed grade's equals sg-4's; base and ECO ``SIGNOFF PASS`` with ``--release``; the speed grade ``SIGNOFF FAIL`` on mutants alone (25 of 30); every other step passed (``release-1.1.rst``)
+     - +58.8 ps (850 MHz), +64.1 ps (speed grade)
+     - 0
+     - +15.6 ps, +4.5 ps (FF)
+     - 0
+     - 0 (router), 0 beyond stock rules (deck)
+     - speed grade 65,148 cells, 55.1% routed
    * - sg-4-bump
      - ``make speed-grade-bump-range`` on sg-4's sign-off solver scripts, origins 10.368, 12.690, 17.442 and 19.818 um (``speed_grade_grid.rst``)
      - not timed
@@ -218,6 +226,9 @@ Records
 - ``drc_windows.rst``: five DRC draws on each revision, and the windows that
   they covered, with ``drc_windows.txt``.
 - ``release-1.0.rst``: the record of release 1.0, written by ``make release``.
+- ``release-1.1.rst``: the record of release 1.1, all three levels.
+- ``speed_grade_signoff.txt``: the verdict lines and own checks of the speed
+  grade's recorded sign-off (run sg-4).
 - ``speed_grade_triage.rst``: route-4 timed at 1 GHz, every endpoint under
   +200 ps by loop, and its drop at 1 GHz power at five bump origins.
 - ``speed_grade_grid.rst``: why route4's M8 straps were mostly missing, and

@@ -31,8 +31,14 @@ straps on rails of their own net (`runs/speed_grade_grid.rst`), its SRAM write-d
 met ahead of the write-data multiplexer and its early SRAM clocks are delayed to the flops'
 mean arrival.
 
-Figures of the speed grade below are from its sign-off run `sg-4` at commit `c29c2c7`, the
-layout that `make release` rebuilds for release 1.1 (`runs/release-1.1.rst`).
+Release 1.1 is commit `c29c2c7`. `make release` ran from a clean clone with an empty build
+folder in 65 minutes (`runs/release-1.1.rst`). The base and ECO revisions came out as release
+1.0's DEF files (SHA-256 sums) and ended `SIGNOFF PASS` with `--release`, as before. The speed
+grade came out as the layout of its recorded sign-off run `sg-4`, and its `--release` run
+ended `SIGNOFF FAIL` on the mutant bar alone (25 of 30 caught, at least 85% asked), with every
+other check passed. Every other step of the release passed, the own checks and equivalence
+checks of all three levels included. The speed grade's figures below are from `sg-4` and equal
+those of the release run.
 
 Closed in release 1.1: the speed grade's RTL (the locked testbench passes at 1.0 ns on the RTL
 and on gate level, and its routed netlist is proved equal both to its own RTL and to the
