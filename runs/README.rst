@@ -186,6 +186,14 @@ estimate.
      - 0
      - 0 (router), 0 beyond stock rules (deck)
      - speed grade 65,148 cells, 55.1% routed
+   * - sg-4-drc
+     - ``make speed-grade-drc-draws`` (``signoff run --only drc`` with seeds 13, 17 and 19) on sg-4's GDS, and ``make speed-grade-drc-windows`` (``speed_grade_grid.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules in each draw, 202 of 462 windows with the default draw
+     - 
    * - sg-4-bump
      - ``make speed-grade-bump-range`` on sg-4's sign-off solver scripts, origins 10.368, 12.690, 17.442 and 19.818 um (``speed_grade_grid.rst``)
      - not timed

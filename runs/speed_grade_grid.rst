@@ -90,9 +90,10 @@ The M9 straps and the feed points are unchanged, and ``flow/power_sources.py
 
 On the chosen grid, ``signoff --only grid,routing,drc`` passed: the grid is in
 one piece, routing has 0 shorts and 0 opens, and the DRC draw (93 of 462
-windows) found nothing beyond the rules that stock blocks break. Those rules
-now count more M8 markers (M8.W.2 8,898, M8.S.8 576 and M8.S.6 83 in that
-draw, against 21 M8.S.8 in a draw of route4), because the M8 gaps are 0.07 um.
+windows) found nothing beyond the rules that stock blocks break. Among those
+rules, M8.S.8 and M8.S.6 count more markers than on route4 (576 to 834 and 65
+to 83 a draw, against 9 to 55 and 0 to 2), because the M8 gaps are 0.07 um;
+M8.W.2 counts about the same (8,800 to 9,126 against 10,833 to 11,392).
 Four M8 to M9 vias of VSS at x = 85.26 um were left out by pdngen (PDN-0110);
 the grid check still passes.
 
@@ -139,3 +140,13 @@ from that run's solver scripts:
 
 The worst over the five origins is 1.30% on VDD, at 160.3 mW. Origins between
 the analysed ones were not solved.
+
+DRC draws of the speed grade
+----------------------------
+
+``make speed-grade-drc-draws`` drew seeds 13, 17 and 19 on sg-4's GDS beside
+its full sign-off's own draw. All four passed with 0 markers beyond the stock
+rules, and together they covered 202 of the die's 462 windows. The 260 windows
+never drawn, mostly over the SRAMs and at the die's ends, are listed as
+unchecked in ``runs/speed_grade_drc_windows.txt`` (``make
+speed-grade-drc-windows``).

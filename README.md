@@ -66,6 +66,11 @@ Open in release 1.1:
   (894 um of VDD M8 of about 12,700 planned); their drop figures were measured on it.
 - The content records of the stages cover the files that each rule names, not the kit's
   files or `tools/tools.mk`.
+- The speed grade's DRC is sampled like the other revisions': four draws covered 202 of the
+  462 windows, and 260 were never checked (`runs/speed_grade_drc_windows.txt`). Its drop and
+  SRAM timing are estimates on the same grounds as release 1.0's, and its drop was solved at
+  five bump origins only (worst 1.30%).
+- The interface timing tables of the speed grade carry the approximations of release 1.0's.
 
 ## Release 1.0
 
@@ -130,7 +135,7 @@ revision's rows are its sign-off run `release-1.0`; rows marked ECO are the ECO 
 | Die area | at most 42,700 um2 | 42,463 um2 | `release-1.0` | met | 42,463 um2 |
 | Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `release-1.0` | met | 0 router violations, 0 opens, 0 shorts |
 | Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `release-1.0` | met (estimate) | 1.26% VDD, 1.19% VSS; 1.30% worst over five bump origins |
-| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn | 0 markers beyond them in the default draw |
+| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn | 0 markers beyond them in each of 4 draws, 202 of 462 windows (`runs/speed_grade_drc_windows.txt`) |
 | Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.0` | met | pass |
 | Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.0` | met | 99.7% lines, 99.2% branches, mutants 25 of 30 (open) |
 | Power at the workload | reported | 136.6 mW (TT) | `release-1.0` | recorded | 160.3 mW (TT) |
