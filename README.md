@@ -56,8 +56,8 @@ Open in release 1.1:
   carry into its upper half, which the locked cases never reach. The testbench and cases are
   locked for this level, so no test was added.
 - The speed grade's hold is +4.5 ps at FF, from `scan_in[1]` to a scan flop's SI in `func`.
-  A flat top timed 4 to 6 ps worse than the block alone on other designs, so the top should
-  check this input.
+  Flat timing at the top can read a block's hold a few ps worse than the block's own views,
+  so the top should time this input flat.
 - Of the 1,024 bank SRAM `wd_in` pins, 2 still carry a hold buffer and 7 a setup buffer after
   the multiplexer (`runs/merge_loop.rst`).
 - The equivalence proofs run with registers free, not paired one to one, because synthesis
