@@ -139,7 +139,7 @@ estimate.
      - not drawn
      - drop 2.97% VDD at 17.442 um
    * - sg-0
-     - the speed grade with the released RTL, ``make speed-grade-gds`` to GDS, and ``signoff run signoff/frangipani_pmu_1ghz.toml --only slack,electrical,clocks``: slack and electrical pass
+     - the speed grade with the released RTL and the flow of commit ``904da04`` without its SRAM hold step, ``make speed-grade-gds`` to GDS, and ``signoff run signoff/frangipani_pmu_1ghz.toml --only slack,electrical,clocks``: slack and electrical pass
      - +41.7 ps (flow, final)
      - 0
      - +15.6 ps (flow)
@@ -235,6 +235,8 @@ Records
   they covered, with ``drc_windows.txt``.
 - ``release-1.0.rst``: the record of release 1.0, written by ``make release``.
 - ``release-1.1.rst``: the record of release 1.1, all three levels.
+- ``speed_grade_closure.rst``: runs sg-0 to sg-4, from the released RTL at
+  1 GHz to the hold on the short legs and the SRAM clocks.
 - ``speed_grade_signoff.txt``: the verdict lines and own checks of the speed
   grade's recorded sign-off (run sg-4).
 - ``speed_grade_triage.rst``: route-4 timed at 1 GHz, every endpoint under
