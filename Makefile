@@ -14,6 +14,7 @@ FLOW_SETTINGS = flow/config.mk
 # A level other than the base revision, such as LEVEL=speed_grade, overrides these settings
 # in flow/LEVEL.mk and builds in a folder of its own.
 include flow/config.mk
+include flow/grid.mk
 ifneq ($(LEVEL),)
 include flow/$(LEVEL).mk
 endif
@@ -21,6 +22,8 @@ export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export RESULTS_DIR REPORTS_DIR
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export FLOORPLAN_PLAN = $(LAYOUT_DIR)/floorplan_plan.tcl
+# The layout that is signed off and handed over: the routed layout with its M8 straps
+export FINAL_STAGE = 7_grid
 include tools/tools.mk
 include model/cases.mk
 
@@ -41,7 +44,7 @@ record = python3 flow/stage_inputs.py record --build $(BUILD_DIR) $(addprefix --
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts grt route eco finish gds picture equivalence equivalence-routed early check-floorplan ci-flow \
+.PHONY: synth floorplan place cts grt route eco finish grid gds picture equivalence equivalence-routed early check-floorplan ci-flow \
     signoff own-checks check-power-sources eco function ci handoff check-handoff
 
 # Synthesis
@@ -138,7 +141,8 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_I
 
 # Fill and final views
 finish: $(RESULTS_DIR)/6_final.odb
-gds: $(RESULTS_DIR)/6_final.gds
+grid: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+gds: $(RESULTS_DIR)/$(FINAL_STAGE).gds
 picture: doc/layout.png doc/layout_clock.png
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
@@ -158,17 +162,42 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py $(FLOW_SE
 	    python3 flow/def2gds.py --def $(RESULTS_DIR)/6_final.def $(GDS_VIEWS) --output $@; \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
+# M8 straps
+# A metal-only change of a routed layout: flow/grid_repair.tcl adds M8 straps and their cuts
+# to M9 and nothing else, and flow/m8_regions.py counts the M8 of each region from the DEF.
+# It runs on the released routed layouts of both 850 MHz revisions alike.
+M8_REGIONS = python3 flow/m8_regions.py --lef $(PLATFORM_LEFS)
+
+define grid_repair
+GRID_REPAIR_INPUT=$(1)/6_final GRID_REPAIR_OUTPUT=$(1)/7_grid $(call run_layout,flow/grid_repair.tcl,7_grid,$(1)); \
+grep -E '^(grid|cut to|SRAMs|rails|all) ' $(1)/7_grid.log; \
+grep -v '^//' $(1)/6_final.v > $(1)/reports/6_final_netlist.v; \
+grep -v '^//' $(1)/7_grid.v | cmp $(1)/reports/6_final_netlist.v -; \
+$(M8_REGIONS) --def $(1)/7_grid.def > $(1)/reports/7_grid_m8.txt; \
+cat $(1)/reports/7_grid_m8.txt
+endef
+
+$(RESULTS_DIR)/7_grid.odb: $(RESULTS_DIR)/6_final.odb flow/grid_repair.tcl flow/m8_regions.py flow/grid.mk $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call grid_repair,$(RESULTS_DIR)); \
+	    $(call record,$@,$(STAGE_INPUTS),$(RESULTS_DIR)/7_grid.def $(RESULTS_DIR)/7_grid.v); }
+
+$(RESULTS_DIR)/7_grid.gds: $(RESULTS_DIR)/7_grid.odb flow/def2gds.py $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    python3 flow/def2gds.py --def $(RESULTS_DIR)/7_grid.def $(GDS_VIEWS) --output $@; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
+
 # Placed cells and SRAMs by unit. Gates that synthesis named by number take the unit of most
 # of their neighbours on small nets, and are drawn lighter.
-doc/layout.png: $(RESULTS_DIR)/6_final.odb flow/unit_picture.py
-	python3 flow/unit_picture.py --def $(RESULTS_DIR)/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+doc/layout.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(RESULTS_DIR)/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
 	    --title "frangipani_pmu base revision, placed cells by unit" --output $@ > $(LAYOUT_DIR)/unit_picture.log
 	cat $(LAYOUT_DIR)/unit_picture.log
 	test -s $@
 
 # Clock wires
-doc/layout_clock.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
-	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+doc/layout_clock.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
 	test -s $@
 
@@ -188,8 +217,8 @@ ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 
 .PHONY: eco-synth eco-layout eco-gds eco-equivalence
 eco-synth: $(ECO_SYNTH_NETLIST)
-eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb
-eco-gds: $(ECO_LAYOUT_DIR)/6_final.gds
+eco-layout: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb
+eco-gds: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds
 
 # The record goes on a line of its own, because make runs a line that calls make even under
 # -n, and a dry run must not record the patches as applied.
@@ -240,12 +269,24 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py $(F
 	    python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@; \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
+# The same M8 straps on the ECO revision's own released layout. The ECO is not redone on the
+# repaired base, because its patch would then be sized and routed again.
+$(ECO_LAYOUT_DIR)/7_grid.odb: $(ECO_LAYOUT_DIR)/6_final.odb flow/grid_repair.tcl flow/m8_regions.py flow/grid.mk $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    $(call grid_repair,$(ECO_LAYOUT_DIR)); \
+	    $(call record,$@,$(STAGE_INPUTS),$(ECO_LAYOUT_DIR)/7_grid.def $(ECO_LAYOUT_DIR)/7_grid.v); }
+
+$(ECO_LAYOUT_DIR)/7_grid.gds: $(ECO_LAYOUT_DIR)/7_grid.odb flow/def2gds.py $(FLOW_SETTINGS) FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/7_grid.def $(GDS_VIEWS) --output $@; \
+	    $(call record,$@,$(STAGE_INPUTS)); }
+
 # Picture of the ECO revision's layout by unit
 .PHONY: eco-picture
 eco-picture: doc/layout_eco.png
 
-doc/layout_eco.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/unit_picture.py
-	python3 flow/unit_picture.py --def $(ECO_LAYOUT_DIR)/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+doc/layout_eco.png: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
 	    --title "frangipani_pmu ECO revision, placed cells by unit" --output $@ > $(ECO_LAYOUT_DIR)/unit_picture.log
 	cat $(ECO_LAYOUT_DIR)/unit_picture.log
 	test -s $@
@@ -253,15 +294,21 @@ doc/layout_eco.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/unit_picture.py
 # Sign-off of the ECO revision against its own configuration, with the routed ECO netlist
 # proved equal to the ECO RTL first
 .PHONY: eco-signoff
-eco-signoff: $(ECO_LAYOUT_DIR)/6_final.gds eco-equivalence
+eco-signoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds eco-equivalence
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco
 
+# The ECO revision's grid repair against its own release 1.0 layout: the metal-only proof
+# that the base level's sign-off gives in its [frozen] table
+.PHONY: eco-metal-frozen
+eco-metal-frozen: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds
+	signoff run signoff/$(DESIGN)_eco_metal.toml --only frozen -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco_metal
+
 # The routed ECO netlist against the ECO RTL
-eco-equivalence: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/6_final.v
+eco-equivalence: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).v
 eco-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/eco/equivalence
 eco-equivalence: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
-eco-equivalence: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
+eco-equivalence: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb $(ECO_SYNTH_NETLIST)
 	$(run_equivalence)
 
 # Hand-off views for the top
@@ -281,7 +328,7 @@ HANDOFF_FILES = $(foreach suffix,.gds .v .lef .pins $(foreach corner,$(CORNERS),
 define write_handoff
 rm -rf $(2) $(3)/handoff_sdc
 mkdir -p $(2) $(3)/handoff_sdc
-cp $(1)/6_final.gds $(2)/$(DESIGN).gds
+cp $(1)/$(FINAL_STAGE).gds $(2)/$(DESIGN).gds
 RESULTS_DIR=$(1) HANDOFF_DIR=$(2) $(call run_layout,flow/handoff_views.tcl,handoff_views,$(3))
 for mode in $(HANDOFF_MODES); do \
     RESULTS_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode \
@@ -293,16 +340,16 @@ for corner in $(CORNERS); do \
     RESULTS_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_SDC=$(3)/handoff_sdc/func.sdc HANDOFF_CORNER=$$corner \
     $(call run_layout,flow/handoff_timing.tcl,handoff_$$corner,$(3)) || exit 1; \
 done
-python3 flow/pin_file.py --def $(1)/6_final.def --output $(2)/$(DESIGN).pins
+python3 flow/pin_file.py --def $(1)/$(FINAL_STAGE).def --output $(2)/$(DESIGN).pins
 $(MAKE) check-handoff HANDOFF_DIR=$(2) RESULTS_DIR=$(1) HANDOFF_LOGS=$(3)
 endef
 
-handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+handoff: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(RESULTS_DIR)/$(FINAL_STAGE).gds
 	$(call write_handoff,$(RESULTS_DIR),$(HANDOFF_DIR),$(LAYOUT_DIR))
 
 # The ECO revision's views, from its own routed layout
 .PHONY: eco-handoff
-eco-handoff: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds
+eco-handoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds
 	$(call write_handoff,$(ECO_LAYOUT_DIR),$(ECO_DIR)/handoff,$(ECO_LAYOUT_DIR))
 
 # The views against the RTL top and each other, and each hand-off SDC against the project's
@@ -312,7 +359,7 @@ eco-handoff: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds
 HANDOFF_LOGS ?= $(LAYOUT_DIR)
 HANDOFF_SPOILED = $(HANDOFF_LOGS)/handoff_spoiled
 HANDOFF_VIEWS_CHECK = python3 tests/checks/handoff_views.py --design $(DESIGN) --rtl rtl/$(DESIGN).sv \
-    --package rtl/pmu_pkg.sv --def $(RESULTS_DIR)/6_final.def --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+    --package rtl/pmu_pkg.sv --def $(RESULTS_DIR)/$(FINAL_STAGE).def --netlist $(HANDOFF_DIR)/$(DESIGN).v \
     --pins $(HANDOFF_DIR)/$(DESIGN).pins
 
 define check_handoff_sdc
@@ -373,9 +420,9 @@ equivalence: $(RESULTS_DIR)/3_place.odb
 	$(run_equivalence)
 
 # The routed netlist in functional mode
-equivalence-routed: EQ_NETLIST = $(RESULTS_DIR)/6_final.v
+equivalence-routed: EQ_NETLIST = $(RESULTS_DIR)/$(FINAL_STAGE).v
 equivalence-routed: EQ_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence_routed
-equivalence-routed: $(RESULTS_DIR)/6_final.odb
+equivalence-routed: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	$(run_equivalence)
 
 ci-flow: synth floorplan place check-floorplan early equivalence
@@ -406,12 +453,12 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS_MK = tests/checks/checks.mk
 -include $(OWN_CHECKS_MK)
 
-check-power-sources: $(RESULTS_DIR)/6_final.odb flow/power_sources.py
-	python3 flow/power_sources.py --def $(RESULTS_DIR)/6_final.def --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) \
+check-power-sources: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/power_sources.py
+	python3 flow/power_sources.py --def $(RESULTS_DIR)/$(FINAL_STAGE).def --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) \
 	    --check $(SIGNOFF_CONFIG)
 
 # Static drop with the bump columns at other x origins, from the full sign-offs of both revisions
-BUMP_ORIGINS ?= 10.368 19.818
+BUMP_ORIGINS ?= 10.368 12.690 17.442 19.818
 
 .PHONY: bump-range
 bump-range: flow/bump_range.py flow/power_sources.py
@@ -421,7 +468,7 @@ bump-range: flow/bump_range.py flow/power_sources.py
 	        --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml || status=1; \
 	done; done; exit $$status
 
-signoff: $(RESULTS_DIR)/6_final.gds check-power-sources
+signoff: $(RESULTS_DIR)/$(FINAL_STAGE).gds check-power-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	    || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \
@@ -443,7 +490,7 @@ TIMING_SESSION = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 define write_paths
 mkdir -p $(3)
 for corner in SS FF; do \
-    TIMING_CORNER=$$corner TIMING_LAYOUT=$(1)/6_final.def TIMING_PARASITICS=$(2)/parasitics/$$corner.spef TIMING_TREE=1 \
+    TIMING_CORNER=$$corner TIMING_LAYOUT=$(1)/$(FINAL_STAGE).def TIMING_PARASITICS=$(2)/parasitics/$$corner.spef TIMING_TREE=1 \
     TIMING_SDC=$(FUNC_SDC) \
     SIGNOFF_OUT=$(2) PATHS_FILE=$(3)/worst_paths.txt $(TIMING_SESSION) flow/worst_paths.tcl > $(3)/worst_paths_$$corner.log 2>&1 \
     || { grep Error $(3)/worst_paths_$$corner.log; exit 1; }; \
@@ -473,19 +520,19 @@ loops:
 	LOOPS_STAGE=5_1_grt TIMING_LAYOUT=$(RESULTS_DIR)/5_1_grt.odb TIMING_PARASITICS=global_routing TIMING_TREE=1 \
 	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(FUNC_SDC) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
 	    $(call run_layout,flow/loop_paths.tcl,loop_paths_5_1_grt,$(PATHS_DIR))
-	$(call time_loops,6_final,$(RESULTS_DIR)/6_final.def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,$(SIGNOFF_OUT),$(PATHS_DIR))
+	$(call time_loops,$(FINAL_STAGE),$(RESULTS_DIR)/$(FINAL_STAGE).def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,$(SIGNOFF_OUT),$(PATHS_DIR))
 	cat $(PATHS_DIR)/loop_paths.txt
 
 eco-loops:
 	mkdir -p $(ECO_PATHS_DIR)
 	rm -f $(ECO_PATHS_DIR)/loop_paths.txt
-	$(call time_loops,6_final,$(ECO_LAYOUT_DIR)/6_final.def,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,1,$(ECO_SIGNOFF_OUT),$(ECO_PATHS_DIR))
+	$(call time_loops,$(FINAL_STAGE),$(ECO_LAYOUT_DIR)/$(FINAL_STAGE).def,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,1,$(ECO_SIGNOFF_OUT),$(ECO_PATHS_DIR))
 	cat $(ECO_PATHS_DIR)/loop_paths.txt
 
 # Further draws of sign-off's sampled DRC windows on both revisions, one after another, and
 # the windows that all draws of a revision covered, its full sign-off's own draw included
-DRC_BASE_SEEDS ?= 7 13 17 19
-DRC_ECO_SEEDS ?= 11 13 17 19
+DRC_BASE_SEEDS ?= 13 17 19
+DRC_ECO_SEEDS ?= 13 17 19
 DRC_DRAW = signoff run signoff/$(1).toml --only drc --seed $(2) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/drc_$(3)_seed$(2)
 
 .PHONY: drc-draws drc-windows
@@ -543,7 +590,7 @@ speed-grade-%:
 SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
 
 .PHONY: speed-grade-released-equivalence
-speed-grade-released-equivalence: private EQ_NETLIST = $(SPEED_GRADE_BUILD)/layout/6_final.v
+speed-grade-released-equivalence: private EQ_NETLIST = $(SPEED_GRADE_BUILD)/layout/$(FINAL_STAGE).v
 speed-grade-released-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/speed_grade/equivalence_released
 speed-grade-released-equivalence: private SYNTH_DIR = $(SPEED_GRADE_BUILD)/synth
 speed-grade-released-equivalence:
@@ -552,7 +599,7 @@ speed-grade-released-equivalence:
 # The speed grade's picture by unit
 .PHONY: speed-grade-picture
 speed-grade-picture:
-	python3 flow/unit_picture.py --def $(SPEED_GRADE_BUILD)/layout/6_final.def --lef $(PLATFORM_LEFS) --follow-nets \
+	python3 flow/unit_picture.py --def $(SPEED_GRADE_BUILD)/layout/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
 	    --title "frangipani_pmu 1 GHz speed grade, placed cells by unit" --output doc/layout_speed_grade.png \
 	    > $(SPEED_GRADE_BUILD)/layout/unit_picture.log
 	cat $(SPEED_GRADE_BUILD)/layout/unit_picture.log

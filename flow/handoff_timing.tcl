@@ -5,7 +5,7 @@
 set corner $::env(HANDOFF_CORNER)
 set ::env(CORNERS) $corner
 source flow/libraries.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(FINAL_STAGE).odb
 set handoff_dir $::env(HANDOFF_DIR)
 set design [[ord::get_db_block] getName]
 

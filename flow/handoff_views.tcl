@@ -1,7 +1,7 @@
 # Abstract, netlist and parasitics of the routed block for the top
 
 source flow/libraries.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(FINAL_STAGE).odb
 set handoff_dir $::env(HANDOFF_DIR)
 set design [[ord::get_db_block] getName]
 

@@ -15,6 +15,13 @@ export CORE_HEIGHT = 127.44
 export PDN_M8_OFFSET = 0.27
 export PDN_M8_WIDTH = 0.2
 export PDN_M8_PITCH = 0.54
+# Straps added after routing on the same rails and width, where pdngen dropped the pieces
+# that crossed an SRAM tier, and over the SRAMs on every second M4 pin of their net
+export GRID_REPAIR_WIDTH = 0.2
+export GRID_REPAIR_PITCH_ROWS = 2
+export GRID_REPAIR_SRAM_PIN_STEP = 2
+# The straps of the two nets stand 0.07 um apart here, so that is their clearance.
+export GRID_REPAIR_CLEARANCE = 0.07
 
 # Clock tree
 # SRAM clocks within 25 ps of the flops' mean arrival (flow/sram_clocks.tcl)

@@ -7,8 +7,17 @@ build = "build"
 
 [files]
 synth = "$build/synth/frangipani_pmu.v"
-def = "$build/layout/6_final.def"
-gds = "$build/layout/6_final.gds"
+def = "$build/layout/7_grid.def"
+gds = "$build/layout/7_grid.gds"
+
+# Against release 1.0's routed layout
+# The M8 straps and their cuts to M9 are a metal-only change: cells, clock tree, pins and
+# every layer up to V7 stay as released.
+[frozen]
+start = "$build/layout/6_final.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
+reason = "the grid repair adds M8 straps and their cuts to M9 to the released layout, and nothing else"
 
 [[mode]]
 name = "func"

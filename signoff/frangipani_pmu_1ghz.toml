@@ -8,8 +8,15 @@ build = "build/speed_grade"
 
 [files]
 synth = "$build/synth/frangipani_pmu.v"
-def = "$build/layout/6_final.def"
-gds = "$build/layout/6_final.gds"
+def = "$build/layout/7_grid.def"
+gds = "$build/layout/7_grid.gds"
+
+# Against the routed layout before the M8 straps of the grid repair
+[frozen]
+start = "$build/layout/6_final.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
+reason = "the grid repair adds M8 straps and their cuts to M9 to the routed layout, and nothing else"
 
 [[mode]]
 name = "func"

@@ -9,10 +9,10 @@ build = "build"
 # synthesized whole as the reference of equiv
 [files]
 synth = "$build/eco/synth/frangipani_pmu.v"
-def = "$build/eco/layout/6_final.def"
-gds = "$build/eco/layout/6_final.gds"
+def = "$build/eco/layout/7_grid.def"
+gds = "$build/eco/layout/7_grid.gds"
 
-# Against the routed base
+# Against the routed base of release 1.0, on which the patch was made
 # The patch only adds cells: no cell of the base moves and the clock tree gains nothing but
 # the new flops on the pointer's own leaf.
 [frozen]

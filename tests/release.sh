@@ -36,10 +36,12 @@ step() {
 }
 
 # Layouts
-# The 850 MHz revisions must come out as release 1.0's layouts.
+# The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
+# repair. The sums name the files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
-step layouts-1.0 bash -c "cd $build && sha256sum -c $PWD/runs/release-1.0_layouts.sha256"
+step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
+step eco-metal-frozen make --no-print-directory eco-metal-frozen
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 
 # Sign-off

@@ -3,13 +3,13 @@
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 OPENROAD ?= openroad
-FINAL_DEF = $(RESULTS_DIR)/6_final.def
+FINAL_DEF = $(RESULTS_DIR)/$(FINAL_STAGE).def
 FINAL_SPEF = $(RESULTS_DIR)/6_final.spef
 SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
 # The final layout where it exists, else the placed one. Expanded by the shell, so that a
 # layout made earlier in the same make run is seen.
-CHECK_NETLIST = $$(test -f $(RESULTS_DIR)/6_final.v && echo $(RESULTS_DIR)/6_final.v || echo $(RESULTS_DIR)/3_place.v)
+CHECK_NETLIST = $$(test -f $(RESULTS_DIR)/$(FINAL_STAGE).v && echo $(RESULTS_DIR)/$(FINAL_STAGE).v || echo $(RESULTS_DIR)/3_place.v)
 CHECK_DEF = $$(test -f $(FINAL_DEF) && echo $(FINAL_DEF) || echo $(RESULTS_DIR)/3_place.def)
 
 .PHONY: own-checks own-check-utilization own-check-pins own-check-slvt own-check-outputs \

@@ -1,7 +1,7 @@
 # Slack of a hand-off SDC against the project's constraints of its mode, at the slow corner
 
 source flow/libraries.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$::env(FINAL_STAGE).odb
 set design [[ord::get_db_block] getName]
 set mode $::env(CHECK_MODE)
 set handoff_sdc $::env(CHECK_SDC)
