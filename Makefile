@@ -143,7 +143,7 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_I
 finish: $(RESULTS_DIR)/6_final.odb
 grid: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 gds: $(RESULTS_DIR)/$(FINAL_STAGE).gds
-picture: doc/layout.png doc/layout_clock.png
+picture: doc/layout.png doc/layout_clock.png doc/layout_grid.png
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_3_eco.odb flow/finish.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
@@ -199,6 +199,12 @@ doc/layout.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
 doc/layout_clock.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	PICTURE_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/picture.log; false)
+	test -s $@
+
+# M8 of the supply nets
+doc/layout_grid.png: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/grid_picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def PICTURE_FILE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/grid_picture.tcl > $(LAYOUT_DIR)/grid_picture.log 2>&1 || (tail -5 $(LAYOUT_DIR)/grid_picture.log; false)
 	test -s $@
 
 # ECO revision layout

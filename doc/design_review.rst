@@ -232,3 +232,55 @@ row gives the finding, the change it led to and the run that answers it.
        (``flow/sram_hold.tcl``), so the forward has no hold buffer.
      - the forward's routed worst path at SS and the SRAM's worst hold at FF of the speed
        grade (``runs/merge_loop.rst``)
+
+Review of the grid repair plan
+==============================
+
+The plan's section on repairing the 850 MHz grid was reviewed against the flow's grid
+script, the grid records of route4 and the speed grade, and the DRC deck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - GR-1
+     - With the offset corrected, each net keeps about 7,100 of 12,700 um of M8, nearly all
+       of it in the strip south of the SRAMs. Straps across the tiers meet the other net's
+       stacks over the SRAMs and lose their channel pieces too, so the channels and the SRAMs
+       stay fed from M9 alone.
+     - high
+     - M8 is drawn by region after routing (``flow/grid_repair.tcl``): on rails of its own
+       net in the strip and in each channel, and over an SRAM only above the macro's own M4
+       pins of that net. ``flow/m8_regions.py`` counts each region's length from the DEF, and
+       the documents give those figures.
+     - the candidates' M8 length by region and drop at five bump offsets, in the run record
+       *Grid repair of the 850 MHz revisions*
+   * - GR-2
+     - Rebuilding the ECO revision on the repaired base reruns its repair, legalization and
+       routing on new parasitics, which can change base layers that have shipped, and the
+       release's check of release 1.0's DEF sums would fail.
+     - high
+     - Both revisions are built as released and checked against release 1.0's sums, and the
+       one strap script then runs on each. The base level's ``[frozen]`` table starts from
+       release 1.0's base DEF and keeps netlist, placement, base layers, clock tree, pins, pin
+       order, outline and M1 to V7. The ECO revision gets the same check against its own
+       release 1.0 DEF (``make eco-metal-frozen``), and its ``[frozen]`` against the base is
+       unchanged.
+     - both sign-offs with their ``[frozen]`` checks, ``make eco-metal-frozen``, and release
+       step ``layouts-1.0``
+   * - GR-3
+     - The deck's M8.S.8 asks 1 um from any M8 edge of 1 um or more to every other M8 shape,
+       the stack pads included, so its markers grow with strap length at any pitch.
+     - medium
+     - Candidates are compared by M8 markers per 100 um of strap on the same DRC seeds, and
+       chosen mainly on the drop and the coverage by region, at pitches that keep both nets on
+       their own rails (1.62 or 2.70 um). The first draw of the chosen grid also showed
+       notches at SRAM edges (M8.S.3, M8.W.1, M8.L.1), where a strap partly overlapped a piece
+       of its own net. The script now keeps 0.12 um from such pieces, and the next draws had
+       none.
+     - the M8 markers per 100 um on seeds 13 and 17 for each candidate, in the same record

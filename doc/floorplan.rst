@@ -114,14 +114,55 @@ deck forbids (M5.W.3).
 
 M8 runs parallel to the rails, so an M8 strap of one net lies over some rails
 of the other net and would cut them off from M9. We therefore keep each M8
-strap narrow and centre it on a rail of its own net: VDD straps lie an even
-number of rows above the foot of the core and VSS straps an odd number, which
-is why the M8 pitch is three rails (1.62 um). A strap of 0.24 um leaves
-0.12 um to the M8 pads of the other net's stacks on the neighbouring rails.
-M8 thus ties the M9 straps together across the block without taking any rail
-from M9, and it carries an SRAM's current to the M9 straps that have a bump
-(`Supply bumps and drop`_). The grid is built before placement and checked
-for open supplies at once.
+strap narrow and centre it on a rail of its own net. The rails alternate nets
+row by row with VSS at the foot of the core, so a pitch of six rows (1.62 um)
+with the VSS straps three rows above the VDD straps puts every strap on its own
+kind of rail. A strap of 0.24 um then leaves 0.13 um to the M8 pads of the
+other net's stacks on the neighbouring rails. M8 ties the M9 straps together
+across the block without taking any rail from M9, and it carries an SRAM's
+current sideways to the M9 straps that have a bump (`Supply bumps and drop`_).
+
+The M8 straps are drawn by region, because a strap that crosses an SRAM tier
+meets the other net's stacks above the SRAM's M4 pins, which alternate nets
+every 0.384 um:
+
+.. list-table:: M8 of the 850 MHz revisions (``make grid``, report ``7_grid_m8.txt``)
+   :header-rows: 1
+
+   * - Region
+     - Straps
+     - VDD
+     - VSS
+   * - Strip south of the SRAMs
+     - every sixth rail, across the core
+     - 8,585 um
+     - 8,433 um
+   * - Each of the five channels between SRAM columns
+     - every sixth rail, from SRAM edge to SRAM edge
+     - 1,728 to 1,754 um
+     - 1,694 to 1,710 um
+   * - Over the SRAMs
+     - above every second M4 pin of the net, across the SRAM
+     - 8,864 um
+     - 8,684 um
+   * - In all
+     -
+     - 26,181 um
+     - 25,933 um
+
+The rails, M9 and the SRAM stacks are built by pdngen before placement and
+checked for open supplies at once. The M8 straps are added after routing by
+``flow/grid_repair.tcl``, which finds the rails, the M9 straps, the SRAMs and
+their pins by query, keeps every piece the layer's spacing away from M8 of the
+other net, and adds a cut to M9 wherever a piece crosses an M9 strap of its own
+net that has none. Because M8 carries no signal, the change is metal-only:
+sign-off's ``[frozen]`` check holds the cells, the clock tree, the pins and
+every layer up to V7 to the routed layout that release 1.0 shipped. The first
+grid of release 1.0 drew its M8 in the floorplan with the strap offset
+measured to the wrong edge, so pdngen dropped every piece over the standard
+cells and kept only 894 um of VDD and 998 um of VSS over the SRAMs. Those
+pieces are still there, and the repair keeps clear of them (run record *Grid
+repair of the 850 MHz revisions*).
 
 Interface loads
 ===============

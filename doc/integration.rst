@@ -375,20 +375,27 @@ section Ports). Signals use M1 to M7 only, so the top may route over the
 block on M8 and M9 only where it leaves our straps alone.
 
 The grid ends in vertical M9 straps of 1.2 um, VDD and VSS in pairs every
-5.4 um, which the SoC's bumps feed directly. The block's drop figures rest on
-the top's supply landing on these M9 straps through bumps at a pitch of 20 um
-with 10 um pads, in a checkerboard of VDD and VSS with rows centred on the
-block. This is a condition of integration. One column of bumps may stand
-anywhere from 10.368 to 19.818 um east of the block's west edge, modulo
-20 um. We analysed the drop at 10.368, 15.066 and 19.818 um on both
-revisions, and at 12.69 and 17.442 um on the base revision (run record *Drop
-across the range of bump offsets*). The worst figures are 2.53% on VDD and
-2.17% on VSS at the workload, both at 17.442 um, which leaves the top 0.47%
-of a 3% budget. At the sign-off offset of 15.066 um the drop is 2.5% on VDD
-and 2.1% on VSS (run ``route4``). Offsets between the analysed ones were not
-solved. Any other pitch, pad size, row position or an offset outside the
-range needs the feed points written again (``flow/power_sources.py
---origin``) and the drop analysed again (``make bump-range``).
+5.4 um, which the SoC's bumps feed directly. Below them, horizontal M8 straps
+of 0.24 um tie the M9 straps together: one on every sixth rail in the strip
+south of the SRAMs and in each channel between SRAM columns, and over each SRAM
+above every second M4 pin of its net, about 25,500 um of each net (floorplan
+document, section Power grid). The M8 straps were added to release 1.0's
+routed layouts in release 1.2, so both revisions have the same cells, clock
+trees, pins and wires up to V7 as release 1.0.
+
+The block's drop figures rest on the top's supply landing on the M9 straps
+through bumps at a pitch of 20 um with 10 um pads, in a checkerboard of VDD
+and VSS with rows centred on the block. This is a condition of integration.
+One column of bumps may stand anywhere from 10.368 to 19.818 um east of the
+block's west edge, modulo 20 um. We analysed the drop at 10.368, 12.690,
+15.066, 17.442 and 19.818 um on both revisions (run record *Grid repair of the
+850 MHz revisions*). The worst figures are 1.46% on VDD and 1.31% on VSS at
+the workload, both at 17.442 um, which leaves the top 1.54% of a 3% budget. At
+the sign-off offset of 15.066 um the drop is 1.45% on VDD and 1.26% on VSS
+(release 1.2). Offsets between the analysed ones were not solved. Any other
+pitch, pad size, row position or an offset outside the range needs the feed
+points written again (``flow/power_sources.py --origin``) and the drop
+analysed again (``make bump-range``).
 
 Clocks, resets and test
 =======================

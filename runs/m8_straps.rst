@@ -92,5 +92,11 @@ measures the offset to a strap's centre and the first row has VSS at its foot,
 so every strap came 0.12 um from a rail of the other net and pdngen dropped the
 pieces that met that net's stacks. Route4 has 894 um of VDD and 998 um of VSS
 on M8, all over the SRAMs (``speed_grade_triage.rst`` and
-``speed_grade_grid.rst``). The drop figures above were measured on that grid
-and stand; the 850 MHz revisions keep it as signed off.
+``speed_grade_grid.rst``), so ``ir3`` and the release 1.0 sign-off measured a
+grid fed sideways by M9 and the via stacks alone. The drop figures above stand
+for that grid.
+
+Release 1.2 repairs it on the routed layouts of both revisions, as a metal-only
+change: 0.24 um straps every 1.62 um on rails of their own net in the strip and
+the channels, and over the SRAMs above every second M4 pin of their net, about
+25,500 um of each net in all (``grid_repair.rst``).

@@ -45,3 +45,10 @@ rows apart and each lands on its own kind of rail.
 Not checked yet: the static drop of this grid under the sign-off sources, and
 the DRC of the via stacks, whose cut pitch of 0.114 um follows the closing notes
 for V6 and V8 but has not been through the deck.
+
+Later runs found that the 0.24 um straps of ``m8_straps.rst``, drawn by this
+second pass, lost nearly every piece to the other net's stacks, because the
+offset put them beside the rails rather than on them. Release 1.2 draws M8 by
+region after routing instead (``grid_repair.rst``), and the pdngen pass stays
+as it was so that the released layouts rebuild unchanged.
+

@@ -7,11 +7,11 @@ frangipani_pmu,core_area_um2,40519.8
 frangipani_pmu,die_area_um2,42462.6
 frangipani_pmu,excepted_endpoints,26154
 frangipani_pmu,exceptions,10
-frangipani_pmu,hold_slack_ns,0.015575
+frangipani_pmu,hold_slack_ns,0.015465
 frangipani_pmu,max_delays_ns,11.176
 frangipani_pmu,period_ns,1.176
-frangipani_pmu,power_mw,136.622
-frangipani_pmu,setup_slack_ns,0.058837
+frangipani_pmu,power_mw,136.642
+frangipani_pmu,setup_slack_ns,0.058404
 frangipani_pmu,synth_cells,48541
 frangipani_pmu,timed_endpoints,50955
 frangipani_pmu,wire_length_um,570384
@@ -41,11 +41,11 @@ frangipani_pmu_eco,eco_cells_changed,189
 frangipani_pmu_eco,eco_registers_added,4
 frangipani_pmu_eco,excepted_endpoints,26162
 frangipani_pmu_eco,exceptions,10
-frangipani_pmu_eco,hold_slack_ns,0.01557
+frangipani_pmu_eco,hold_slack_ns,0.015462
 frangipani_pmu_eco,max_delays_ns,11.176
 frangipani_pmu_eco,period_ns,1.176
-frangipani_pmu_eco,power_mw,136.63
-frangipani_pmu_eco,setup_slack_ns,0.058848
+frangipani_pmu_eco,power_mw,136.649
+frangipani_pmu_eco,setup_slack_ns,0.058414
 frangipani_pmu_eco,synth_cells,48904
 frangipani_pmu_eco,timed_endpoints,50971
 frangipani_pmu_eco,wire_length_um,572781

@@ -58,13 +58,13 @@ wait
 step own-checks make --no-print-directory own-checks
 step equivalence-routed make --no-print-directory equivalence-routed
 step handoff make --no-print-directory handoff
-step paths bash -c "make --no-print-directory paths && cmp $build/layout/reports/worst_paths.txt runs/route4_paths.txt"
+step paths bash -c "make --no-print-directory paths && cmp $build/layout/reports/worst_paths.txt runs/grid_paths.txt"
 
 # ECO revision
 step eco-equivalence make --no-print-directory eco-equivalence
 step eco-own-checks make --no-print-directory eco-own-checks
 step eco-handoff make --no-print-directory eco-handoff
-step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/layout/reports/worst_paths.txt runs/eco-route4_paths.txt"
+step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/layout/reports/worst_paths.txt runs/eco-grid_paths.txt"
 
 # Speed grade
 step speed-grade-own-checks make --no-print-directory speed-grade-own-checks
@@ -75,7 +75,7 @@ step speed-grade-paths bash -c "make --no-print-directory speed-grade-paths && c
 
 # Committed views of the layouts, which must come out the same
 step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing && git diff --exit-code doc/integration.rst"
-step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_eco.png && make --no-print-directory picture eco-picture speed-grade-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_eco.png doc/layout_speed_grade.png"
+step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png && make --no-print-directory picture eco-picture speed-grade-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_speed_grade.png"
 
 python3 tests/release_record.py --release "$release" --commit "$commit" --logs "$log_dir" \
   --report "$build/signoff/frangipani_pmu/report.json" --eco-report "$build/signoff/frangipani_pmu_eco/report.json" \
