@@ -9,3 +9,5 @@ export GRID_REPAIR_PITCH_ROWS = 6
 export GRID_REPAIR_SRAM_PIN_STEP = 2
 # Clearance of a strap from other M8 shapes: the deck's spacing for edges of 0.12 to 0.5 um
 export GRID_REPAIR_CLEARANCE = 0.12
+# Clearance of a strap's ends: the deck's spacing for edges of 0.12 to 0.5 um
+export GRID_REPAIR_END_CLEARANCE = 0.12

@@ -15,9 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set v8 [$tech findLayer V8]
-# The deck asks 0.12 um between M8 edges of 0.12 to 0.5 um, which the strap ends are, over
-# the technology LEF's 0.04 um.
+# The deck asks 0.08 um from an edge of 0.08 to 0.12 um, such as a stack pad's end, and
+# 0.12 um between edges of 0.12 to 0.5 um, such as the strap ends, over the technology LEF's
+# 0.04 um. The clearance across a strap can be smaller where pdngen's own straps run closer.
 set clearance [expr {max([$m8 getSpacing], round($::env(GRID_REPAIR_CLEARANCE) * $dbu))}]
+set end_clearance [expr {max($clearance, round($::env(GRID_REPAIR_END_CLEARANCE) * $dbu))}]
 set width [expr {round($::env(GRID_REPAIR_WIDTH) * $dbu)}]
 set half [expr {$width / 2}]
 set pitch_rows $::env(GRID_REPAIR_PITCH_ROWS)
@@ -119,25 +121,47 @@ proc subtract {pieces x0 x1} {
 # own net that it would only partly cover, because a partial overlap leaves notches and
 # short edges. Its own net's stack pads on the rail or pin beneath it merge into it.
 proc strap_pieces {net y x0 x1 blocked} {
-    upvar #0 m8_bands m8_bands row_height row_height half half clearance clearance
+    upvar #0 m8_bands m8_bands row_height row_height half half clearance clearance end_clearance end_clearance
     set low [expr {$y - $half}]
     set high [expr {$y + $half}]
     set pieces [list [list $x0 $x1]]
+    set merged {}
     foreach name {VDD VSS} {
         for {set band [expr {($low - $clearance) / $row_height}]} {$band <= ($high + $clearance) / $row_height} {incr band} {
             if {![dict exists $m8_bands($name) $band]} continue
             foreach box [dict get $m8_bands($name) $band] {
                 lassign $box bx0 by0 bx1 by1
                 if {$by1 <= $low - $clearance || $by0 >= $high + $clearance} continue
-                if {$name eq $net && $by0 >= $low && $by1 <= $high} continue
-                set pieces [subtract $pieces [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
+                if {$name eq $net && $by0 >= $low && $by1 <= $high} {
+                    lappend merged [list $bx0 $bx1]
+                    continue
+                }
+                set pieces [subtract $pieces [expr {$bx0 - $end_clearance}] [expr {$bx1 + $end_clearance}]]
             }
         }
     }
     foreach box $blocked {
         lassign $box bx0 by0 bx1 by1
         if {$by1 <= $low - $clearance || $by0 >= $high + $clearance} continue
-        set pieces [subtract $pieces [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
+        set pieces [subtract $pieces [expr {$bx0 - $end_clearance}] [expr {$bx1 + $end_clearance}]]
+    }
+
+    # A piece that ends inside a pad of its own net would leave the pad's end sticking out,
+    # so such a piece stops short of the pad instead.
+    set trimmed 1
+    while {$trimmed} {
+        set trimmed 0
+        foreach span $merged {
+            lassign $span bx0 bx1
+            foreach piece $pieces {
+                lassign $piece a b
+                if {$bx1 > $a && $bx0 < $b && ($bx0 < $a || $bx1 > $b)} {
+                    set pieces [subtract $pieces [expr {$bx0 - $end_clearance}] [expr {$bx1 + $end_clearance}]]
+                    set trimmed 1
+                    break
+                }
+            }
+        }
     }
     return $pieces
 }

@@ -102,6 +102,28 @@ def regions(macros, core_bottom, core_left, core_right, top, gap):
     return result, columns
 
 
+def merged(wires):
+    """Horizontal wires on one centre line merged, so that overlapping straps count once."""
+    lines = {}
+    for x0, y0, x1, y1, width in wires:
+        if y0 != y1:
+            raise SystemExit("M8 strap (%s, %s) to (%s, %s) is not horizontal" % (x0, y0, x1, y1))
+        lines.setdefault(y0, []).append((min(x0, x1), max(x0, x1), width))
+    result = []
+    for y, spans in lines.items():
+        spans.sort()
+        left, right, width = spans[0]
+        for x0, x1, span_width in spans[1:]:
+            if x0 <= right:
+                right = max(right, x1)
+                width = max(width, span_width)
+            else:
+                result.append((left, y, right, y, width))
+                left, right, width = x0, x1, span_width
+        result.append((left, y, right, y, width))
+    return result
+
+
 def clipped_length(wire, boxes):
     x0, y0, x1, y1, width = wire
     length = 0.0
@@ -132,6 +154,7 @@ def main():
         sys.exit("signal nets route on %s" % ", ".join(sorted(signal_layers)))
     if not any(wires.values()):
         sys.exit("no M8 straps in %s" % arguments.def_file)
+    wires = {net: merged(net_wires) for net, net_wires in wires.items()}
     top = die[3]
     region_list, columns = regions(macros, core_bottom, core_left, core_right, top, arguments.gap)
 

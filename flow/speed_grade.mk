@@ -20,7 +20,7 @@ export PDN_M8_PITCH = 0.54
 export GRID_REPAIR_WIDTH = 0.2
 export GRID_REPAIR_PITCH_ROWS = 2
 export GRID_REPAIR_SRAM_PIN_STEP = 2
-# The straps of the two nets stand 0.07 um apart here, so that is their clearance.
+# The straps of the two nets stand 0.07 um apart here, so that is the clearance across a strap.
 export GRID_REPAIR_CLEARANCE = 0.07
 
 # Clock tree
