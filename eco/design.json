@@ -49,6 +49,7 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases",
       "tests/cases/eco"
     ],
     "seconds": 40,
@@ -63,7 +64,8 @@
       "+test=reset_link +cases=tests/cases/eco",
       "+test=mix4 +cases=tests/cases/eco",
       "+test=dump +cases=tests/cases/eco",
-      "+test=critical +cases=tests/cases/eco"
+      "+test=critical +cases=tests/cases/eco",
+      "+test=hist_drops_carry"
     ]
   },
   "spec": "doc/specification.rst",

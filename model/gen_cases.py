@@ -69,6 +69,8 @@ class Case:
         self.checks = []
         self.request_cycles = []
         self.revision = "base"
+        self.compact = False
+        self.shared_trace = False
 
     # stimulus
 
@@ -1001,6 +1003,54 @@ def case_critical():
     return case
 
 
+def case_hist_drops_carry(carry_accesses=1 << 16):
+    case = Case("hist_drops_carry", "exact", 112)
+    case.compact = True
+    case.shared_trace = True
+    case.power_up()
+
+    # Every histogram access under two ends a cycle displaces exactly four, so the count of
+    # hist_drops passes 2^18 - 1 at access 2^16. The block's controller takes 15 cycles per
+    # access where the model takes 14, so the requests come one every 15 cycles and the train
+    # lasts as long in both. A queue filled at once would let the model finish early.
+    spacing = 15
+    start = 300
+    first = start + 40
+    accesses = carry_accesses + 4
+    cycle = first
+    for number in range(accesses):
+        if number == carry_accesses - 1:
+            case.status_read(cycle, pm.STATUS_HIST_DROPS)
+            cycle += spacing
+        case.hist_read(cycle, 0, 0)
+        cycle += spacing
+
+    # two ends every cycle, to bin 5 of victim 12 on two banks
+    stop = cycle + 100
+    stream_keys = (pm.make_key(12, 1, 0), pm.make_key(12, 2, 0))
+    for cycle in range(start, stop):
+        case.record(cycle, 0, stream_keys[0], 0, True, 40)
+        case.record(cycle, 1, stream_keys[1], 0, True, 41)
+
+    when = stop + 100
+    case.status_read(when, pm.STATUS_HIST_DROPS)
+    case.hist_read(when, 12, 5)
+
+    def check(result):
+        drops = 4 * accesses
+        assert not result.events, "an event was raised"
+        assert result.status[pm.STATUS_HIST_DROPS] == drops
+        assert result.status[0:16] == [0] * 16
+        binned = result.model.histogram.sram
+        assert sum(ram[12 << 4 | 5] for ram in binned) == 2 * (stop - start) - drops
+    case.checks.append(check)
+    case.note("Cycles %d to %d carry two ends every cycle, all to bin 5 of victim 12. From cycle %d a" % (start, stop - 1, first))
+    case.note("histogram read of an empty bin comes every %d cycles, %d in all, and each displaces four" % (spacing, accesses))
+    case.note("ends. hist_drops is read just before its count carries into bit 18 (%d) and at the end" % (4 * (carry_accesses - 1)))
+    case.note("(%d), then the bin with the ends that were not displaced." % (4 * accesses))
+    return case
+
+
 def reset_preface(case):
     case.power_up()
     armed = []
@@ -1162,6 +1212,7 @@ CASES = [
     case_mix4,
     case_dump,
     case_critical,
+    case_hist_drops_carry,
 ]
 
 
@@ -1262,10 +1313,21 @@ def robust(case, nominal):
             raise SystemExit("%s: lost requests change with link timing %s" % (case.name, timing))
 
 
+def compact_record(line):
+    """A rec line with its hex fields stripped of leading zeros, and 0 for the idle ports."""
+    cycle, word, *fields = line.split()
+    if word != "rec":
+        return line
+    mask = int(fields.pop(0), 16)
+    fields = ["%x" % int(value, 16) if mask >> port & 1 else "0" for port, value in enumerate(fields)]
+    return " ".join([cycle, word, "%x" % mask] + fields)
+
+
 def render(case, result):
     header = REVISION_HEADERS[case.revision]
     stim = [header, "# case %s, seed %d" % (case.name, case.seed)]
-    stim.extend(case.stimulus.lines())
+    lines = case.stimulus.lines()
+    stim.extend(map(compact_record, lines) if case.compact else lines)
     exp = [header, "# case %s, seed %d" % (case.name, case.seed)]
     exp.extend("# " + text for text in case.comments)
     exp.append("mode %s" % case.mode)
@@ -1298,11 +1360,11 @@ def produce(job):
         if check_robust:
             robust(case, result)
     except SystemExit as error:
-        return name, revision, None, None, "%s (%s revision)" % (error, revision)
+        return name, revision, None, None, "%s (%s revision)" % (error, revision), False
     stim, exp = render(case, result)
     summary = "%-11s %-4s %-5s %5d cycles %4d events %4d responses" % (
         case.name, revision, case.mode, case.stimulus.end + 1, len(result.events), len(result.responses))
-    return name, revision, stim, exp, summary
+    return name, revision, stim, exp, summary, case.shared_trace
 
 
 def generate(folder, names, check_robust, jobs):
@@ -1310,23 +1372,36 @@ def generate(folder, names, check_robust, jobs):
     work = [(name, revision, check_robust) for name in names for revision in REVISION_FOLDERS]
     if jobs > 1:
         with multiprocessing.Pool(jobs) as pool:
-            produced = pool.map(produce, work)
+            produced = pool.map(produce, work, chunksize=1)
     else:
         produced = [produce(item) for item in work]
-    failures = [summary for _, _, stim, _, summary in produced if stim is None]
+    failures = [summary for _, _, stim, _, summary, _ in produced if stim is None]
     if failures:
         raise CaseError("\n".join(failures))
 
     # the revisions must share their stimuli, apart from the header
     stimuli = collections.defaultdict(set)
-    for name, _, stim, _, _ in produced:
+    for name, _, stim, _, _, _ in produced:
         stimuli[name].add(stim.split("\n", 1)[1])
     for name, texts in stimuli.items():
         if len(texts) != 1:
             raise CaseError("%s: the revisions have different stimuli" % name)
 
+    # A case with a shared trace is written once, in tests/cases, and both revisions run it
+    # from there, so their expected traces must be the same.
+    traces = collections.defaultdict(set)
+    for name, _, _, exp, _, shared in produced:
+        if shared:
+            traces[name].add(exp.split("\n", 1)[1])
+    for name, texts in traces.items():
+        if len(texts) != 1:
+            raise CaseError("%s: the revisions have different expected traces" % name)
+
     outputs = {}
-    for name, revision, stim, exp, summary in produced:
+    for name, revision, stim, exp, summary, shared in produced:
+        print(summary)
+        if shared and revision != "base":
+            continue
         subfolder = REVISION_FOLDERS[revision]
         os.makedirs(os.path.join(folder, subfolder), exist_ok=True)
         for suffix, text in ((".stim", stim), (".exp", exp)):
@@ -1334,7 +1409,6 @@ def generate(folder, names, check_robust, jobs):
             with open(os.path.join(folder, relative), "w") as handle:
                 handle.write(text)
             outputs[relative] = text
-        print(summary)
     return outputs
 
 

@@ -64,7 +64,8 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=mix4",
-      "+test=dump"
+      "+test=dump",
+      "+test=hist_drops_carry"
     ]
   },
   "spec": "doc/specification.rst",
