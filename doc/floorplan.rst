@@ -136,19 +136,19 @@ every 0.384 um:
    * - Strip south of the SRAMs
      - every sixth rail, across the core
      - 8,585 um
-     - 8,433 um
+     - 8,430 um
    * - Each of the five channels between SRAM columns
      - every sixth rail, from SRAM edge to SRAM edge
-     - 1,728 to 1,754 um
-     - 1,694 to 1,710 um
+     - 1,715 to 1,716 um
+     - 1,715 to 1,717 um
    * - Over the SRAMs
      - above every second M4 pin of the net, across the SRAM
-     - 8,864 um
-     - 8,684 um
-   * - In all
+     - 8,339 um
+     - 8,322 um
+   * - In all, with the first grid's pieces at the die's margins (54 and 161 um)
      -
-     - 26,181 um
-     - 25,933 um
+     - 25,555 um
+     - 25,492 um
 
 The rails, M9 and the SRAM stacks are built by pdngen before placement and
 checked for open supplies at once. The M8 straps are added after routing by

@@ -134,7 +134,7 @@ revisions' views.
 Base revision, slow corner
 --------------------------
 
-Mean clock tree delay: 247 ps on ``clk``, 216 ps on ``cfg_clk``.
+Mean clock tree delay: 250 ps on ``clk``, 218 ps on ``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +149,10 @@ Mean clock tree delay: 247 ps on ``clk``, 216 ps on ``cfg_clk``.
    * - Records
      - ``clk``
      - 530
-     - 470
-     - -101
+     - 471
+     - -103
      -
-     - 101
+     - 103
    * - Configuration link in
      - ``cfg_clk``
      - 1000
@@ -163,36 +163,36 @@ Mean clock tree delay: 247 ps on ``clk``, 216 ps on ``cfg_clk``.
    * - Configuration link out
      - ``cfg_clk``
      - 1000
-     - 550
+     - 551
      - -136
-     - 136 to 258
+     - 136 to 259
      - 136
    * - Events
      - ``clk``
      - 590
-     - 450
-     - -119
-     - 216 to 349
-     - 119
+     - 452
+     - -121
+     - 218 to 351
+     - 121
    * - Scan, chains 0 to 14
      - ``clk``
      - 235.2
-     - 459
-     - -79
-     - 285 to 511
-     - 79
+     - 461
+     - -80
+     - 286 to 516
+     - 80
    * - Scan, chain 15
      - ``cfg_clk``
      - 500
-     - 384
-     - -268
-     - 534 to 579
-     - 268
+     - 385
+     - -269
+     - 537 to 582
+     - 269
 
 Base revision, fast corner
 --------------------------
 
-Mean clock tree delay: 159 ps on ``clk``, 140 ps on ``cfg_clk``.
+Mean clock tree delay: 161 ps on ``clk``, 141 ps on ``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +207,10 @@ Mean clock tree delay: 159 ps on ``clk``, 140 ps on ``cfg_clk``.
    * - Records
      - ``clk``
      - 530
-     - 235
-     - -55
+     - 236
+     - -56
      -
-     - 55
+     - 56
    * - Configuration link in
      - ``cfg_clk``
      - 1000
@@ -223,144 +223,144 @@ Mean clock tree delay: 159 ps on ``clk``, 140 ps on ``cfg_clk``.
      - 1000
      - 273
      - -58
-     - 67 to 118
-     - 58
-   * - Events
-     - ``clk``
-     - 590
-     - 252
-     - -63
-     - 106 to 165
-     - 63
-   * - Scan, chains 0 to 14
-     - ``clk``
-     - 235.2
-     - 231
-     - -51
-     - 134 to 247
-     - 51
-   * - Scan, chain 15
-     - ``cfg_clk``
-     - 500
-     - 205
-     - -147
-     - 246 to 261
-     - 147
-
-ECO revision, slow corner
--------------------------
-
-Mean clock tree delay: 247 ps on ``clk``, 216 ps on ``cfg_clk``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget
-     - Setup
-     - Hold
-     - Clock to output
-     - Room
-   * - Records
-     - ``clk``
-     - 530
-     - 470
-     - -101
-     -
-     - 101
-   * - Configuration link in
-     - ``cfg_clk``
-     - 1000
-     - 227
-     - -101
-     - 220 to 243
-     - 101
-   * - Configuration link out
-     - ``cfg_clk``
-     - 1000
-     - 550
-     - -136
-     - 136 to 258
-     - 136
-   * - Events
-     - ``clk``
-     - 590
-     - 463
-     - -119
-     - 220 to 349
-     - 119
-   * - Scan, chains 0 to 14
-     - ``clk``
-     - 235.2
-     - 459
-     - -79
-     - 285 to 511
-     - 79
-   * - Scan, chain 15
-     - ``cfg_clk``
-     - 500
-     - 384
-     - -268
-     - 534 to 579
-     - 268
-
-ECO revision, fast corner
--------------------------
-
-Mean clock tree delay: 159 ps on ``clk``, 140 ps on ``cfg_clk``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget
-     - Setup
-     - Hold
-     - Clock to output
-     - Room
-   * - Records
-     - ``clk``
-     - 530
-     - 235
-     - -55
-     -
-     - 55
-   * - Configuration link in
-     - ``cfg_clk``
-     - 1000
-     - 108
-     - -46
-     - 103 to 114
-     - 46
-   * - Configuration link out
-     - ``cfg_clk``
-     - 1000
-     - 273
-     - -58
-     - 67 to 118
+     - 68 to 118
      - 58
    * - Events
      - ``clk``
      - 590
      - 254
      - -63
-     - 107 to 165
+     - 108 to 166
      - 63
    * - Scan, chains 0 to 14
      - ``clk``
      - 235.2
-     - 231
-     - -51
-     - 134 to 247
-     - 51
+     - 232
+     - -52
+     - 134 to 249
+     - 52
    * - Scan, chain 15
      - ``cfg_clk``
      - 500
-     - 205
+     - 206
      - -147
-     - 246 to 261
+     - 247 to 263
+     - 147
+
+ECO revision, slow corner
+-------------------------
+
+Mean clock tree delay: 250 ps on ``clk``, 218 ps on ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Setup
+     - Hold
+     - Clock to output
+     - Room
+   * - Records
+     - ``clk``
+     - 530
+     - 471
+     - -103
+     -
+     - 103
+   * - Configuration link in
+     - ``cfg_clk``
+     - 1000
+     - 227
+     - -101
+     - 220 to 243
+     - 101
+   * - Configuration link out
+     - ``cfg_clk``
+     - 1000
+     - 551
+     - -136
+     - 136 to 259
+     - 136
+   * - Events
+     - ``clk``
+     - 590
+     - 466
+     - -121
+     - 222 to 351
+     - 120
+   * - Scan, chains 0 to 14
+     - ``clk``
+     - 235.2
+     - 461
+     - -80
+     - 286 to 516
+     - 80
+   * - Scan, chain 15
+     - ``cfg_clk``
+     - 500
+     - 385
+     - -269
+     - 537 to 582
+     - 269
+
+ECO revision, fast corner
+-------------------------
+
+Mean clock tree delay: 161 ps on ``clk``, 141 ps on ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Setup
+     - Hold
+     - Clock to output
+     - Room
+   * - Records
+     - ``clk``
+     - 530
+     - 236
+     - -56
+     -
+     - 56
+   * - Configuration link in
+     - ``cfg_clk``
+     - 1000
+     - 108
+     - -46
+     - 103 to 114
+     - 46
+   * - Configuration link out
+     - ``cfg_clk``
+     - 1000
+     - 273
+     - -58
+     - 68 to 118
+     - 58
+   * - Events
+     - ``clk``
+     - 590
+     - 256
+     - -63
+     - 108 to 166
+     - 63
+   * - Scan, chains 0 to 14
+     - ``clk``
+     - 235.2
+     - 232
+     - -52
+     - 134 to 249
+     - 52
+   * - Scan, chain 15
+     - ``cfg_clk``
+     - 500
+     - 206
+     - -147
+     - 247 to 263
      - 147
 
 .. End of the part generated by flow/interface_timing.py.
@@ -391,8 +391,8 @@ block's west edge, modulo 20 um. We analysed the drop at 10.368, 12.690,
 15.066, 17.442 and 19.818 um on both revisions (run record *Grid repair of the
 850 MHz revisions*). The worst figures are 1.46% on VDD and 1.31% on VSS at
 the workload, both at 17.442 um, which leaves the top 1.54% of a 3% budget. At
-the sign-off offset of 15.066 um the drop is 1.45% on VDD and 1.26% on VSS
-(release 1.2). Offsets between the analysed ones were not solved. Any other
+the sign-off offset of 15.066 um the drop is 1.46% on VDD and 1.26% on VSS
+(run ``repair-1``). Offsets between the analysed ones were not solved. Any other
 pitch, pad size, row position or an offset outside the range needs the feed
 points written again (``flow/power_sources.py --origin``) and the drop
 analysed again (``make bump-range``).
@@ -450,10 +450,12 @@ there. The configuration link (1.0 ns each way on ``cfg_clk``) and the scan
 ports (a fifth of the period, 200 ps on ``clk``) are unchanged in kind.
 
 The speed grade's grid puts its M8 straps on rails of their own net, one every
-two rows (run record *Power grid of the speed grade*), under the same M9
-straps and the same bump landing as the 850 MHz part. Its drop at 1 GHz power
-is 1.26% on VDD at the sign-off origin and 1.30% at worst over the five
-analysed origins from 10.368 to 19.818 um (run ``sg-4``). ``make
+row (run record *Power grid of the speed grade*), with the strip and the
+channels filled after routing by the same metal-only stage as the 850 MHz part
+(run record *Grid repair of the 850 MHz revisions*), under the same M9 straps
+and the same bump landing. Its drop at 1 GHz power is 1.24% on VDD at the
+sign-off origin, which is also the worst of the five analysed origins from
+10.368 to 19.818 um (run ``sg-5``). ``make
 speed-grade-interface-timing`` writes the tables below from its views.
 
 .. Generated by flow/interface_timing.py --speed-grade (make speed-grade-interface-timing) from here to its end line.
@@ -461,7 +463,7 @@ speed-grade-interface-timing`` writes the tables below from its views.
 Speed grade, slow corner
 ------------------------
 
-Mean clock tree delay: 254 ps on ``clk``, 213 ps on ``cfg_clk``.
+Mean clock tree delay: 260 ps on ``clk``, 217 ps on ``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -476,45 +478,45 @@ Mean clock tree delay: 254 ps on ``clk``, 213 ps on ``cfg_clk``.
    * - Records
      - ``clk``
      - 451
-     - 412
+     - 413
      - -82
      -
      - 82
    * - Configuration link in
      - ``cfg_clk``
      - 1000
-     - 261
-     - -105
-     - 321 to 350
-     - 105
+     - 268
+     - -104
+     - 327 to 356
+     - 104
    * - Configuration link out
      - ``cfg_clk``
      - 1000
-     - 469
+     - 471
      - -123
-     - 132 to 266
+     - 133 to 269
      - 123
    * - Events
      - ``clk``
      - 502
-     - 355
-     - -75
-     - 194 to 334
-     - 75
+     - 360
+     - -76
+     - 197 to 343
+     - 76
    * - Scan, chains 0 to 14
      - ``clk``
      - 200
-     - 333
-     - -46
-     - 237 to 458
-     - 46
+     - 335
+     - -47
+     - 244 to 461
+     - 47
    * - Scan, chain 15
      - ``cfg_clk``
      - 500
-     - 235
-     - -137
-     - 397 to 433
-     - 137
+     - 239
+     - -139
+     - 401 to 436
+     - 139
 
 At the 850 MHz budgets, with ``clk`` at 1,000 ps, Room counts setup and the latest output only, because the hold side does not change with the split:
 
@@ -531,22 +533,22 @@ At the 850 MHz budgets, with ``clk`` at 1,000 ps, Room counts setup and the late
    * - Records
      - ``clk``
      - 530
-     - 412
+     - 413
      - -82
      -
-     - 58
+     - 57
    * - Events
      - ``clk``
      - 590
-     - 355
-     - -75
-     - 194 to 334
-     - 55
+     - 360
+     - -76
+     - 197 to 343
+     - 50
 
 Speed grade, fast corner
 ------------------------
 
-Mean clock tree delay: 161 ps on ``clk``, 138 ps on ``cfg_clk``.
+Mean clock tree delay: 164 ps on ``clk``, 141 ps on ``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -568,38 +570,38 @@ Mean clock tree delay: 161 ps on ``clk``, 138 ps on ``cfg_clk``.
    * - Configuration link in
      - ``cfg_clk``
      - 1000
-     - 119
+     - 122
      - -48
-     - 147 to 161
+     - 150 to 163
      - 48
    * - Configuration link out
      - ``cfg_clk``
      - 1000
-     - 252
+     - 253
      - -56
-     - 62 to 120
+     - 63 to 121
      - 56
    * - Events
      - ``clk``
      - 502
-     - 198
+     - 201
      - -39
-     - 99 to 157
+     - 99 to 162
      - 39
    * - Scan, chains 0 to 14
      - ``clk``
      - 200
-     - 173
-     - -34
-     - 109 to 237
-     - 34
+     - 175
+     - -35
+     - 112 to 238
+     - 35
    * - Scan, chain 15
      - ``cfg_clk``
      - 500
-     - 133
-     - -84
-     - 190 to 205
-     - 84
+     - 135
+     - -85
+     - 192 to 206
+     - 85
 
 At the 850 MHz budgets, with ``clk`` at 1,000 ps, Room counts setup and the latest output only, because the hold side does not change with the split:
 
@@ -623,9 +625,9 @@ At the 850 MHz budgets, with ``clk`` at 1,000 ps, Room counts setup and the late
    * - Events
      - ``clk``
      - 590
-     - 198
+     - 201
      - -39
-     - 99 to 157
-     - 212
+     - 99 to 162
+     - 209
 
 .. End of the part generated by flow/interface_timing.py --speed-grade.

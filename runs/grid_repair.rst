@@ -41,17 +41,19 @@ their M4 pins by query, and draws M8 by region:
 
 Each piece keeps 0.12 um from the other net's M8 shapes and from pieces of its
 own net that it would only partly cover, stops 0.12 um short of an SRAM it
-does not belong to, and is kept only if it crosses an M9 strap of its net whole.
-Where such a crossing has no V8 cut yet, the script adds the block's 1.2 by
-0.24 um M8 to M9 via. The ECO revision gets the same script on its own release
-1.0 layout, not a rebuild on the repaired base, because its patch would then be
+does not belong to and of any stack pad of its own net that it would end
+inside, and is kept only if it crosses an M9 strap of its net whole. Where
+such a crossing has no V8 cut yet, the script adds the block's 1.2 by 0.24 um
+M8 to M9 via. The ECO revision gets the same script on its own release 1.0
+layout, not a rebuild on the repaired base, because its patch would then be
 sized and routed again on new parasitics.
 
-The first version kept only the technology LEF's 0.04 um from the other net and
-merged into partly overlapping pieces of its own net. Its DRC draw on seed 13,
-stopped after 56 of its 93 windows, showed markers of three rules that release
-1.0's draws never had, all at SRAM edges, where a channel strap met a strap over
-the SRAM with a small offset:
+These rules came from the DRC draws. The first version (run ``grid-r162a``)
+kept only the technology LEF's 0.04 um from the other net and merged into
+partly overlapping pieces of its own net. Its draw on seed 13, stopped after
+56 of its 93 windows, showed three rules that release 1.0's draws never had,
+all at SRAM edges, where a channel strap met a strap over the SRAM with a small
+offset:
 
 .. code-block:: text
 
@@ -60,10 +62,15 @@ the SRAM with a small offset:
    M8.W.1 : Min. width of M8 : 40nm                                                  4
 
 The clearance of 0.12 um (the deck's M8.S.6 for edges of 0.12 to 0.5 um) and
-the rule against partial overlaps removed them. They cost drop at the sign-off
-offset: 1.15% on VDD with the first version, 1.34% with the overlap rule alone
-(run ``grid-old``), and 1.45% with both, because the straps over the SRAMs no
-longer join the old pieces there and fewer crossings keep room for a cut.
+the rule against partial overlaps removed them on seeds 13 and 17. They cost
+drop at the sign-off offset: 1.15% on VDD with the first version, 1.34% with
+the overlap rule alone (run ``grid-r162b``), and 1.45% with both (run
+``grid-r162``), because the straps over the SRAMs no longer join the old pieces
+there and fewer crossings keep room for a cut. Later the speed grade's draw
+showed M8.L.1 and M8.S.5 where a strap ended inside a stack pad of its own net
+and left 30 nm of the pad sticking out, so pieces now stop short of such pads.
+On the 850 MHz layouts that took 7 um of M8 from each net, and the recorded
+sign-off (run ``repair-1``) is of that final version.
 
 Candidates
 ----------
@@ -184,6 +191,79 @@ The 1.62 um grid is chosen. It has the lower drop at every offset (1.46% at
 worst against 1.78%), 60 to 80% more M8 in every region, and fewer M8 markers
 per micron. Its settings are in ``flow/grid.mk``.
 
+Before and after
+----------------
+
+Both revisions were signed off in full on the repaired layouts, in both modes
+at every corner, with ``--record`` (run ``repair-1``): ``SIGNOFF PASS`` on
+both, the ``[frozen]`` check included (22 of 22 items on the base, against
+release 1.0's DEF). ``make eco-metal-frozen`` gave the ECO revision the same
+22 items against its own release 1.0 DEF. ``make bump-range`` solved the four
+other offsets from each run's solver scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, release 1.0
+     - Base, ``repair-1``
+     - ECO, release 1.0
+     - ECO, ``repair-1``
+   * - M8, VDD / VSS
+     - 894 / 998 um
+     - 25,555 / 25,492 um
+     - 894 / 998 um
+     - 25,555 / 25,492 um
+   * - Drop at 10.368 um
+     - 2.14 / 1.96%
+     - 1.29 / 1.15%
+     - 2.14 / 1.96%
+     - 1.29 / 1.15%
+   * - Drop at 12.690 um
+     - 1.95 / 1.96%
+     - 1.12 / 1.15%
+     - not solved
+     - 1.12 / 1.15%
+   * - Drop at 15.066 um (sign-off)
+     - 2.51 / 2.13%
+     - 1.46 / 1.26%
+     - 2.51 / 2.13%
+     - 1.46 / 1.26%
+   * - Drop at 17.442 um
+     - 2.53 / 2.17%
+     - 1.46 / 1.31%
+     - not solved
+     - 1.46 / 1.31%
+   * - Drop at 19.818 um
+     - 2.08 / 1.76%
+     - 1.19 / 1.09%
+     - 2.08 / 1.76%
+     - 1.19 / 1.09%
+   * - Setup, func, SS
+     - +58.8 ps
+     - +58.4 ps
+     - +58.8 ps
+     - +58.4 ps
+   * - Hold, worst (FF)
+     - +15.6 ps
+     - +15.5 ps
+     - +15.6 ps
+     - +15.5 ps
+   * - Setup, shift, SS
+     - +7.39 ns
+     - +7.39 ns
+     - +7.39 ns
+     - +7.39 ns
+   * - Power at the workload
+     - 136.6 mW
+     - 136.6 mW
+     - 136.6 mW
+     - 136.6 mW
+
+The straps over M7 cost about 2 ps of setup on the worst paths
+(``grid_paths.txt`` against ``route4_paths.txt``) and 0.1 ps of hold. The cells,
+their places and every wire up to V7 are release 1.0's.
+
 The speed grade
 ---------------
 
@@ -193,22 +273,38 @@ DEF of its layout, pdngen kept almost none of them in the strip (318 um of
 each net, one strap) and most in the tiers, 20,868 um of VDD and 18,958 um of
 VSS in all, so its straps lie mostly in the channels and over the SRAMs, not
 in the strip. The same script with its own settings (0.2 um straps on every
-rail, every second SRAM pin, 0.07 um clearance, which is the gap between the
-two nets' straps there) fills the strip and the gaps, to 76,691 um of VDD and
-74,570 um of VSS:
+rail, every second SRAM pin, and 0.07 um across a strap, the gap between the
+two nets' straps there) fills the strip and the channels' gaps, to 62,932 um of
+VDD and 63,206 um of VSS:
+
+.. list-table:: M8 of the speed grade (um), VDD / VSS
+   :header-rows: 1
+
+   * - Region
+     - Its own grid (``sg-4``)
+     - With the regional straps (``sg-5``)
+   * - Strip south of the SRAMs
+     - 318 / 318
+     - 25,436 / 25,283
+   * - Channels 1 to 5, each
+     - 1,163 to 3,859 / 1,262 to 3,876
+     - 5,107 to 5,166 / 5,131 to 5,162
+   * - Over the SRAMs
+     - 6,999 / 7,026
+     - 11,541 / 11,366
 
 .. list-table:: Speed grade at 1 GHz power (160.3 mW), worst drop VDD / VSS
    :header-rows: 1
 
    * - Bump column offset
      - Its own grid (``sg-4``)
-     - With the regional straps
+     - With the regional straps (``sg-5``)
    * - 10.368 um
      - 0.94 / 0.94
-     - 0.85 / 0.84
+     - 0.87 / 0.84
    * - 12.690 um
      - 0.93 / 0.93
-     - 0.83 / 0.83
+     - 0.84 / 0.83
    * - 15.066 um (sign-off)
      - 1.26 / 1.19
      - 1.24 / 1.15
@@ -217,11 +313,12 @@ two nets' straps there) fills the strip and the gaps, to 76,691 um of VDD and
      - 1.23 / 1.17
    * - 19.818 um
      - 1.30 / 1.08
-     - 1.09 / 0.91
+     - 1.14 / 0.91
 
 The worst offset improves from 1.30% to 1.24%, so the speed grade takes the
 regional straps too (``flow/speed_grade.mk``), as the same metal-only stage on
-its routed layout.
+its routed layout, and its sign-off has the same ``[frozen]`` table against its
+routed layout before the stage.
 
 Not checked
 -----------

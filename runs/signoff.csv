@@ -23,11 +23,11 @@ frangipani_pmu_1ghz,core_area_um2,40519.8
 frangipani_pmu_1ghz,die_area_um2,42462.6
 frangipani_pmu_1ghz,excepted_endpoints,26152
 frangipani_pmu_1ghz,exceptions,10
-frangipani_pmu_1ghz,hold_slack_ns,0.004534
+frangipani_pmu_1ghz,hold_slack_ns,0.007777
 frangipani_pmu_1ghz,max_delays_ns,11
 frangipani_pmu_1ghz,period_ns,1
-frangipani_pmu_1ghz,power_mw,160.299
-frangipani_pmu_1ghz,setup_slack_ns,0.06407
+frangipani_pmu_1ghz,power_mw,160.338
+frangipani_pmu_1ghz,setup_slack_ns,0.063372
 frangipani_pmu_1ghz,synth_cells,55039
 frangipani_pmu_1ghz,timed_endpoints,50954
 frangipani_pmu_1ghz,wire_length_um,588466
