@@ -48,7 +48,9 @@ again.
    * - Target
      - Result
    * - ``make eco-layout``, ``make eco-gds``
-     - ``$(BUILD_DIR)/eco/layout/6_final.{odb,def,v,gds}`` from the base's ``6_final.odb``
+     - ``$(BUILD_DIR)/eco/layout/6_final.{odb,def,v}`` from the base's ``6_final.odb``, the
+       released ECO layout, and ``7_grid.{odb,def,v,gds}`` with the M8 straps of the grid
+       repair added to it
    * - ``make eco-equivalence``
      - the routed ECO netlist proved equal to the ECO RTL in functional mode
    * - ``make eco-signoff``

@@ -202,6 +202,62 @@ estimate.
      - no new route
      - not run
      - worst 1.30% VDD, 1.20% VSS over five origins
+   * - grid-r162a
+     - release 1.0's routed base with M8 by region, 0.24 um every 1.62 um, first version of ``flow/grid_repair.tcl`` (0.04 um from the other net, merging into partial overlaps); ``--only power,ir`` and ``--only drc --seed 13`` (stopped after 56 windows)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - markers of M8.S.3, M8.L.1 and M8.W.1, which release 1.0's draws never had; drop 1.15% VDD
+     - 
+   * - grid-r162b
+     - as grid-r162a, partial overlaps kept clear; ``--only power,ir``
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - not run; drop 1.34% VDD
+     - 
+   * - grid-r162
+     - as grid-r162b with 0.12 um clearance; ``--only power,ir``, ``flow/bump_range.py`` at four offsets, ``--only drc`` seed 13 (``grid_repair.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules; drop 1.45% VDD, 1.46% worst over five offsets
+     - M8 25,562 / 25,498 um
+   * - grid-r270
+     - the same at 2.70 um and every fourth SRAM pin, seeds 13 and 17 (``grid_repair.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules; drop 1.75% VDD, 1.78% worst
+     - M8 15,085 / 14,932 um
+   * - grid-route4
+     - release 1.0's base layout, ``--only drc`` seeds 13 and 17, for the M8 markers per micron (``grid_repair.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules
+     - M8 894 / 998 um
+   * - repair-1
+     - both 850 MHz revisions with the final ``flow/grid_repair.tcl`` (strap ends kept out of own-net pads) at commit ``e55ca1e``, full ``signoff run --record`` of each; ``make bump-range``, ``make drc-draws`` seeds 13, 17 and 19 (``grid_repair.rst``)
+     - +58.4 ps (sign-off, SS)
+     - 0
+     - +15.5 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in each draw; drop 1.46% VDD, 1.46% worst over five offsets
+     - 58,246 cells (base), 58,435 (ECO); M8 25,555 / 25,492 um
+   * - sg-5
+     - sg-4 with the same stage, 0.2 um straps on every rail and every second SRAM pin, at commit ``e55ca1e``; ``signoff run --record``, ``make speed-grade-bump-range`` (``grid_repair.rst``)
+     - +63.4 ps (sign-off, SS)
+     - 0
+     - +7.8 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in the default draw; drop 1.24% VDD worst over five origins
+     - 65,148 cells; M8 62,932 / 63,206 um
 
 Records
 -------
@@ -243,6 +299,14 @@ Records
   +200 ps by loop, and its drop at 1 GHz power at five bump origins.
 - ``speed_grade_grid.rst``: why route4's M8 straps were mostly missing, and
   the speed grade's grid with a worst drop of 1.30%.
+- ``grid_repair.rst``: the M8 grid of the 850 MHz revisions repaired on the
+  routed layouts by region, the candidates, the choice, and the drop, timing and
+  power before and after; the speed grade's straps added the same way.
+- ``grid_paths.txt``, ``eco-grid_paths.txt``: worst endpoints of each path
+  group of the repaired layouts (``make paths``, ``make eco-paths``).
+- ``grid_drc_windows.txt``: the DRC draws of the repaired revisions and the
+  windows they covered (``make drc-windows``).
+- ``release-1.2.rst``: the record of release 1.2.
 - ``speed_grade_paths.txt``: the speed grade's routed worst paths of each
   group, setup at SS and hold at FF, written by ``make speed-grade-paths``.
 
