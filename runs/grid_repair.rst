@@ -17,7 +17,7 @@ five bump offsets) rests on M9 and the stacks alone, and ``m8_straps.rst``,
 files do not hold.
 
 Correcting the offset is not enough. The straps then keep about 7,100 um of
-each net, nearly all in the strip south of the SRAMs, because a strap that
+each net (``speed_grade_grid.rst``, variant "offset 0.27 um"), nearly all in the strip south of the SRAMs, because a strap that
 crosses an SRAM tier meets the other net's stacks above the SRAM's M4 pins,
 which alternate nets every 0.384 um, and pdngen drops its channel pieces with
 it.
@@ -320,9 +320,27 @@ regional straps too (``flow/speed_grade.mk``), as the same metal-only stage on
 its routed layout, and its sign-off has the same ``[frozen]`` table against its
 routed layout before the stage.
 
+DRC draws
+---------
+
+``make drc-draws`` drew seeds 13, 17 and 19 on each repaired revision beside
+its full sign-off's own draw. All eight passed with no marker beyond the rules
+that stock blocks break, and each revision's four draws covered 196 of the
+die's 462 windows (``grid_drc_windows.txt``, ``make drc-windows``). The M8
+markers of the base's draws:
+
+.. code-block:: text
+
+   default: ... M8.W.2 7486, M8.S.8 493 ...
+   seed13:  ... M8.W.2 7397, M8.S.8 512 ...
+   seed17:  ... M8.W.2 7262, M8.S.8 540, M8.S.6 2 ...
+   seed19:  ... M8.W.2 7110, M8.S.8 587 ...
+
 Not checked
 -----------
 
-DRC is a sample of windows, and seed 17 covered other ones. Drops rest on the
-SRAMs' power from their Liberty and the locked 4 mW and 2 mW a macro, so they
-are estimates, and offsets between the five were not solved.
+DRC is a sample: 266 of the 462 windows were never drawn on either revision,
+mostly over the SRAMs and at the die's ends. The 2.70 um candidate was not
+built again with the final rule on pad ends. Drops rest on the SRAMs' power
+from their Liberty and the locked 4 mW and 2 mW a macro, so they are
+estimates, and offsets between the five were not solved.
