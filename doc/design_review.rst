@@ -281,6 +281,7 @@ script, the grid records of route4 and the speed grade, and the DRC deck.
        chosen mainly on the drop and the coverage by region, at pitches that keep both nets on
        their own rails (1.62 or 2.70 um). The first draw of the chosen grid also showed
        notches at SRAM edges (M8.S.3, M8.W.1, M8.L.1), where a strap partly overlapped a piece
-       of its own net. The script now keeps 0.12 um from such pieces, and the next draws had
-       none.
+       of its own net, and the speed grade's showed a pad end left sticking out of a strap end
+       (M8.L.1, M8.S.5). The script now keeps 0.12 um from such pieces and stops short of such
+       pads, and the later draws had none.
      - the M8 markers per 100 um on seeds 13 and 17 for each candidate, in the same record

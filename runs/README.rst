@@ -258,6 +258,22 @@ estimate.
      - 0
      - 0 (router), 0 beyond stock rules in the default draw; drop 1.24% VDD worst over five origins
      - 65,148 cells; M8 62,932 / 63,206 um
+   * - release-1.2
+     - ``make release`` at commit ``7e04106`` from a clean clone: the 850 MHz DEF files before the grid stage equal release 1.0's by SHA-256; all three levels ``SIGNOFF PASS`` with ``--release``; every other step passed (``release-1.2.rst``)
+     - +58.4 ps (850 MHz), +63.4 ps (speed grade)
+     - 0
+     - +15.5 ps, +7.8 ps (FF)
+     - 0
+     - 0 (router), 0 beyond stock rules (deck)
+     - drop 1.46% (850 MHz), 1.24% (speed grade)
+   * - sg-5-drc
+     - ``make speed-grade-drc-draws`` (seeds 13, 17 and 19) on sg-5's GDS, and ``make speed-grade-drc-windows``
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules in each draw, 202 of 462 windows with the default draw
+     - 
 
 Records
 -------

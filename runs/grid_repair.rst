@@ -318,7 +318,12 @@ VDD and 63,206 um of VSS:
 The worst offset improves from 1.30% to 1.24%, so the speed grade takes the
 regional straps too (``flow/speed_grade.mk``), as the same metal-only stage on
 its routed layout, and its sign-off has the same ``[frozen]`` table against its
-routed layout before the stage.
+routed layout before the stage. Its full sign-off (run ``sg-5``) and ``make
+speed-grade-drc-draws`` on seeds 13, 17 and 19 had no DRC marker beyond the
+stock rules, over 202 of the 462 windows (``speed_grade_drc_windows.txt``).
+The first draw of this stage on the speed grade, on seed 13, had found the pad
+ends that stuck out of strap ends (two M8.L.1 and one M8.S.5 markers, over bank
+2's SRAM), which led to the rule on pad ends above.
 
 DRC draws
 ---------

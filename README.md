@@ -12,12 +12,72 @@ function, ports, pins, SRAMs and die.
 
 ![Routed layout by unit](doc/layout.png)
 
-The picture shows the base revision's routed layout of release 1.0 (the same DEF as run
-`route4`), with the placed cells and SRAMs coloured by unit (`make picture`). Gates that
-synthesis named by number take the unit of most of their neighbours and are drawn lighter;
-repair and clock buffers stay grey. `doc/layout_clock.png` shows the same layout with only its
-clock wires, and `doc/layout_eco.png` the ECO revision by unit, its patch in black.
-`doc/layout_speed_grade.png` shows the speed grade's layout by unit (run `sg-4`).
+The picture shows the base revision's routed layout of release 1.2, which has release 1.0's
+cells and wires up to M7 (run `route4`) with the repaired M8 grid, with the placed cells and
+SRAMs coloured by unit (`make picture`). Gates that synthesis named by number take the unit of
+most of their neighbours and are drawn lighter; repair and clock buffers stay grey.
+`doc/layout_clock.png` shows the same layout with only its clock wires, `doc/layout_grid.png`
+its M8 straps, and `doc/layout_eco.png` the ECO revision by unit, its patch in black.
+`doc/layout_speed_grade.png` shows the speed grade's layout by unit.
+
+## Release 1.2
+
+Release 1.2 repairs the M8 grid of both 850 MHz revisions and closes the speed grade's one
+open sign-off item. Release 1.0's layouts held 894 um of VDD and 998 um of VSS on M8 against
+about 12,700 um each planned, because the strap offset put every strap beside a rail of the
+other net, where pdngen dropped it. The build still makes release 1.0's routed layouts and
+checks their DEF files against release 1.0's SHA-256 sums, and a metal-only stage
+(`flow/grid_repair.tcl`, `make grid`) then adds M8 straps by region and their cuts to M9:
+0.24 um straps every 1.62 um on rails of their own net in the strip south of the SRAMs and in
+the five channels, and over each SRAM above every second M4 pin of its net, about 25,500 um of
+each net (`runs/grid_repair.rst`). Sign-off's `[frozen]` check holds the cells, clock tree,
+pins and every layer up to V7 to release 1.0's DEF, on the base in its own sign-off and on the
+ECO revision with `make eco-metal-frozen`. The worst drop over five bump offsets fell from
+2.53% to 1.46%. The speed grade takes the same stage with its own strap settings (worst drop
+1.30% to 1.24%), and a new test case, `hist_drops_carry`, drives a status counter across its
+carry into bit 18, which brings the speed grade's mutant check to 26 of 30.
+
+Release 1.2 is commit `7e04106`. `make release` ran from a clean clone with an empty build
+folder in 65 minutes (`runs/release-1.2.rst`). Both 850 MHz revisions came out as
+release 1.0's routed DEF files before the grid stage (SHA-256 sums), and all three levels, the
+speed grade included, ended `SIGNOFF PASS` with `--release`. Every other step passed: the
+ECO revision's metal-only check against its own release 1.0 DEF, the own checks and
+equivalence checks of all three levels (the netlists are unchanged, and were proved again),
+the renewed hand-off views with `check-handoff`, the path excerpts, the interface tables and
+the pictures. The later commits add records, the speed grade's DRC draws and this README, and
+change no build input.
+
+Closed in release 1.2: the M8 grid of both 850 MHz revisions as a metal-only change, with its
+candidates compared by M8 length per region, drop at five bump offsets and DRC markers per
+micron (design review GR-1 to GR-3), the recorded full sign-off of both revisions on it (run
+`repair-1`), three further DRC draws of each, renewed hand-off views, path excerpts and
+interface tables, and the speed grade's mutant item, so that `signoff/pending` holds no row.
+The floorplan document, the integration notes and the grid records describe the grid that the
+DEF files hold.
+
+Open in release 1.2:
+
+- Four of the speed grade's 30 mutants survive (`tb/README.rst`): a FIFO count bit that the
+  bank's credits make unreachable, the histogram sum's carry at bit 20, which needs a bin of
+  2^21 ends (about a million cycles of its own), a clock gate's inverted clock that a
+  zero-delay simulation cannot see, and a reset write's address bit whose equivalence proof did
+  not finish. Two survive on the 850 MHz revisions, as in release 1.0.
+- `hist_drops_carry` is long: 1,049,451 cycles and a 44 MB stimulus file, about 15 to 21 s of
+  the bench's 40 s, and about 8 minutes of gate-level simulation in a full sign-off.
+- The strap rules came from the DRC draws (notches at SRAM edges, then a pad end left sticking
+  out of a strap end), and DRC is sampled: four draws covered 196 of the base's 462 windows,
+  and 266 were never checked (`runs/grid_drc_windows.txt`); the speed grade's four covered 202
+  (`runs/speed_grade_drc_windows.txt`).
+- The speed grade's hold is +7.8 ps at FF. Flat timing at the top can read a block's hold a
+  few ps worse than its own views, so the top should time the block's inputs flat.
+- Of the 1,024 bank SRAM `wd_in` pins of the speed grade, 2 still carry a hold buffer and 7 a
+  setup buffer after the multiplexer (`runs/merge_loop.rst`).
+- The equivalence proofs run with registers free, not paired one to one, because synthesis
+  drops an unread register bit of the released port unit.
+- The drop and power figures rest on the SRAMs' Liberty power and the locked 4 mW and 2 mW a
+  macro, so they are estimates, and offsets between the five solved were not analysed.
+- The content records of the stages cover the files that each rule names, not the kit's files
+  or `tools/tools.mk`.
 
 ## Release 1.1
 
@@ -49,8 +109,8 @@ the content of an input changes, not its date (`flow/stage_inputs.py`).
 
 Open in release 1.1:
 
-- The speed grade's mutants: 25 of 30 caught, under the bar of 85%, so its sign-off ends
-  `SIGNOFF OPEN` and `signoff/pending` lists the item. Three survivors sit in the speed
+- The speed grade's mutants (closed in release 1.2): 25 of 30 caught, under the bar of 85%, so
+  its sign-off ends `SIGNOFF OPEN` and `signoff/pending` lists the item. Three survivors sit in the speed
   grade's new logic: a FIFO count bit that only a push into a full FIFO could set, which the
   bank's credits forbid, a histogram sum carry past bit 16 and a configuration counter's
   carry into its upper half, which the locked cases never reach. The testbench and cases are
@@ -63,7 +123,8 @@ Open in release 1.1:
 - The equivalence proofs run with registers free, not paired one to one, because synthesis
   drops an unread register bit of the released port unit.
 - The 850 MHz revisions keep release 1.0's grid, whose M8 straps are mostly off their rails
-  (894 um of VDD M8 of about 12,700 planned); their drop figures were measured on it.
+  (894 um of VDD M8 of about 12,700 planned); their drop figures were measured on it (closed
+  in release 1.2).
 - The content records of the stages cover the files that each rule names, not the kit's
   files or `tools/tools.mk`.
 - The speed grade's DRC is sampled like the other revisions': four draws covered 202 of the
@@ -115,35 +176,37 @@ Open in release 1.0 are the known weaknesses below; none of them is a failed che
 
 ## Targets and results
 
-Figures are from release 1.0 (`runs/release-1.0.rst`, commit `f06999b`) unless the Run column
-names another run. The last column holds the speed grade's figures from its sign-off run
-`sg-4` at commit `c29c2c7`, against the locked limits of `frangipani_pmu_1ghz` (1.0 ns, the
-same outline, SRAM power scaled to 1 GHz), with own checks of the same layout. The base
-revision's rows are its sign-off run `release-1.0`; rows marked ECO are the ECO revision's. The own checks ran in the same release.
+Figures are from release 1.2's sign-off runs (`runs/release-1.2.rst`, commit `7e04106`),
+which equal those of runs `repair-1` and `sg-5`, unless the Run column names another run. The
+base revision's rows are its run `release-1.2`; rows marked ECO are the ECO revision's. The
+last column holds the speed grade's figures from the same release, against the locked limits
+of `frangipani_pmu_1ghz` (1.0 ns, the same outline, SRAM power scaled to 1 GHz). The own checks
+ran in the same release.
 
-| Target | Limit | Measured | Run | State | Speed grade (`sg-4`) |
+| Target | Limit | Measured | Run | State | Speed grade |
 |---|---|---|---|---|---|
-| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.0` bench `workload` | met | 8,000 |
-| Record to event latency | at most 10 cycles | 9 | `release-1.0` bench `latency` | met | 9 |
-| Main clock `clk`, setup | 1.176 ns at SS | +58.8 ps | `release-1.0` | met | +64.1 ps at 1.0 ns |
-| Hold at SS, TT and FF | 8 ps uncertainty | +15.6 ps worst (FF) | `release-1.0` | met | +4.5 ps worst (FF) |
-| Shift mode | 10 ns | setup +7.39 ns, hold +15.6 ps | `release-1.0` | met | setup +7.50 ns, hold +4.5 ps |
-| Port skew | 5% of the period | 32 ps (`clk`, limit 59 ps) | `release-1.0` | met | 19.9 ps (limit 50 ps) |
-| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.0` | met (6 entries) | 55,039 after synthesis, 65,148 placed |
-| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.0` | met | 1.0% |
-| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.0` | met | 53.9% at placement (own check), 55.1% routed, same core |
-| Die area | at most 42,700 um2 | 42,463 um2 | `release-1.0` | met | 42,463 um2 |
-| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts | `release-1.0` | met | 0 router violations, 0 opens, 0 shorts |
-| Static IR drop | at most 3% per rail | 2.5% VDD, 2.1% VSS | `release-1.0` | met (estimate) | 1.26% VDD, 1.19% VSS; 1.30% worst over five bump origins |
-| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 5 draws | `release-1.0`, `runs/drc_windows.rst` | met on the windows drawn | 0 markers beyond them in each of 4 draws, 202 of 462 windows (`runs/speed_grade_drc_windows.txt`) |
-| Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.0` | met | pass |
-| Coverage, mutants | 90% lines and branches | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.0` | met | 99.7% lines, 99.2% branches, mutants 25 of 30 (open) |
-| Power at the workload | reported | 136.6 mW (TT) | `release-1.0` | recorded | 160.3 mW (TT) |
-| ECO: event order | matches the changed reference model | 11 of 11 runs | ECO `release-1.0` bench | met | not applicable |
-| ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.0` | met | not applicable |
-| ECO: flops added | at most 6 | 4 | ECO `release-1.0` | met | not applicable |
+| Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.2` bench `workload` | met | 8,000 |
+| Record to event latency | at most 10 cycles | 9 | `release-1.2` bench `latency` | met | 9 |
+| Main clock `clk`, setup | 1.176 ns at SS | +58.4 ps | `release-1.2` | met | +63.4 ps at 1.0 ns |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.5 ps worst (FF) | `release-1.2` | met | +7.8 ps worst (FF) |
+| Shift mode | 10 ns | setup +7.39 ns, hold +15.5 ps | `release-1.2` | met | setup +7.49 ns, hold +7.8 ps |
+| Port skew | 5% of the period | 33 ps (`clk`, limit 59 ps) | `release-1.2` | met | 21.4 ps (limit 50 ps) |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.2` | met (6 entries) | 55,039 after synthesis, 65,148 placed |
+| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.2` | met | 1.0% |
+| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.2` | met | 53.9% at placement (own check), 55.1% routed, same core |
+| Die area | at most 42,700 um2 | 42,463 um2 | `release-1.2` | met | 42,463 um2 |
+| Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts; M8 25,555 um VDD, 25,492 um VSS | `release-1.2`, `runs/grid_repair.rst` | met | 0 router violations, 0 opens, 0 shorts; M8 62,932 and 63,206 um |
+| Static IR drop | at most 3% per rail | 1.46% VDD, 1.26% VSS; 1.46% worst over five bump offsets | `release-1.2`, `repair-1` | met (estimate) | 1.24% VDD, 1.15% VSS; 1.24% worst over five (`sg-5`) |
+| Metal-only grid repair | cells, clock tree, pins and M1 to V7 as released | `frozen` 22 of 22 items on the base and on the ECO revision | `release-1.2`, `make eco-metal-frozen` | met | 22 of 22 against its routed layout |
+| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 4 draws, 196 of 462 windows | `release-1.2`, `runs/grid_drc_windows.txt` | met on the windows drawn | 0 beyond them in each of 4 draws, 202 of 462 windows |
+| Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.2` | met | pass |
+| Coverage, mutants | 90% lines and branches; mutants 26 of 30 | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.2` | met | 99.7% lines, 99.2% branches, mutants 26 of 30 |
+| Power at the workload | reported | 136.6 mW (TT) | `release-1.2` | recorded | 160.3 mW (TT) |
+| ECO: event order | matches the changed reference model | 12 of 12 runs | ECO `release-1.2` bench | met | not applicable |
+| ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.2` | met | not applicable |
+| ECO: flops added | at most 6 | 4 | ECO `release-1.2` | met | not applicable |
 | ECO: gates | about 100 | 182 patch gates and 3 inverters | ECO `release-1.0` (`eco_patch.rpt`) | larger than asked | not applicable |
-| ECO: setup, hold | as the base | +58.8 ps SS, +15.6 ps FF | ECO `release-1.0` | met | not applicable |
+| ECO: setup, hold, drop | as the base | +58.4 ps SS, +15.5 ps FF, 1.46% | ECO `release-1.2` | met | not applicable |
 
 The block is placed so that a column of the SoC's supply bumps lies 10.368 to 19.818 um east
 of its west edge, modulo 20 um (15.066 um in the sign-off runs); `doc/integration.rst` gives
@@ -157,30 +220,30 @@ The test command is
 
 It checks that the generated test cases are current, runs the reference model's unit tests,
 runs the sign-off command's lock, design, bench, coverage and mutant checks on the base
-revision and on the speed grade (whose mutants are an open item, so that run ends `SIGNOFF
-OPEN`), tests the records that decide when a stage is redone, and runs the flow through
-placement with the floorplan check, the early sign-off and the equivalence check. It took 12
-minutes in a clean clone with an empty HOME at commit `c29c2c7`, beside a release build on the
-same machine.
+revision and on the speed grade, tests the records that decide when a stage is redone, and
+runs the flow through placement with the floorplan check, the early sign-off and the
+equivalence check. It took 14 minutes in a clean clone with an empty HOME at commit
+`3fb7c50`, whose later commits change no build input.
 
-`make release RELEASE=1.1` runs the whole release from a clean clone with an empty build
-folder, all three levels with their sign-off runs side by side, and writes
-`runs/release-1.1.rst`. `make signoff` rebuilds the layout to GDS and runs both 850 MHz
-revisions' sign-off, the own checks and the routed equivalence checks, and `make
-speed-grade-signoff` does the same for the speed grade. Other targets:
+`make release` runs the whole release from a clean clone with an empty build folder, all three
+levels with their sign-off runs side by side, and writes `runs/release-1.2.rst`. `make signoff`
+rebuilds the layout to GDS and runs both 850 MHz revisions' sign-off, the own checks and the
+routed equivalence checks, and `make speed-grade-signoff` does the same for the speed grade.
+Other targets:
 
 | Target | Does |
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
 | `make sim TEST=NAME` | runs one testbench case on the RTL in the simulator |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the flow stage by stage into `build/` |
-| `make eco-rtl`, `eco-gds`, `eco-signoff` | the ECO revision on the routed base |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `grid`, `gds` | the flow stage by stage into `build/`; `grid` adds the M8 straps to the routed layout |
+| `make eco-rtl`, `eco-gds`, `eco-signoff` | the ECO revision on the routed base, with its own M8 straps |
+| `make eco-metal-frozen` | the ECO revision's grid repair against its own release 1.0 DEF |
 | `make handoff`, `eco-handoff` | each revision's hand-off views, then `check-handoff` |
 | `make interface-timing` | the interface timing tables of the integration notes |
 | `make paths`, `eco-paths`, `loops`, `eco-loops` | worst paths and loop timing with sign-off's parasitics |
 | `make bump-range` | the drop at other bump column offsets |
 | `make drc-draws`, `drc-windows` | further DRC draws and the windows they covered |
-| `make picture`, `eco-picture` | the layout pictures in `doc/` |
+| `make picture`, `eco-picture` | the layout pictures in `doc/`, the M8 straps among them |
 | `make speed-grade-TARGET` | any target above for the 1 GHz speed grade, in `build/speed_grade` (`speed-grade-gds`, `speed-grade-signoff`, `speed-grade-handoff`, `speed-grade-paths`, `speed-grade-loops`) |
 | `make speed-grade-triage` | route4 timed at 1 GHz, every endpoint under +200 ps by loop |
 | `make speed-grade-released-equivalence` | the speed grade's routed netlist against the released RTL |
