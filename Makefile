@@ -300,7 +300,7 @@ doc/layout_eco.png: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
 # Sign-off of the ECO revision against its own configuration, with the routed ECO netlist
 # proved equal to the ECO RTL first
 .PHONY: eco-signoff
-eco-signoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds eco-equivalence
+eco-signoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds eco-equivalence unpack-cases
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco
 
 # The ECO revision's grid repair against its own release 1.0 layout: the metal-only proof
@@ -434,7 +434,10 @@ equivalence-routed: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 ci-flow: synth floorplan place check-floorplan early equivalence
 
 # Function checks of the sign-off command: the bench on the RTL, coverage and mutants
-function:
+# The simulator's single runs read the plain stimuli too
+sim: unpack-cases
+
+function: unpack-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out $(BUILD_DIR)/signoff/function
 
@@ -474,7 +477,7 @@ bump-range: flow/bump_range.py flow/power_sources.py
 	        --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml || status=1; \
 	done; done; exit $$status
 
-signoff: $(RESULTS_DIR)/$(FINAL_STAGE).gds check-power-sources
+signoff: $(RESULTS_DIR)/$(FINAL_STAGE).gds check-power-sources unpack-cases
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	    || status=$$?; \
 	    if test -f $(OWN_CHECKS_MK); then $(MAKE) own-checks || status=1; \

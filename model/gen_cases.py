@@ -5,6 +5,7 @@ revision in tests/cases/eco/."""
 import argparse
 import collections
 import difflib
+import gzip
 import itertools
 import multiprocessing
 import os
@@ -71,6 +72,7 @@ class Case:
         self.revision = "base"
         self.compact = False
         self.shared_trace = False
+        self.packed = False
 
     # stimulus
 
@@ -1007,6 +1009,7 @@ def case_hist_drops_carry(carry_accesses=1 << 16):
     case = Case("hist_drops_carry", "exact", 112)
     case.compact = True
     case.shared_trace = True
+    case.packed = True
     case.power_up()
 
     # Every histogram access under two ends a cycle displaces exactly four, so the count of
@@ -1360,11 +1363,11 @@ def produce(job):
         if check_robust:
             robust(case, result)
     except SystemExit as error:
-        return name, revision, None, None, "%s (%s revision)" % (error, revision), False
+        return name, revision, None, None, "%s (%s revision)" % (error, revision), False, False
     stim, exp = render(case, result)
     summary = "%-11s %-4s %-5s %5d cycles %4d events %4d responses" % (
         case.name, revision, case.mode, case.stimulus.end + 1, len(result.events), len(result.responses))
-    return name, revision, stim, exp, summary, case.shared_trace
+    return name, revision, stim, exp, summary, case.shared_trace, case.packed
 
 
 def generate(folder, names, check_robust, jobs):
@@ -1375,13 +1378,13 @@ def generate(folder, names, check_robust, jobs):
             produced = pool.map(produce, work, chunksize=1)
     else:
         produced = [produce(item) for item in work]
-    failures = [summary for _, _, stim, _, summary, _ in produced if stim is None]
+    failures = [summary for _, _, stim, _, summary, _, _ in produced if stim is None]
     if failures:
         raise CaseError("\n".join(failures))
 
     # the revisions must share their stimuli, apart from the header
     stimuli = collections.defaultdict(set)
-    for name, _, stim, _, _, _ in produced:
+    for name, _, stim, _, _, _, _ in produced:
         stimuli[name].add(stim.split("\n", 1)[1])
     for name, texts in stimuli.items():
         if len(texts) != 1:
@@ -1390,26 +1393,45 @@ def generate(folder, names, check_robust, jobs):
     # A case with a shared trace is written once, in tests/cases, and both revisions run it
     # from there, so their expected traces must be the same.
     traces = collections.defaultdict(set)
-    for name, _, _, exp, _, shared in produced:
+    for name, _, _, exp, _, shared, _ in produced:
         if shared:
             traces[name].add(exp.split("\n", 1)[1])
     for name, texts in traces.items():
         if len(texts) != 1:
             raise CaseError("%s: the revisions have different expected traces" % name)
 
+    # A packed case keeps its stimulus compressed, because the plain file runs to tens of
+    # megabytes; make unpack-cases writes the plain file beside it for the testbench.
     outputs = {}
-    for name, revision, stim, exp, summary, shared in produced:
+    for name, revision, stim, exp, summary, shared, packed in produced:
         print(summary)
         if shared and revision != "base":
             continue
         subfolder = REVISION_FOLDERS[revision]
         os.makedirs(os.path.join(folder, subfolder), exist_ok=True)
-        for suffix, text in ((".stim", stim), (".exp", exp)):
+        for suffix, text in ((".stim.gz" if packed else ".stim", stim), (".exp", exp)):
             relative = os.path.join(subfolder, name + suffix)
-            with open(os.path.join(folder, relative), "w") as handle:
-                handle.write(text)
+            write_text(os.path.join(folder, relative), text)
             outputs[relative] = text
     return outputs
+
+
+def write_text(path, text):
+    if path.endswith(".gz"):
+        with open(path, "wb") as raw, gzip.GzipFile(filename="", mode="wb", compresslevel=9, fileobj=raw,
+                                                    mtime=0) as handle:
+            handle.write(text.encode())
+    else:
+        with open(path, "w") as handle:
+            handle.write(text)
+
+
+def read_text(path):
+    if path.endswith(".gz"):
+        with gzip.open(path, "rt") as handle:
+            return handle.read()
+    with open(path) as handle:
+        return handle.read()
 
 
 def main(argv):
@@ -1444,8 +1466,7 @@ def compare(outputs, complete):
             print("missing: tests/cases/%s" % name, file=sys.stderr)
             failed = True
             continue
-        with open(path) as handle:
-            committed = handle.read()
+        committed = read_text(path)
         if committed != text:
             diff = difflib.unified_diff(committed.splitlines(), text.splitlines(), "committed", "generated",
                                         lineterm="", n=1)
@@ -1459,7 +1480,8 @@ def compare(outputs, complete):
             continue
         for name in sorted(os.listdir(folder)):
             relative = os.path.join(subfolder, name)
-            if name.endswith((".stim", ".exp")) and relative not in outputs:
+            if name.endswith((".stim", ".stim.gz", ".exp")) and relative not in outputs and \
+                    relative + ".gz" not in outputs:
                 print("not generated: tests/cases/%s" % relative, file=sys.stderr)
                 failed = True
     if failed:

@@ -43,6 +43,7 @@ step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
 step eco-metal-frozen make --no-print-directory eco-metal-frozen
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
+step unpack-cases make --no-print-directory unpack-cases
 
 # Sign-off
 # The three runs go side by side, each with its own folder and log (about 10 GB each).

@@ -62,8 +62,10 @@ Open in release 1.2:
   2^21 ends (about a million cycles of its own), a clock gate's inverted clock that a
   zero-delay simulation cannot see, and a reset write's address bit whose equivalence proof did
   not finish. Two survive on the 850 MHz revisions, as in release 1.0.
-- `hist_drops_carry` is long: 1,049,451 cycles and a 44 MB stimulus file, about 15 to 21 s of
-  the bench's 40 s, and about 8 minutes of gate-level simulation in a full sign-off.
+- `hist_drops_carry` is long: 1,049,451 cycles and a 44 MB stimulus, committed compressed
+  (2.7 MB) and unpacked by `make unpack-cases`, about 15 to 21 s of the bench's 40 s, and about
+  8 minutes of gate-level simulation in a full sign-off. Release 1.2 itself was built with the
+  plain file committed; the compressed one unpacks to the same bytes.
 - The strap rules came from the DRC draws (notches at SRAM edges, then a pad end left sticking
   out of a strap end), and DRC is sampled: four draws covered 196 of the base's 462 windows,
   and 266 were never checked (`runs/grid_drc_windows.txt`); the speed grade's four covered 202
@@ -234,6 +236,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
+| `make unpack-cases` | writes the plain stimulus of each compressed case, which the testbench reads; run it before a bare `signoff run` in a fresh clone |
 | `make sim TEST=NAME` | runs one testbench case on the RTL in the simulator |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `grid`, `gds` | the flow stage by stage into `build/`; `grid` adds the M8 straps to the routed layout |
 | `make eco-rtl`, `eco-gds`, `eco-signoff` | the ECO revision on the routed base, with its own M8 straps |
