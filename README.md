@@ -224,8 +224,8 @@ It checks that the generated test cases are current, runs the reference model's 
 runs the sign-off command's lock, design, bench, coverage and mutant checks on the base
 revision and on the speed grade, tests the records that decide when a stage is redone, and
 runs the flow through placement with the floorplan check, the early sign-off and the
-equivalence check. It took 14 minutes in a clean clone with an empty HOME at commit
-`3fb7c50`, whose later commits change no build input.
+equivalence check. It took 13 minutes in a clean clone with an empty HOME at commit
+`7a4bcb2`.
 
 `make release` runs the whole release from a clean clone with an empty build folder, all three
 levels with their sign-off runs side by side, and writes `runs/release-1.2.rst`. `make signoff`
