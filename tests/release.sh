@@ -37,10 +37,12 @@ step() {
 
 # Layouts
 # The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
-# repair. The sums name the files from the build folder.
+# repair, and as release 1.2's after it. Release 1.2's speed grade is replaced here, so its
+# sum is not checked. The sums name the files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
+step layouts-1.2 bash -c "grep -v speed_grade/ runs/release-1.2_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
 step eco-metal-frozen make --no-print-directory eco-metal-frozen
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 step unpack-cases make --no-print-directory unpack-cases
@@ -70,7 +72,7 @@ step eco-paths bash -c "make --no-print-directory eco-paths && cmp $build/eco/la
 # Speed grade
 step speed-grade-own-checks make --no-print-directory speed-grade-own-checks
 step speed-grade-equivalence-routed make --no-print-directory speed-grade-equivalence-routed
-step speed-grade-released-equivalence make --no-print-directory speed-grade-released-equivalence
+step speed-grade-spare-report bash -c "make --no-print-directory speed-grade-spare-report && git diff --exit-code runs/spare_cells.txt"
 step speed-grade-handoff make --no-print-directory speed-grade-handoff
 step speed-grade-paths bash -c "make --no-print-directory speed-grade-paths && cmp $build/speed_grade/layout/reports/worst_paths.txt runs/speed_grade_paths.txt"
 

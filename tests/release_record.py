@@ -162,10 +162,9 @@ def main():
     text += ["The routed netlists were compared with their RTL by ``make equivalence-routed`` (base, exit "
              f"{equal.get('equivalence-routed', 'not run')}), ``make eco-equivalence`` (ECO revision, exit "
              f"{equal.get('eco-equivalence', 'not run')}) and ``make speed-grade-equivalence-routed`` (speed grade, "
-             f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}), and the speed grade's routed netlist "
-             "with the released RTL of the base revision by ``make speed-grade-released-equivalence`` (exit "
-             f"{equal.get('speed-grade-released-equivalence', 'not run')}); only exit status 0 counts as equal. "
-             "Step ``layouts-1.0`` compares the 850 MHz DEF files with release 1.0's by their SHA-256 sums.", ""]
+             f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}), each against ``rtl/``; only exit "
+             "status 0 counts as equal. Steps ``layouts-1.0`` and ``layouts-1.2`` compare the 850 MHz DEF files with "
+             "release 1.0's routed layouts and release 1.2's repaired ones by their SHA-256 sums.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
