@@ -97,7 +97,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(FLOORPLAN_PLAN) flow/floorplan.tcl flow/librar
 # Placement
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    $(call run_layout,flow/place.tcl,3_place); \
 	    python3 flow/cell_report.py $(RESULTS_DIR)/3_place.v > $(REPORTS_DIR)/3_place_cells.txt \
@@ -133,7 +133,7 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl $(LAYOUT
 # Repair on the routed design
 eco: $(RESULTS_DIR)/5_3_eco.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_INPUTS) FORCE
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl flow/vt_recovery.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    $(call run_layout,flow/eco.tcl,5_3_eco); \
 	    head -3 $(REPORTS_DIR)/5_3_eco_timing.rpt; \
@@ -594,22 +594,26 @@ SPEED_GRADE_BUILD = $(BUILD_DIR)/speed_grade
 speed-grade-%:
 	$(MAKE) LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) $*
 
-# The speed grade's routed netlist against the released RTL of the base revision. Its own
-# RTL is proved against the same netlist by make speed-grade-equivalence-routed.
 SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
 
-.PHONY: speed-grade-released-equivalence
-speed-grade-released-equivalence: private EQ_NETLIST = $(SPEED_GRADE_BUILD)/layout/$(FINAL_STAGE).v
-speed-grade-released-equivalence: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/speed_grade/equivalence_released
-speed-grade-released-equivalence: private SYNTH_DIR = $(SPEED_GRADE_BUILD)/synth
-speed-grade-released-equivalence:
-	$(run_equivalence)
+# The speed grade's spare cells: their record, and the trial of the critical-first patch on them
+include flow/spare_report.mk
+include flow/spare_trial.mk
 
-# The speed grade's picture by unit
+# Hold into the bank SRAMs' write data by start register before repair, and the cells that
+# drive wd_in on the final layout: make speed-grade-sram-write-legs
+.PHONY: sram-write-legs
+sram-write-legs:
+	LEGS_STAGE=4_1_tree LEGS_REPORT=$(REPORTS_DIR)/sram_write_legs.txt $(call run_layout,flow/sram_write_legs.tcl,sram_write_legs_tree)
+	LEGS_STAGE=$(FINAL_STAGE) LEGS_REPORT=$(REPORTS_DIR)/sram_write_legs.txt \
+	    $(call run_layout,flow/sram_write_legs.tcl,sram_write_legs_final)
+	cat $(REPORTS_DIR)/sram_write_legs.txt
+
+# The speed grade's picture by unit, with its spare cells marked
 .PHONY: speed-grade-picture
 speed-grade-picture:
 	python3 flow/unit_picture.py --def $(SPEED_GRADE_BUILD)/layout/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
-	    --title "frangipani_pmu 1 GHz speed grade, placed cells by unit" --output doc/layout_speed_grade.png \
+	    --mark spare_ --title "frangipani_pmu 1 GHz speed grade, placed cells by unit" --output doc/layout_speed_grade.png \
 	    > $(SPEED_GRADE_BUILD)/layout/unit_picture.log
 	cat $(SPEED_GRADE_BUILD)/layout/unit_picture.log
 	test -s doc/layout_speed_grade.png

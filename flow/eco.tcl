@@ -25,6 +25,12 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] -route_args $route_args
+
+# Threshold voltage recovery of a level that asks for it
+if {[info exists ::env(VT_RECOVERY_MARGIN)]} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    source flow/vt_recovery.tcl
+}
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 

@@ -306,12 +306,12 @@ class Edits:
         self.moves.append((name, pin, net))
 
     def sweep(self):
-        """Removes the gates that drive nothing, until none is left."""
+        """Removes the gates that drive nothing, until none is left. Spare cells stay."""
         netlist = self.netlist
         while True:
             dead = []
             for name, (master, pins) in netlist.instances.items():
-                if netlist.sequential(master) or not netlist.functions(master):
+                if netlist.sequential(master) or not netlist.functions(master) or name.startswith('spare_'):
                     continue
                 outputs = [net for pin, net in pins.items() if netlist.direction(master, pin) == 'output']
                 if all(not netlist.loads.get(net) and net not in netlist.ports for net in outputs):

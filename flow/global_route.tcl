@@ -25,6 +25,13 @@ source flow/stage_report.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Leakage recovery of a level that asks for it
+# Setup slack beyond the margin goes back into higher threshold voltages and smaller cells,
+# ahead of hold repair, which may then need fewer delay cells.
+if {[info exists ::env(POWER_RECOVERY)]} {
+    repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_RECOVERY_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repaired.rpt

@@ -34,6 +34,46 @@ export SRAM_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export SRAM_HOLD_EXTRA = 10
 export SRAM_HOLD_ROUNDS = 4
 
+# Leakage recovery on global routes (flow/global_route.tcl): setup slack beyond 25 ps goes back
+# into RVT and smaller cells, since the released RTL closed with more LVT and SLVT than the
+# speed grade's own RTL had
+export POWER_RECOVERY = 100
+export POWER_RECOVERY_MARGIN = 25
+# After the routed repair, SLVT and LVT cells that keep 10 ps of setup slack go back to RVT or
+# LVT in place (flow/vt_recovery.tcl)
+export VT_RECOVERY_MARGIN = 10
+
 # Checks
 # The pins of release 1.0, which the speed grade keeps
 RELEASE_PINS = speed_grade/release-1.0.pins
+
+# Spare cells for a metal-only ECO (flow/spare_cells.tcl), placed after global placement
+# Small clusters over the strip and the channels hold the common gate functions, buffers of
+# three strengths, hold delay cells and one scan flop. The arbiter's cluster holds, for each
+# gate function, twice the larger of the 850 MHz patch's count and the count of the same
+# patch synthesized at 1 GHz (run record *Speed grade from the released RTL*), and 16 scan
+# flops, in LVT. Queue clusters among the event FIFOs hold the gates that each bank's part of
+# the patch needs next to its FIFO.
+export SPARE_CELLS = 1
+export SPARE_PITCH_X = 36
+export SPARE_PITCH_Y = 18
+export SPARE_CHANNEL_MIN = 8
+export SPARE_MIN_LOGIC = 150
+export SPARE_CLUSTER_WIDTH = 6
+export SPARE_ARBITER_WIDTH = 14
+export SPARE_ARBITER_ANCHOR = u_event_queue.pointer*
+export SPARE_ARBITER_CLEAR = 18
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 32
+export SPARE_CLUSTER_VT = R
+export SPARE_CLUSTER = INVx1:2 NAND2x1:1 NOR2x1:1 AND2x2:1 OR2x2:1 AO21x1:1 OA21x2:1 AO32x1:1 AO222x2:1 \
+    BUFx2:1 BUFx4:1 BUFx6f:1 HB1xp67:1 HB3xp67:1 SDFHx1:1
+export SPARE_ARBITER_VT = L
+export SPARE_ARBITER = INVx1:114 AND2x2:28 AND3x1:26 AND4x1:18 AND5x1:4 AO21x1:24 AO21x2:32 AO22x1:8 \
+    AO221x1:8 AO222x2:30 AO32x1:72 AO33x2:6 AO332x1:2 OA33x2:2 NAND2x1:2 NOR2x1:4 OA211x2:16 OA21x2:8 OA331x1:12 \
+    OAI21x1:2 OR2x2:10 OR3x1:8 OR4x1:10 OR5x1:6 BUFx2:4 BUFx4:4 BUFx6f:2 HB1xp67_R:4 HB2xp67_R:4 HB3xp67_R:4 SDFHx1:16
+export SPARE_QUEUE_ANCHOR = u_event_queue.g_fifo*
+export SPARE_QUEUE_PITCH = 12
+export SPARE_QUEUE_MIN = 40
+export SPARE_QUEUE_VT = L
+export SPARE_QUEUE = INVx1:2 AO221x1:2 AO32x1:4 AO21x1:1 AND2x2:1

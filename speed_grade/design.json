@@ -8,15 +8,13 @@
     "rtl/pmu_async_fifo.sv",
     "rtl/pmu_counter_ram.sv",
     "rtl/pmu_histogram_ram.sv",
-    "speed_grade/rtl/pmu_prefix_adder.sv",
-    "speed_grade/rtl/pmu_prefix_incrementer.sv",
     "rtl/pmu_port.sv",
     "rtl/pmu_rr_arbiter.sv",
     "rtl/pmu_crossbar.sv",
-    "speed_grade/rtl/pmu_bank.sv",
-    "speed_grade/rtl/pmu_event_queue.sv",
-    "speed_grade/rtl/pmu_histogram.sv",
-    "speed_grade/rtl/pmu_config.sv",
+    "rtl/pmu_bank.sv",
+    "rtl/pmu_event_queue.sv",
+    "rtl/pmu_histogram.sv",
+    "rtl/pmu_config.sv",
     "rtl/frangipani_pmu.sv"
   ],
   "inc": [],
