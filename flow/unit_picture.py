@@ -171,6 +171,8 @@ def main():
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--follow-nets", action="store_true",
                         help="colour the unnamed synthesis gates by the units they connect to")
+    parser.add_argument("--mark", metavar="PREFIX",
+                        help="draw the cells whose instance name starts with PREFIX as enlarged magenta squares")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -195,6 +197,7 @@ def main():
     die_layer = layout.layer(100, 0)
     pin_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
+    mark_layer = layout.layer(103, 0) if args.mark else None
 
     # Cells and SRAMs
     counts = {unit: 0 for unit in order}
@@ -203,9 +206,19 @@ def main():
     srams = {unit: 0 for unit in order}
     missing = set()
     sram_labels = []
+    marks = db.Region()
+    marked = 0
+    # Each mark is a square 1.6 um wider than its cell, so that a cluster shows at a few pixels.
+    mark_margin = round(0.8 * scale)
     for name, master, x, y, orient in components:
         if SKIPPED_MASTERS.match(master):
             continue
+        if args.mark and name.replace("\\", "").startswith(args.mark) and master in sizes:
+            width, height = (round(size * scale) for size in sizes[master])
+            half = max(width, height) // 2 + mark_margin
+            centre_x, centre_y = x + width // 2, y + height // 2
+            marks.insert(db.Box(centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+            marked += 1
         if master not in sizes:
             missing.add(master)
             continue
@@ -231,6 +244,10 @@ def main():
                 other_kinds[kind] = other_kinds.get(kind, 0) + 1
     if missing:
         sys.exit(f"masters without a LEF size: {', '.join(sorted(missing)[:10])}")
+    if args.mark:
+        if not marked:
+            sys.exit(f"no placed cell starts with {args.mark}")
+        top.shapes(mark_layer).insert(marks.merged())
     empty = [name for name, _, _ in UNITS[:-1] if counts[name] == 0]
     if empty:
         sys.exit(f"no cell matched the units {', '.join(empty)}: have the instance names changed?")
@@ -271,6 +288,9 @@ def main():
         if srams[unit]:
             label += f", {srams[unit]} SRAMs"
         labels.append(text_region(label, text_height, dbu))
+    if args.mark:
+        entries.append(None)
+        labels.append(text_region(f"{args.mark}* cells {marked:,}", text_height, dbu))
     swatch_size = round(text_height * scale)
     entry_width = max(label.bbox().width() for label in labels) + 3 * swatch_size
     columns = max(1, min(len(entries), die_box.width() // entry_width))
@@ -279,7 +299,9 @@ def main():
         left = die_box.left + (index % columns) * pitch
         bottom = die_box.bottom - round((2.2 + 1.8 * (index // columns)) * text_height * scale)
         swatch = db.Box(left, bottom, left + swatch_size, bottom + swatch_size)
-        if traced_counts[unit]:
+        if unit is None:
+            top.shapes(mark_layer).insert(swatch)
+        elif traced_counts[unit]:
             middle = left + swatch_size // 2
             top.shapes(cell_layers[unit]).insert(db.Box(left, bottom, middle, swatch.top))
             top.shapes(traced_layers[unit]).insert(db.Box(middle, bottom, swatch.right, swatch.top))
@@ -309,6 +331,8 @@ def main():
         add_layer(sram_layers[unit], colours[unit], colours[unit], 5)
         add_layer(traced_layers[unit], tint(colours[unit]), tint(colours[unit]), 0)
         add_layer(cell_layers[unit], colours[unit], colours[unit], 0)
+    if args.mark:
+        add_layer(mark_layer, 0xff00ff, 0x000000, 0)
     add_layer(die_layer, 0x202020, 0x202020, 0)
     add_layer(text_layer, 0x000000, 0x000000, 0)
     view.max_hier()
@@ -325,6 +349,8 @@ def main():
         if srams[unit]:
             line += f" {srams[unit]:3d} SRAMs"
         print(line)
+    if args.mark:
+        print(f"{args.mark + '*':14s} {marked:7d} cells marked")
     print("other, by name:", ", ".join(f"{kind} {count}" for kind, count in
                                        sorted(other_kinds.items(), key=lambda item: -item[1])[:8]))
 
