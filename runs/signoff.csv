@@ -18,19 +18,19 @@ frangipani_pmu,wire_length_um,570384
 frangipani_pmu_1ghz,bench_dump_dropped_records,80
 frangipani_pmu_1ghz,bench_event_latency_cycles,9
 frangipani_pmu_1ghz,bench_records_per_kcycle,8000
-frangipani_pmu_1ghz,cell_area_um2,9544.05
+frangipani_pmu_1ghz,cell_area_um2,9182.16
 frangipani_pmu_1ghz,core_area_um2,40519.8
 frangipani_pmu_1ghz,die_area_um2,42462.6
-frangipani_pmu_1ghz,excepted_endpoints,26152
+frangipani_pmu_1ghz,excepted_endpoints,26154
 frangipani_pmu_1ghz,exceptions,10
-frangipani_pmu_1ghz,hold_slack_ns,0.007777
+frangipani_pmu_1ghz,hold_slack_ns,0.000249
 frangipani_pmu_1ghz,max_delays_ns,11
 frangipani_pmu_1ghz,period_ns,1
-frangipani_pmu_1ghz,power_mw,160.338
-frangipani_pmu_1ghz,setup_slack_ns,0.063372
-frangipani_pmu_1ghz,synth_cells,55039
-frangipani_pmu_1ghz,timed_endpoints,50954
-frangipani_pmu_1ghz,wire_length_um,588466
+frangipani_pmu_1ghz,power_mw,160.227
+frangipani_pmu_1ghz,setup_slack_ns,0.000587
+frangipani_pmu_1ghz,synth_cells,50376
+frangipani_pmu_1ghz,timed_endpoints,51045
+frangipani_pmu_1ghz,wire_length_um,574385
 frangipani_pmu_eco,bench_dump_dropped_records,80
 frangipani_pmu_eco,bench_event_latency_cycles,9
 frangipani_pmu_eco,bench_records_per_kcycle,8000
