@@ -285,3 +285,69 @@ script, the grid records of route4 and the speed grade, and the DRC deck.
        (M8.L.1, M8.S.5). The script now keeps 0.12 um from such pieces and stops short of such
        pads, and the later draws had none.
      - the M8 markers per 100 um on seeds 13 and 17 for each candidate, in the same record
+
+Review of the speed grade recovery plan
+=======================================
+
+The plan's section on building the speed grade from the released RTL, with spare cells, was
+reviewed against the flow's placement and scan scripts, the event queue's RTL, the ECO and
+speed grade records and the sign-off help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - SR-1
+     - Placement runs global placement and the scan stitch at once, and the scan enable is
+       connected only when the flops are swapped in at the floorplan. Spare flops created
+       after the stitch are in no chain, and with every input tied they stop the stitch or
+       load a constant during shift.
+     - high
+     - ``flow/spare_cells.tcl`` runs between global placement and the stitch. A spare flop
+       takes its clock from the ``clk`` port's net, its scan enable from ``scan_en``, and
+       only D is tied, so the stitch puts it in a chain by place like any other flop.
+     - the floorplan and scan shift own checks of run ``sgr-2`` (16 chains, 12,039 flops,
+       the 45 spare flops among them), and ``runs/spare_cells.txt``, whose check fails on
+       a spare flop taken out of its chain
+   * - SR-2
+     - A spare flop hung on the nearest leaf by place can land on a FIFO slot's gated clock
+       or on ``cfg_clk``, so a flop taken up by the ECO would tick only on slot writes or
+       cross into the configuration domain.
+     - high
+     - Every spare flop is on the ungated ``clk`` root before the tree is built, and the
+       tree builder gives it a leaf of that clock. The spare record traces each one's clock
+       to the port through buffers alone.
+     - the leaf and chain of each spare flop in ``runs/spare_cells.txt`` (its check fails on
+       a spare flop clocked from a clock gate), and the clock tree own check of ``sgr-2``
+   * - SR-3
+     - At 1 GHz the released event queue has little slack, and a metal-only ECO cannot
+       resize a spare or change its threshold voltage, so a table by count and distance does
+       not show that the critical-first patch meets 1 GHz.
+     - high
+     - ``make speed-grade-spare-trial`` synthesizes the patch against the routed layout's
+       arrivals at 1,000 ps, maps it onto the real spares and times it at SS, TT and FF with
+       estimated wires, with what-ifs of faster and stronger spares. The spare kinds and
+       counts follow its result. The trial shows the patch short of setup at SS with any
+       spare set tried (record *Speed grade from the released RTL*), so the critical-first
+       order at 1 GHz needs a patch of another structure, not more spares.
+     - the trial's timing at the three corners in the record and ``runs/spare_trial.txt``
+   * - SR-4
+     - Kinds taken from the 850 MHz patch hold no buffer and no delay cell, so slew and hold
+       on the patch's wires could not be repaired.
+     - medium
+     - Every cluster holds buffers of three strengths (``BUFx2``, ``BUFx4``, ``BUFx6f``) and
+       delay cells (``HB1xp67``, ``HB3xp67``, and ``HB2xp67`` beside the arbiter).
+     - the spare table by function in ``runs/spare_cells.txt``, and the trial's hold at FF
+       (+19.8 ps, and no slew or load miss on the 351 touched nets)
+   * - SR-5
+     - The own RTL's setup gain was read from sg-5's sign-off against sg-0's and sg-1's flow
+       figures, which may differ from sign-off by about 25 ps.
+     - medium
+     - Only sign-off figures are compared: sg-5 against ``sgr-1``, the first sign-off of the
+       new layout.
+     - the before-and-after table of the record, both columns from sign-off
