@@ -274,6 +274,38 @@ estimate.
      - no new route
      - 0 beyond stock rules in each draw, 202 of 462 windows with the default draw
      - 
+   * - sgr-1
+     - The speed grade from ``rtl/`` with the first spare set (29 clusters and the arbiter's, LVT beside the arbiter) and no leakage recovery; ``make speed-grade-signoff`` without ``--record``: every check but ``record`` passed (``speed_grade_recovery.rst``)
+     - +41.8 ps (sign-off, SS)
+     - 0
+     - +11.5 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in the default draw
+     - 50,376 cells after synthesis, 62,573 placed with 968 spares; leakage 2.613 mW
+   * - trial-1 to trial-3
+     - ``make speed-grade-spare-trial`` on sgr-1's layout (LVT spares), on a layout with SLVT spares and power recovery, and on sgr-2's; patch setup at SS with spares as placed
+     - -250.1, -236.3, -202.7 ps (estimated wires, SS)
+     - 
+     - +19.8, +14.3, +19.8 ps (FF)
+     - no route
+     - 
+     - 175 of 189, 190 of 192, 192 of 194 patch gates on spares
+   * - sgr-2
+     - Queue clusters, the arbiter's cluster from the 1 GHz patch's counts, power recovery on global routes and the threshold voltage swap on the routed design, at commit ``085a73e``; ``make speed-grade-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``, own checks and equivalence passed
+     - +0.6 ps (sign-off, SS)
+     - 0
+     - +0.2 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in the default draw; drop 1.24% VDD worst over five origins
+     - 50,376 cells after synthesis, 61,499 placed with 1,168 spares; leakage 2.599 mW
+   * - sgr-2-drc
+     - ``make speed-grade-drc-draws`` (seeds 13, 17 and 19) on sgr-2's GDS, and ``make speed-grade-drc-windows``
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules in each draw, 197 of 462 windows with the default draw
+     - 
 
 Records
 -------
@@ -323,6 +355,9 @@ Records
 - ``grid_drc_windows.txt``: the DRC draws of the repaired revisions and the
   windows they covered (``make drc-windows``).
 - ``release-1.2.rst``: the record of release 1.2.
+- ``speed_grade_recovery.rst``: the speed grade rebuilt from ``rtl/`` with spare cells, and the trial of the critical-first patch on them.
+- ``release-1.2_layouts.sha256``: SHA-256 sums of release 1.2's three routed DEF files, built at its commit.
+- ``spare_cells.txt``, ``spare_trial.txt``: the spare record and the trial excerpt of sgr-2's layout.
 - ``speed_grade_paths.txt``: the speed grade's routed worst paths of each
   group, setup at SS and hold at FF, written by ``make speed-grade-paths``.
 
