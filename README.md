@@ -8,7 +8,8 @@ bandwidth regulator when an armed count wraps. Software preloads, reads and clea
 over a 64-bit configuration link. The block is implemented flat in ASAP7 at 850 MHz (SS,
 0.63 V, 100 C) with 16 `fakeram_256x64` and 4 `fakeram7_256x32` macros, full scan and clock
 gating. A 1 GHz speed grade of the base revision (level `frangipani_pmu_1ghz`) has the same
-function, ports, pins, SRAMs and die.
+function, ports, pins, SRAMs and die, and is synthesized from the same RTL. It carries spare
+cells for a metal-only ECO.
 
 ![Routed layout by unit](doc/layout.png)
 
@@ -18,7 +19,82 @@ SRAMs coloured by unit (`make picture`). Gates that synthesis named by number ta
 most of their neighbours and are drawn lighter; repair and clock buffers stay grey.
 `doc/layout_clock.png` shows the same layout with only its clock wires, `doc/layout_grid.png`
 its M8 straps, and `doc/layout_eco.png` the ECO revision by unit, its patch in black.
-`doc/layout_speed_grade.png` shows the speed grade's layout by unit.
+`doc/layout_speed_grade.png` shows the speed grade's layout by unit, its spare cells marked.
+
+## Release 1.3
+
+Release 1.3 rebuilds the 1 GHz speed grade from `rtl/`, the RTL of both 850 MHz revisions,
+with the released `COALESCE_ENTRIES` of 6, so both speed grades of the block come from one
+RTL. The speed grade's own bank engine, configuration unit, histogram and event queue left the
+tree (`speed_grade/README.rst` says how release 1.2's speed grade is built from its commit).
+The flow keeps the steps the speed grade needed, with settings read again from this netlist
+(`runs/speed_grade_recovery.rst`): the SRAM write-data hold on the short legs, the SRAM clocks
+at the flops' mean arrival and the regional M8 grid. Two new steps take setup slack back into
+slower cells: power recovery on global routes and a threshold voltage swap on the routed
+design (`flow/vt_recovery.tcl`).
+
+The layout has 1,168 spare cells (1.9%), placed after global placement and before the scan
+stitch (`flow/spare_cells.tcl`): 29 clusters at a regular pitch over the strip and the
+channels, 9 among the event FIFOs, and one beside the event arbiter with twice the larger of
+the 850 MHz and 1 GHz ECO patches' count of each gate function, 16 scan flops, buffers and
+delay cells. Spare gates are tied and `dont_touch`. The 45 spare flops are on leaves of the
+ungated `clk` tree and in the scan chains. `make speed-grade-spare-report` writes
+`runs/spare_cells.txt` with each flop's leaf and chain. `make speed-grade-spare-trial` maps the
+critical-first patch, synthesized against the routed arrivals at 1 GHz, onto the spares and
+times it: 192 of 194 gates find a spare, TT and FF are met, and SS misses by 203 ps on
+estimated wires, by 98 ps even with SLVT spares of double strength (`runs/spare_trial.txt`).
+
+Against release 1.2's speed grade, both from sign-off (`sg-5` and `sgr-2`, the layout of
+release 1.3):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Cells after synthesis | 55,039 | 50,376 |
+| Cells placed and routed | 65,148 | 60,331 and 1,168 spares |
+| Standard-cell area | 9,544 um2 | 9,182 um2 (spares 116 um2) |
+| Leakage, switching, total power (TT, workload) | 2.600, 6.217, 160.34 mW | 2.599, 6.154, 160.23 mW |
+| Setup at SS, hold at FF | +63.4 ps, +7.8 ps | +0.6 ps, +0.2 ps |
+| SLVT share | 1.0% | 1.3% |
+| Mutants caught | 26 of 30 (own RTL) | 28 of 30 (`rtl/`) |
+
+The own RTL had bought 21.6 ps of setup (sign-off against sign-off, `sgr-1`). Release 1.3
+spends the setup slack on leakage, because the released RTL closes at 1 GHz with more LVT and
+SLVT cells, and leakage is mostly the SRAMs', so the gain is 0.03%.
+
+Release 1.3 is commit `823f43c`. `make release` ran from a clean clone with an empty build
+folder in 52 minutes (`runs/release-1.3.rst`). Both 850 MHz revisions came out as release 1.0's
+routed DEF files and release 1.2's repaired ones (SHA-256 sums), the speed grade as run
+`sgr-2`'s layout, and all three levels ended `SIGNOFF PASS` with `--release`. Every other step
+passed: the ECO revision's metal-only check, the own checks and routed equivalence checks of all
+three levels, the spare record, the renewed hand-off views with `check-handoff`, the path
+excerpts, the interface tables and the pictures. The later commits add the recovery record,
+the run table rows, the integration notes' text and this README, and change no build input.
+
+Closed in release 1.3: the speed grade from `rtl/` with every locked limit met, the spare set
+with its record, the trial of the patch on it, design review SR-1 to SR-5
+(`doc/design_review.rst`), three further DRC draws of the speed grade (clean, 197 of 462
+windows), renewed hand-off views and interface tables, and the sums of release 1.2's layouts
+(`runs/release-1.2_layouts.sha256`), which the release checks for the 850 MHz revisions.
+
+Open in release 1.3:
+
+- The critical-first patch misses 1 GHz at SS on the spares (-203 ps with estimated wires) and
+  even as new cells where its logic is (-129 ps), so a metal-only ECO of the speed grade needs
+  a patch of another structure. The trial did not route or extract the patch, and its patch
+  netlist changes function mix with its budgets.
+- The speed grade's setup (+0.6 ps) and hold (+0.2 ps, from `scan_in[2]` to a scan flop's SI
+  in `func`) are thin. Flat timing at the top can read a block's hold a few ps worse than its
+  own views, so the top should time the block's scan inputs flat.
+- The leakage gain is within 0.03%, and the threshold voltage swap margin (10 ps) was chosen
+  from cell leakage summed from the Liberty tables, not from sign-off runs.
+- Of the speed grade's 1,024 bank SRAM `wd_in` pins, 14 carry a hold buffer and 17 a setup
+  buffer after the multiplexer (release 1.2: 2 and 7).
+- Two of the speed grade's 30 mutants survive, the base's two (`tb/README.rst`).
+- DRC is sampled: 265 of 462 windows of the speed grade were never drawn
+  (`runs/speed_grade_drc_windows.txt`), and 266 of the 850 MHz revisions'.
+- The 850 MHz ECO patch is 182 gates, the long case takes 15 to 21 s of the bench's 40 s, the
+  equivalence proofs run with registers free, the drop, power and SRAM timing are estimates,
+  and the content records cover only the files each rule names, as in release 1.2.
 
 ## Release 1.2
 
@@ -178,32 +254,34 @@ Open in release 1.0 are the known weaknesses below; none of them is a failed che
 
 ## Targets and results
 
-Figures are from release 1.2's sign-off runs (`runs/release-1.2.rst`, commit `7e04106`),
-which equal those of runs `repair-1` and `sg-5`, unless the Run column names another run. The
-base revision's rows are its run `release-1.2`; rows marked ECO are the ECO revision's. The
-last column holds the speed grade's figures from the same release, against the locked limits
-of `frangipani_pmu_1ghz` (1.0 ns, the same outline, SRAM power scaled to 1 GHz). The own checks
-ran in the same release.
+The 850 MHz figures are from release 1.2's sign-off runs (`runs/release-1.2.rst`, commit
+`7e04106`), which equal those of run `repair-1`, unless the Run column names another run.
+Release 1.3 (`runs/release-1.3.rst`, commit `823f43c`) rebuilt both revisions to the same DEF
+files and its sign-off runs gave the same figures. The base revision's rows are its run
+`release-1.2`; rows marked ECO are the ECO revision's. The last column holds the speed grade's
+figures from its run `sgr-2` (commit `085a73e`), which release 1.3's run equals, against the locked
+limits of `frangipani_pmu_1ghz` (1.0 ns, the same outline, SRAM power scaled to 1 GHz), with
+its own checks from the same run.
 
 | Target | Limit | Measured | Run | State | Speed grade |
 |---|---|---|---|---|---|
 | Sustained throughput | 8,000 records per 1,000 cycles | 8,000 | `release-1.2` bench `workload` | met | 8,000 |
 | Record to event latency | at most 10 cycles | 9 | `release-1.2` bench `latency` | met | 9 |
-| Main clock `clk`, setup | 1.176 ns at SS | +58.4 ps | `release-1.2` | met | +63.4 ps at 1.0 ns |
-| Hold at SS, TT and FF | 8 ps uncertainty | +15.5 ps worst (FF) | `release-1.2` | met | +7.8 ps worst (FF) |
-| Shift mode | 10 ns | setup +7.39 ns, hold +15.5 ps | `release-1.2` | met | setup +7.49 ns, hold +7.8 ps |
-| Port skew | 5% of the period | 33 ps (`clk`, limit 59 ps) | `release-1.2` | met | 21.4 ps (limit 50 ps) |
-| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.2` | met (6 entries) | 55,039 after synthesis, 65,148 placed |
-| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.2` | met | 1.0% |
-| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.2` | met | 53.9% at placement (own check), 55.1% routed, same core |
+| Main clock `clk`, setup | 1.176 ns at SS | +58.4 ps | `release-1.2` | met | +0.6 ps at 1.0 ns |
+| Hold at SS, TT and FF | 8 ps uncertainty | +15.5 ps worst (FF) | `release-1.2` | met | +0.2 ps worst (FF) |
+| Shift mode | 10 ns | setup +7.39 ns, hold +15.5 ps | `release-1.2` | met | setup +7.46 ns, hold +0.2 ps |
+| Port skew | 5% of the period | 33 ps (`clk`, limit 59 ps) | `release-1.2` | met | 24.1 ps (limit 50 ps) |
+| Cell count | about 50,000 | 48,541 after synthesis, 58,246 placed | `release-1.2` | met (6 entries) | 50,376 after synthesis, 61,499 placed (1,168 spares) |
+| SLVT share | at most 32% | 4.2% | own check `slvt_share`, `release-1.2` | met | 1.3% |
+| Utilization | 52% starting | 52.3% at placement (own check), 53.3% routed, of a 318 by 127 um core | `release-1.2` | met | 53.0% at placement (own check), 54.2% routed, spares included, same core |
 | Die area | at most 42,700 um2 | 42,463 um2 | `release-1.2` | met | 42,463 um2 |
 | Routing | M1 to M7, M8 and M9 for power | 0 router violations, 0 opens, 0 shorts; M8 25,555 um VDD, 25,492 um VSS | `release-1.2`, `runs/grid_repair.rst` | met | 0 router violations, 0 opens, 0 shorts; M8 62,932 and 63,206 um |
-| Static IR drop | at most 3% per rail | 1.46% VDD, 1.26% VSS; 1.46% worst over five bump offsets | `release-1.2`, `repair-1` | met (estimate) | 1.24% VDD, 1.15% VSS; 1.24% worst over five (`sg-5`) |
+| Static IR drop | at most 3% per rail | 1.46% VDD, 1.26% VSS; 1.46% worst over five bump offsets | `release-1.2`, `repair-1` | met (estimate) | 1.24% VDD; 1.24% worst over five |
 | Metal-only grid repair | cells, clock tree, pins and M1 to V7 as released | `frozen` 22 of 22 items on the base and on the ECO revision | `release-1.2`, `make eco-metal-frozen` | met | 22 of 22 against its routed layout |
-| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 4 draws, 196 of 462 windows | `release-1.2`, `runs/grid_drc_windows.txt` | met on the windows drawn | 0 beyond them in each of 4 draws, 202 of 462 windows |
+| DRC | no rule beyond a stock block's | 0 markers beyond them in each of 4 draws, 196 of 462 windows | `release-1.2`, `runs/grid_drc_windows.txt` | met on the windows drawn | 0 beyond them in each of 4 draws, 197 of 462 windows |
 | Crossings, LVS, equivalence, gate simulation | as locked | pass | `release-1.2` | met | pass |
-| Coverage, mutants | 90% lines and branches; mutants 26 of 30 | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.2` | met | 99.7% lines, 99.2% branches, mutants 26 of 30 |
-| Power at the workload | reported | 136.6 mW (TT) | `release-1.2` | recorded | 160.3 mW (TT) |
+| Coverage, mutants | 90% lines and branches; mutants 26 of 30 | 99.7% lines, 99.2% branches, mutants 28 of 30 | `release-1.2` | met | 99.7% lines, 99.2% branches, mutants 28 of 30 |
+| Power at the workload | reported | 136.6 mW (TT) | `release-1.2` | recorded | 160.2 mW (TT), leakage 2.599 mW |
 | ECO: event order | matches the changed reference model | 12 of 12 runs | ECO `release-1.2` bench | met | not applicable |
 | ECO: cells added or moved | at most 300 | 189 added, 0 moved | ECO `release-1.2` | met | not applicable |
 | ECO: flops added | at most 6 | 4 | ECO `release-1.2` | met | not applicable |
@@ -225,10 +303,10 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks on t
 revision and on the speed grade, tests the records that decide when a stage is redone, and
 runs the flow through placement with the floorplan check, the early sign-off and the
 equivalence check. It took 13 minutes in a clean clone with an empty HOME at commit
-`7a4bcb2`.
+`5308c54` (6 of 6 passed).
 
 `make release` runs the whole release from a clean clone with an empty build folder, all three
-levels with their sign-off runs side by side, and writes `runs/release-1.2.rst`. `make signoff`
+levels with their sign-off runs side by side, and writes `runs/release-1.3.rst`. `make signoff`
 rebuilds the layout to GDS and runs both 850 MHz revisions' sign-off, the own checks and the
 routed equivalence checks, and `make speed-grade-signoff` does the same for the speed grade.
 Other targets:
@@ -249,7 +327,9 @@ Other targets:
 | `make picture`, `eco-picture` | the layout pictures in `doc/`, the M8 straps among them |
 | `make speed-grade-TARGET` | any target above for the 1 GHz speed grade, in `build/speed_grade` (`speed-grade-gds`, `speed-grade-signoff`, `speed-grade-handoff`, `speed-grade-paths`, `speed-grade-loops`) |
 | `make speed-grade-triage` | route4 timed at 1 GHz, every endpoint under +200 ps by loop |
-| `make speed-grade-released-equivalence` | the speed grade's routed netlist against the released RTL |
+| `make speed-grade-spare-report` | the spare record `runs/spare_cells.txt`, and its check on three spoiled netlists |
+| `make speed-grade-spare-trial` | the critical-first patch mapped onto the speed grade's spares and timed at SS, TT and FF |
+| `make speed-grade-sram-write-legs` | hold into the SRAMs' write data by start register, and the cells that drive `wd_in` |
 | `make speed-grade-interface-timing`, `speed-grade-picture`, `speed-grade-drc-draws`, `speed-grade-bump-range` | the speed grade's tables, picture, DRC draws and bump origins |
 | `make check-stage-inputs` | the test of the records that decide when a stage is redone |
 
@@ -264,7 +344,7 @@ listed with their versions and steps in `tools/README.rst`.
 |---|---|
 | `doc/` | specification (the plan), interface, design review, floorplan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `speed_grade/` | the 1 GHz speed grade's file list, its own modules (`speed_grade/rtl/`) and release 1.0's pin file |
+| `speed_grade/` | the 1 GHz speed grade's file list and release 1.0's pin file |
 | `model/` | cycle-accurate reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected traces |
 | `tests/checks/` | own checks of what sign-off does not measure |
