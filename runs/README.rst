@@ -306,6 +306,22 @@ estimate.
      - no new route
      - 0 beyond stock rules in each draw, 197 of 462 windows with the default draw
      - 
+   * - sgr-layouts
+     - Layouts between sgr-1 and sgr-2, judged at the flow's own timing and by cell leakage summed from the TT Liberty tables, none signed off: SLVT spares with power recovery, then the threshold voltage swap at 20 and 10 ps, RVT spares, and LVT spares (``speed_grade_recovery.rst``)
+     - +38.0 to +8.5 ps (flow, final stage)
+     - 0
+     - +12.6 to +15.9 ps (flow)
+     - 0
+     - not drawn
+     - 61,499 to 61,763 cells; the cells' leakage from above release 1.2's to level with it
+   * - release-1.3
+     - ``make release`` at commit ``823f43c`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade equals sgr-2's layout; all three levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 52 minutes (``release-1.3.rst``)
+     - +58.4 ps (850 MHz), +0.6 ps (speed grade)
+     - 0
+     - +15.5 ps, +0.2 ps (FF)
+     - 0
+     - 0 beyond stock rules in each default draw
+     - 58,246, 58,435 and 61,499 cells placed
 
 Records
 -------
@@ -355,6 +371,8 @@ Records
 - ``grid_drc_windows.txt``: the DRC draws of the repaired revisions and the
   windows they covered (``make drc-windows``).
 - ``release-1.2.rst``: the record of release 1.2.
+- ``release-1.3.rst``: the record of release 1.3.
+- ``speed_grade_recovery_signoff.txt``: the verdict lines, own checks and equivalence verdict of run sgr-2.
 - ``speed_grade_recovery.rst``: the speed grade rebuilt from ``rtl/`` with spare cells, and the trial of the critical-first patch on them.
 - ``release-1.2_layouts.sha256``: SHA-256 sums of release 1.2's three routed DEF files, built at its commit.
 - ``spare_cells.txt``, ``spare_trial.txt``: the spare record and the trial excerpt of sgr-2's layout.

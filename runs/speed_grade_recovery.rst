@@ -64,7 +64,8 @@ slack beyond the margins back into slower cells:
 With a margin of 20 ps, the cells' leakage summed from the TT Liberty tables stayed above
 release 1.2's, so 10 ps was used. That estimate was not signed off. Spare sets of LVT, SLVT and RVT were tried (trial below).
 
-``sgr-2``: the final layout, full sign-off with ``--record``, ``SIGNOFF PASS``.
+``sgr-2``: the final layout, full sign-off with ``--record``, ``SIGNOFF PASS``. Its verdict
+lines, own checks and equivalence verdict are in ``runs/speed_grade_recovery_signoff.txt``.
 
 Before and after
 ----------------
