@@ -16,13 +16,14 @@ SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(
     > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 endef
 
-# Synthesis of one module (gatesyn), for the ECO's patch: top, netlist, SDC, sources. It
-# keeps the flow's barred cells and register polarity, and writes its cell count beside
-# the netlist. The goal is speed, because a patch of a routed block has only the slack
-# that the base left.
+# Synthesis of one module (gatesyn), for the ECO's patch: top, netlist, SDC, sources, and
+# optionally a file of further barred cells, one name a line. It keeps the flow's barred
+# cells and register polarity, and writes its cell count beside the netlist. The goal is
+# speed, because a patch of a routed block has only the slack that the base left.
 define run_module_synthesis
 gatesyn --top $(1) $(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib,$(ASAP7_SLOW_LIBS)),--lib $(lib)) \
-    $(foreach pattern,$(DONT_USE_CELLS),--dont-use '$(pattern)') --sdc $(3) --same-polarity --goal speed \
+    $(foreach pattern,$(DONT_USE_CELLS),--dont-use '$(pattern)') $(if $(5),$$(sed 's/^/--dont-use /' $(5))) \
+    --sdc $(3) --same-polarity --goal speed \
     --threads $(SYNTH_THREADS) --stat $(basename $(2)).cells -o $(2) $(4) > $(basename $(2)).log 2>&1 \
     || (tail -20 $(basename $(2)).log; false)
 endef
