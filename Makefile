@@ -97,7 +97,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(FLOORPLAN_PLAN) flow/floorplan.tcl flow/librar
 # Placement
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/cone_gather.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    $(call run_layout,flow/place.tcl,3_place); \
 	    python3 flow/cell_report.py $(RESULTS_DIR)/3_place.v > $(REPORTS_DIR)/3_place_cells.txt \
@@ -599,6 +599,9 @@ SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
 # The speed grade's spare cells: their record, and the trial of the critical-first patch on them
 include flow/spare_report.mk
 include flow/spare_trial.mk
+include flow/speed_grade_eco.mk
+include flow/spare_use.mk
+include flow/eco_whole.mk
 
 # Hold into the bank SRAMs' write data by start register before repair, and the cells that
 # drive wd_in on the final layout: make speed-grade-sram-write-legs

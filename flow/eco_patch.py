@@ -253,6 +253,26 @@ def fan_in(netlist, nets, depth):
     return found
 
 
+def buffered_scan_inputs(netlist, net):
+    """SI pins that a net reaches through repair's buffers and inverter pairs, in its own polarity."""
+    found = []
+    frontier = [(net, True)]
+    seen = set()
+    while frontier:
+        current, same = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for name, pin in netlist.loads.get(current, []):
+            master, pins = netlist.instances[name]
+            if master.startswith('SDFH') and pin == 'SI':
+                if same:
+                    found.append((name, pin))
+            elif pin == 'A' and re.match(r'(BUF|HB|INV)', master) and 'Y' in pins:
+                frontier.append((pins['Y'], same != master.startswith('INV')))
+    return found
+
+
 def chain_successor(netlist, net):
     """The scan input that follows the flop driving net: an SI pin, or a scan_out buffer."""
     found = []
@@ -262,6 +282,8 @@ def chain_successor(netlist, net):
             found.append((name, pin))
         elif master.startswith('BUF') and pin == 'A' and str(pins.get('Y', '')).startswith('scan_out['):
             found.append((name, pin))
+    if not found:
+        found = buffered_scan_inputs(netlist, net)
     if len(found) != 1:
         raise SystemExit('%s feeds %d scan inputs, not one' % (net, len(found)))
     return found[0]

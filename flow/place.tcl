@@ -12,6 +12,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_ASAP7* *DFFLQ*_ASAP7* SDF*_ASAP7
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS_DIR)/3_1_global.odb
 
+# Registers of a level's cone, gathered near their anchor
+if {[info exists ::env(CONE_GATHER)] && $::env(CONE_GATHER) ne ""} {
+    source flow/cone_gather.tcl
+}
+
 # Spare cells of a level that asks for them, before the stitch so that spare flops join chains
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
     source flow/spare_cells.tcl

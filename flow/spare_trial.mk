@@ -46,9 +46,12 @@ speed-grade-spare-trial-budgets:
 	    --wire-margin $(SPARE_TRIAL_WIRE_MARGIN) --parasitics $(SPARE_TRIAL_WIRES) --sdc $(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc
 
 # The patch alone against those budgets, and the whole ECO RTL as the reference
+# Only the functions of the free spares are allowed.
 speed-grade-spare-trial-synth: speed-grade-spare-trial-budgets
 	mkdir -p $(dir $(SPARE_TRIAL_PATCH))
-	$(call run_module_synthesis,$(ECO_PATCH),$(SPARE_TRIAL_PATCH),$(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv)
+	$(SPARE_TRIAL) dont-use --netlist $(SPARE_TRIAL_COPY).v --placement $(SPARE_TRIAL_COPY).def \
+	    --liberty $(ASAP7_SLOW_LIBS) --output $(SPARE_TRIAL_DIR)/dont_use.txt
+	$(call run_module_synthesis,$(ECO_PATCH),$(SPARE_TRIAL_PATCH),$(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv,$(SPARE_TRIAL_DIR)/dont_use.txt)
 	grep -h 'cells$$' $(basename $(SPARE_TRIAL_PATCH)).cells
 	$(MAKE) eco-synth BUILD_DIR=$(SPARE_TRIAL_DIR)
 
@@ -98,5 +101,20 @@ speed-grade-spare-trial-timing: speed-grade-spare-trial-map
 	$(call spare_trial_session,flow/spare_trial_timing.tcl,timing_SS_placed,SS, \
 	    SPARE_TRIAL_EDITS=$(SPARE_TRIAL_DIR)/edits_placed.tcl SPARE_TRIAL_REPORT=$(SPARE_TRIAL_DIR)/timing_SS_placed.rpt \
 	    SPARE_TRIAL_LABEL="gates as new cells where their logic is")
+
+
+# Calibration of the estimate
+# The routed ECO (make speed-grade-eco-layout) timed at SS on the flow's extraction, against
+# the trial's estimate of the same endpoints.
+SPARE_TRIAL_ROUTED ?= $(SPEED_GRADE_BUILD)/eco/layout/$(FINAL_STAGE).odb
+
+.PHONY: speed-grade-spare-trial-calibrate
+speed-grade-spare-trial-calibrate:
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) SPARE_TRIAL_CORNER=SS \
+	    SPARE_TRIAL_DB=$(SPARE_TRIAL_ROUTED) SPARE_TRIAL_SDC=$(SPARE_TRIAL_SDC) SPARE_TRIAL_EDITS= \
+	    SPARE_TRIAL_WIRES=extracted SPARE_TRIAL_REPORT=$(SPARE_TRIAL_DIR)/routed_SS.rpt \
+	    SPARE_TRIAL_LABEL="the routed ECO" $(call run_layout,flow/spare_trial_timing.tcl,routed_SS,$(SPARE_TRIAL_DIR))
+	$(SPARE_TRIAL) calibrate --estimated $(SPARE_TRIAL_DIR)/timing_SS.rpt.endpoints.tsv \
+	    --routed $(SPARE_TRIAL_DIR)/routed_SS.rpt.endpoints.tsv --output $(SPARE_TRIAL_DIR)/calibration.txt
 
 .DEFAULT_GOAL := $(spare_trial_default_goal)

@@ -17,6 +17,9 @@ POINTER_BITS = eco_patch.POINTER_BITS
 SPARE = re.compile(r'^spare_(\w+?)_([A-Z][A-Za-z0-9]*x\w+?)_(\d+)$')
 MASTER = re.compile(r'^([A-Z][A-Z0-9]*?)x(p?\d\w*)_ASAP7_75t_(R|L|SL)$')
 LARGE_NET = 16
+# The patch's cells go to a slower spare only where no faster one of the function is within
+# this many microns more (Manhattan) of its start place.
+SLOW_SPARE_PENALTY = {'L': 10.0, 'R': 40.0}
 
 
 def function_of(master):
@@ -316,10 +319,12 @@ def command_map(arguments):
         function = function_of(master)
         for spare, record in spares.items():
             if record['function'] == function:
-                pairs.append((abs(record['x'] - x) + abs(record['y'] - y), name, spare))
+                distance = abs(record['x'] - x) + abs(record['y'] - y)
+                pairs.append((distance + SLOW_SPARE_PENALTY.get(threshold_of(record['master']), 0), name, spare,
+                              distance))
     pairs.sort()
     chosen, taken = {}, set()
-    for distance, name, spare in pairs:
+    for _, name, spare, distance in pairs:
         if name in chosen or spare in taken:
             continue
         chosen[name] = (spare, distance)
@@ -522,6 +527,54 @@ def command_masters(arguments):
                 stream.write('%s %s\n' % (row['spare'], master))
 
 
+def command_dont_use(arguments):
+    """Library cells of a function that no free spare has, one a line, for the patch's synthesis."""
+    cells = eco_patch.read_liberty(arguments.liberty)
+    base = eco_patch.Netlist(arguments.netlist, cells)
+    functions = {record['function'] for record in free_spares(base, read_placement(arguments.placement)).values()}
+    barred = []
+    for name in sorted(cells):
+        if not name.endswith(('_R', '_L', '_SL')) or not MASTER.match(name):
+            continue
+        if function_of(name) not in functions:
+            barred.append(name)
+    with open(arguments.output, 'w') as stream:
+        stream.write(''.join(name + '\n' for name in barred))
+    print('spare functions: %s; %d library cells barred from the patch' % (' '.join(sorted(functions)), len(barred)))
+
+
+def command_calibrate(arguments):
+    """The trial's estimated slack of each endpoint that the patch changes, against the routed
+    and extracted ECO's, and the offset that brings the estimate onto the extraction."""
+    estimated = {row['endpoint']: row for row in read_rows(arguments.estimated)}
+    routed = {row['endpoint']: float(row['slack']) for row in read_rows(arguments.routed)}
+    pairs = []
+    for pin, row in estimated.items():
+        if pin not in routed or (row['change'] != '-' and abs(float(row['change'])) < 0.5):
+            continue
+        if float(row['patched']) > arguments.window:
+            continue
+        pairs.append((float(row['patched']), routed[pin], pin))
+    if not pairs:
+        raise SystemExit('no changed endpoint under %.0f ps in %s' % (arguments.window, arguments.estimated))
+    differences = sorted(extracted - estimate for estimate, extracted, _ in pairs)
+    offset = differences[0]
+    worst_estimate = min(pairs)
+    worst_routed = min(pairs, key=lambda pair: pair[1])
+    lines = [
+        'endpoints that the patch changes, with an estimated slack under %+.0f ps: %d' % (arguments.window, len(pairs)),
+        'extracted minus estimated slack, ps: least %+.1f, median %+.1f, most %+.1f' % (
+            differences[0], differences[len(differences) // 2], differences[-1]),
+        'worst estimated: %+.1f at %s, extracted there %+.1f' % (worst_estimate[0], worst_estimate[2],
+                                                                  worst_estimate[1]),
+        'worst extracted: %+.1f at %s, estimated there %+.1f' % (worst_routed[1], worst_routed[2], worst_routed[0]),
+        'calibration: the trial adds %+.1f ps, the least difference, to an estimated slack' % offset,
+    ]
+    with open(arguments.output, 'w') as stream:
+        stream.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+
+
 def command_spoil(arguments):
     """A copy of the mapping with its first mapped gate moved to a free spare of another function."""
     cells = eco_patch.read_liberty(arguments.liberty)
@@ -574,6 +627,18 @@ def main():
     commands.choices['check'].add_argument('--placed-tcl')
     commands.choices['spoil'].add_argument('--output', required=True)
 
+    calibrate = commands.add_parser('calibrate', help='estimated patch slack against the routed ECO')
+    calibrate.add_argument('--estimated', required=True, help='endpoints.tsv of the trial at SS')
+    calibrate.add_argument('--routed', required=True, help='endpoints.tsv of the routed ECO at SS')
+    calibrate.add_argument('--window', type=float, default=100.0)
+    calibrate.add_argument('--output', required=True)
+
+    dont_use = commands.add_parser('dont-use', help='cells of functions that no free spare has')
+    dont_use.add_argument('--netlist', required=True)
+    dont_use.add_argument('--placement', required=True)
+    dont_use.add_argument('--liberty', nargs='+', required=True)
+    dont_use.add_argument('--output', required=True)
+
     masters = commands.add_parser('masters', help='what-if masters of the used spares')
     masters.add_argument('--mapping', required=True)
     masters.add_argument('--kind', choices=('synthesized', 'slvt', 'strong'), required=True)
@@ -583,7 +648,8 @@ def main():
 
     arguments = parser.parse_args()
     {'cuts': command_cuts, 'budgets': command_budgets, 'map': command_map, 'check': command_check,
-     'masters': command_masters, 'spoil': command_spoil}[arguments.command](arguments)
+     'masters': command_masters, 'spoil': command_spoil, 'dont-use': command_dont_use,
+     'calibrate': command_calibrate}[arguments.command](arguments)
 
 
 if __name__ == '__main__':

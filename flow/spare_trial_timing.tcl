@@ -6,7 +6,8 @@ set check [expr {$corner eq "FF" ? "hold" : "setup"}]
 set side [expr {$check eq "hold" ? "min" : "max"}]
 set dbu [$block getDbUnitsPerMicron]
 set stream [open $report w]
-puts $stream "$check at $corner, $::env(SPARE_TRIAL_LABEL), func mode, wires estimated from the placement, slack in ps"
+set wires [expr {[info exists ::env(SPARE_TRIAL_WIRES)] && $::env(SPARE_TRIAL_EDITS) eq "" ? $::env(SPARE_TRIAL_WIRES) : "placement"}]
+puts $stream "$check at $corner, $::env(SPARE_TRIAL_LABEL), func mode, wires [expr {$wires eq "placement" ? "estimated from the placement" : "extracted from the routes"}], slack in ps"
 
 proc note {text} {
     global stream
@@ -23,9 +24,36 @@ proc whole_design {label} {
     }
 }
 
+# Slack of every register input and output port, for the endpoints that the patch changes
+proc endpoint_slacks {} {
+    global side
+    set slacks {}
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+        set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        if {$slack ne "" && $slack < 1e20} {
+            dict set slacks [get_full_name $pin] $slack
+        }
+    }
+    return $slacks
+}
+
 # Unpatched
-spare_trial_wires placement
-whole_design unpatched
+# With no edits the layout is timed as it stands, on the wires that SPARE_TRIAL_WIRES names:
+# the routed ECO against the trial's estimate, say.
+set edits $::env(SPARE_TRIAL_EDITS)
+spare_trial_wires $wires
+whole_design [expr {$edits eq "" ? "as routed" : "unpatched"}]
+set before [endpoint_slacks]
+if {$edits eq ""} {
+    set stream_slacks [open $report.endpoints.tsv w]
+    puts $stream_slacks "endpoint\tslack"
+    dict for {pin slack} $before {
+        puts $stream_slacks [format "%s\t%.1f" $pin $slack]
+    }
+    close $stream_slacks
+    close $stream
+    exit
+}
 
 # Edits
 # Spares are dont_touch with their ties, so both let go before a pin moves. Every net that
@@ -105,6 +133,30 @@ if {[info exists ::env(SPARE_TRIAL_MASTERS)] && $::env(SPARE_TRIAL_MASTERS) ne "
 
 spare_trial_wires placement
 whole_design patched
+
+# Endpoints whose slack the patch changes
+# A tapped base net can't get a stronger driver in a metal-only ECO, so a base endpoint that
+# loses slack here needs the tap isolated by a spare buffer.
+set after [endpoint_slacks]
+set changed {}
+set stream_slacks [open $report.endpoints.tsv w]
+puts $stream_slacks "endpoint\tunpatched\tpatched\tchange"
+dict for {pin slack} $after {
+    set old [expr {[dict exists $before $pin] ? [dict get $before $pin] : ""}]
+    puts $stream_slacks [format "%s\t%s\t%.1f\t%s" $pin [expr {$old eq "" ? "-" : [format %.1f $old]}] $slack \
+        [expr {$old eq "" ? "-" : [format %+.1f [expr {$slack - $old}]]}]]
+    if {$old eq "" || abs($slack - $old) >= 0.5} {
+        lappend changed [list $pin $old $slack]
+    }
+}
+close $stream_slacks
+note "endpoints whose slack the patch changes by 0.5 ps or more: [llength $changed] (list in [file tail $report].endpoints.tsv)"
+set losers [lsort -real -index 2 [lsearch -all -inline -not -regexp $changed {^\{?(spare_|u_event_queue\.(ev_data|pointer))}]]
+note "  of them outside the patch's own endpoints (ev_data, pointer, spare flops): [llength $losers], worst 5"
+foreach item [lrange $losers 0 4] {
+    lassign $item pin old slack
+    note [format "    %+7.1f (was %s)  %s" $slack [expr {$old eq "" ? "-" : [format %+.1f $old]}] $pin]
+}
 
 # Worst patch paths
 set through [lmap name $patch_pins {tcl_pin $name}]

@@ -34,14 +34,24 @@ export SRAM_HOLD_CELLS = HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 export SRAM_HOLD_EXTRA = 10
 export SRAM_HOLD_ROUNDS = 4
 
-# Leakage recovery on global routes (flow/global_route.tcl): setup slack beyond 25 ps goes back
-# into RVT and smaller cells, since the released RTL closed with more LVT and SLVT than the
-# speed grade's own RTL had
-export POWER_RECOVERY = 100
-export POWER_RECOVERY_MARGIN = 25
-# After the routed repair, SLVT and LVT cells that keep 10 ps of setup slack go back to RVT or
-# LVT in place (flow/vt_recovery.tcl)
-export VT_RECOVERY_MARGIN = 10
+# The event arbiter's cone, held for the critical-first ECO on the spares
+# The registers that the patch ends on (the bank FIFOs' state, pointer, ev_data, ev_valid and
+# event_credit), which are also the base fanout of the nets it taps, get a setup uncertainty
+# in the flow's constraints only (flow/layout_sdc.tcl) of the SDC's 35 ps plus the patch's
+# shortfall in the spare trial on a placed copy of this base, so that repair leaves that much
+# slack on them. Sign-off times them with the true constraints.
+export CONE_REGISTERS = u_event_queue.ev_data* u_event_queue.ev_valid* u_event_queue.pointer* \
+    u_event_queue.event_credit* u_event_queue.g_fifo*.count* u_event_queue.g_fifo*.read_pointer* \
+    u_event_queue.g_fifo*.write_pointer*
+export CONE_SETUP_UNCERTAINTY = 135
+# The FIFO state that the critical test reads (read pointer, count and the critical bit of
+# both slots of every bank) is gathered near the arbiter after global placement
+# (flow/cone_gather.tcl), because a bank whose FIFO was placed far off set the patch's worst
+# path on the spares.
+export CONE_GATHER = u_event_queue.g_fifo*.read_pointer* u_event_queue.g_fifo*.count* \
+    u_event_queue.g_fifo*.g_slot*.stored*12*
+export CONE_GATHER_ANCHOR = u_event_queue.pointer*
+export CONE_GATHER_RADIUS = 10
 
 # Checks
 # The pins of release 1.0, which the speed grade keeps
@@ -50,10 +60,11 @@ RELEASE_PINS = speed_grade/release-1.0.pins
 # Spare cells for a metal-only ECO (flow/spare_cells.tcl), placed after global placement
 # Small clusters over the strip and the channels hold the common gate functions, buffers of
 # three strengths, hold delay cells and one scan flop. The arbiter's cluster holds, for each
-# gate function, twice the larger of the 850 MHz patch's count and the count of the same
-# patch synthesized at 1 GHz (run record *Speed grade from the released RTL*), and 16 scan
-# flops, in LVT. Queue clusters among the event FIFOs hold the gates that each bank's part of
-# the patch needs next to its FIFO.
+# gate function, at least twice the count of the critical-first patch synthesized with the
+# spares' functions alone against this base's arrivals (the spare trial), and 16 scan flops,
+# all in SLVT, because the patch runs in series with the base's winner logic. Queue clusters
+# among the event FIFOs hold the gates that each bank's part of the patch needs next to its
+# FIFO, in SLVT too.
 export SPARE_CELLS = 1
 export SPARE_PITCH_X = 36
 export SPARE_PITCH_Y = 18
@@ -68,12 +79,12 @@ export SPARE_TIE_FANOUT = 32
 export SPARE_CLUSTER_VT = R
 export SPARE_CLUSTER = INVx1:2 NAND2x1:1 NOR2x1:1 AND2x2:1 OR2x2:1 AO21x1:1 OA21x2:1 AO32x1:1 AO222x2:1 \
     BUFx2:1 BUFx4:1 BUFx6f:1 HB1xp67:1 HB3xp67:1 SDFHx1:1
-export SPARE_ARBITER_VT = L
-export SPARE_ARBITER = INVx1:114 AND2x2:28 AND3x1:26 AND4x1:18 AND5x1:4 AO21x1:24 AO21x2:32 AO22x1:8 \
-    AO221x1:8 AO222x2:30 AO32x1:72 AO33x2:6 AO332x1:2 OA33x2:2 NAND2x1:2 NOR2x1:4 OA211x2:16 OA21x2:8 OA331x1:12 \
-    OAI21x1:2 OR2x2:10 OR3x1:8 OR4x1:10 OR5x1:6 BUFx2:4 BUFx4:4 BUFx6f:2 HB1xp67_R:4 HB2xp67_R:4 HB3xp67_R:4 SDFHx1:16
+export SPARE_ARBITER_VT = SL
+export SPARE_ARBITER = INVx1:120 AND2x2:28 AND3x1:26 AND4x1:20 AND5x1:4 AO21x1:24 AO21x2:32 AO22x1:20 \
+    AO221x1:14 AO222x2:30 AO32x1:72 AO33x2:6 AO332x1:6 OA33x2:2 NAND2x1:4 NOR2x1:6 OA211x2:16 OA21x2:8 OA331x1:12 \
+    OAI21x1:2 OR2x2:18 OR3x1:14 OR4x1:10 OR5x1:6 BUFx2:4 BUFx4:4 BUFx6f:2 HB1xp67_R:4 HB2xp67_R:4 HB3xp67_R:4 SDFHx1:16
 export SPARE_QUEUE_ANCHOR = u_event_queue.g_fifo*
 export SPARE_QUEUE_PITCH = 12
 export SPARE_QUEUE_MIN = 40
-export SPARE_QUEUE_VT = L
+export SPARE_QUEUE_VT = SL
 export SPARE_QUEUE = INVx1:2 AO221x1:2 AO32x1:4 AO21x1:1 AND2x2:1

@@ -1,0 +1,69 @@
+# Critical-first ECO of the 1 GHz speed grade, metal-only on its spares
+
+speed_grade_eco_default_goal := $(.DEFAULT_GOAL)
+
+SPEED_GRADE_ECO_DIR = $(SPEED_GRADE_BUILD)/eco
+SPEED_GRADE_ECO_LAYOUT = $(SPEED_GRADE_ECO_DIR)/layout
+SPEED_GRADE_ECO_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz_eco
+
+.PHONY: speed-grade-eco-layout speed-grade-eco-gds speed-grade-eco-signoff speed-grade-eco-equivalence \
+    speed-grade-eco-early speed-grade-eco-spare-use
+
+# The patch is the spare trial's mapping on the base's final routed layout: the trial
+# synthesizes it against the layout's arrivals with only the spares' functions, maps each
+# gate onto a free spare and checks the mapped netlist against the ECO RTL's. The stage
+# then reconnects the spares in the routed database and routes the touched nets again.
+speed-grade-eco-layout:
+	$(MAKE) --no-print-directory speed-grade-spare-trial-map
+	$(MAKE) --no-print-directory speed-grade-eco-synth
+	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) metal-eco \
+	    METAL_ECO_EDITS=$(SPARE_TRIAL_DIR)/edits.tcl
+
+speed-grade-eco-gds: speed-grade-eco-layout
+	python3 flow/def2gds.py --def $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def $(GDS_VIEWS) \
+	    --output $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).gds
+
+# The flow's cone margin is for the base's repair only, so the ECO's own reports time the
+# true constraints.
+.PHONY: metal-eco
+metal-eco:
+	mkdir -p $(ECO_LAYOUT_DIR)/reports
+	CONE_REGISTERS= ECO_BASE_DB=$(RESULTS_DIR)/$(FINAL_STAGE).odb ECO_EDITS=$(METAL_ECO_EDITS) \
+	    ECO_STAGE=$(FINAL_STAGE) RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports \
+	    $(call run_layout,flow/metal_eco.tcl,$(FINAL_STAGE),$(ECO_LAYOUT_DIR))
+	grep -E '^(eco nets|router violations)' $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).log
+	head -3 $(ECO_LAYOUT_DIR)/reports/$(FINAL_STAGE)_timing.rpt
+
+# Spares taken up against the base's spare table
+speed-grade-eco-spare-use:
+	$(MAKE) --no-print-directory spare-use-check SPARE_USE_ECO=$(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE)
+
+speed-grade-eco-signoff: unpack-cases
+	signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SPEED_GRADE_ECO_SIGNOFF_OUT)
+
+speed-grade-eco-early:
+	signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) --early $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def
+
+# The routed ECO netlist against the ECO RTL
+speed-grade-eco-equivalence:
+	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) eco-equivalence-routed
+
+.PHONY: eco-equivalence-routed
+eco-equivalence-routed: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).v
+eco-equivalence-routed: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/eco/equivalence
+eco-equivalence-routed: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence-routed: private RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence-routed:
+	$(run_equivalence)
+
+
+# The own checks of the ECO layout, and its spare use
+.PHONY: speed-grade-eco-own-checks
+speed-grade-eco-own-checks:
+	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) RESULTS_DIR=$(SPEED_GRADE_ECO_LAYOUT) \
+	    CHECKS_DIR=$(SPEED_GRADE_ECO_DIR)/checks own-check-pins own-check-release-pins own-check-slvt \
+	    own-check-outputs own-check-scan
+	$(MAKE) --no-print-directory speed-grade-eco-spare-use
+
+.DEFAULT_GOAL := $(speed_grade_eco_default_goal)
