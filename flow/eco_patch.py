@@ -142,6 +142,14 @@ class Netlist:
 
 
 # Simulation
+def set_vectors(count):
+    """Random states of each simulation. A net that matches a function over too few states can
+    differ from it in a rare one, so a patch that moves loads by such matches needs many."""
+    global WIDTH, MASK
+    WIDTH = count
+    MASK = (1 << WIDTH) - 1
+
+
 class Simulator:
     """Bit-parallel values of the combinational gates over random register states.
 
@@ -408,7 +416,9 @@ def main():
     parser.add_argument('--tcl', required=True, help='odb commands to write')
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--vectors', type=int, default=WIDTH, help='random states of each simulation')
     arguments = parser.parse_args()
+    set_vectors(arguments.vectors)
 
     cells = read_liberty(arguments.liberty)
     base = Netlist(arguments.netlist, cells)

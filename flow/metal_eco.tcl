@@ -61,13 +61,46 @@ proc spare_add {name master x y connections} {
     error "$name ($master) has no free spare of its function, and a metal-only ECO adds no cell"
 }
 
+# A base cell that the patch leaves without loads stays in place as a spare would: its output
+# comes off its net and its inputs go to the nearest spare tie net, so that none floats.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_tie_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [list [$iterm getNet] {*}[$inst getLocation]]
+            }
+        }
+    }
+}
+
 proc spare_disconnect {name} {
-    global block touched
-    foreach iterm [[$block findInst $name] getITerms] {
+    global block touched tie_nets
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set tie ""
+    set nearest 0
+    foreach item $tie_nets {
+        lassign $item net tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$tie eq "" || $distance < $nearest} {
+            set tie $net
+            set nearest $distance
+        }
+    }
+    if {$tie eq ""} {
+        error "no spare tie net for $name"
+    }
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            set touched([$net getName]) 1
-            $iterm disconnect
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set touched([$net getName]) 1
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+            $tie setDoNotTouch 0
+            $iterm connect $tie
+            set touched([$tie getName]) 1
         }
     }
 }

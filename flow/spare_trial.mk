@@ -7,11 +7,15 @@ SPARE_TRIAL_DIR ?= $(SPEED_GRADE_BUILD)/spare_trial
 SPARE_TRIAL_LAYOUT ?= $(SPEED_GRADE_BUILD)/layout/$(FINAL_STAGE)
 SPARE_TRIAL_SDC ?= constraints/func_1ghz.sdc
 SPARE_TRIAL_PERIOD ?= 1000
-# Wires of the budgets: the flow's extraction of the routes, or a SPEF such as sign-off's SS.spef
+# Wires of the budgets: the flow's extraction of the routes, a SPEF such as sign-off's SS.spef,
+# or the placement's estimate on a placed copy (SPARE_TRIAL_LAYOUT of 4_cts, say)
 SPARE_TRIAL_WIRES ?= extracted
 SPARE_TRIAL_WIRE_MARGIN ?= 45
 
-SPARE_TRIAL = python3 flow/spare_trial.py
+# Random states of the simulations that find the patch's taps and check the mapping. At 1,024
+# one net matched a bank's winner and yet differed from it in a rare state.
+SPARE_TRIAL_VECTORS ?= 16384
+SPARE_TRIAL = python3 flow/spare_trial.py --vectors $(SPARE_TRIAL_VECTORS)
 SPARE_TRIAL_COPY = $(SPARE_TRIAL_DIR)/layout/$(notdir $(SPARE_TRIAL_LAYOUT))
 SPARE_TRIAL_PATCH = $(SPARE_TRIAL_DIR)/patch/$(ECO_PATCH).v
 SPARE_TRIAL_REFERENCE = $(SPARE_TRIAL_DIR)/eco/synth/$(DESIGN).v
@@ -38,7 +42,10 @@ speed-grade-spare-trial: speed-grade-spare-trial-timing
 speed-grade-spare-trial-budgets:
 	rm -rf $(SPARE_TRIAL_DIR)/layout
 	mkdir -p $(SPARE_TRIAL_DIR)/layout
-	cp $(SPARE_TRIAL_LAYOUT).odb $(SPARE_TRIAL_LAYOUT).def $(SPARE_TRIAL_LAYOUT).v $(SPARE_TRIAL_DIR)/layout/
+	cp $(SPARE_TRIAL_LAYOUT).odb $(SPARE_TRIAL_LAYOUT).def $(SPARE_TRIAL_DIR)/layout/
+	if test -f $(SPARE_TRIAL_LAYOUT).v; then cp $(SPARE_TRIAL_LAYOUT).v $(SPARE_TRIAL_DIR)/layout/; else \
+	    SPARE_TRIAL_DB=$(SPARE_TRIAL_COPY).odb SPARE_TRIAL_NETLIST=$(SPARE_TRIAL_COPY).v \
+	    $(call run_layout,flow/spare_trial_netlist.tcl,netlist,$(SPARE_TRIAL_DIR)); fi
 	$(SPARE_TRIAL) cuts --netlist $(SPARE_TRIAL_COPY).v --liberty $(ASAP7_SLOW_LIBS) --output $(SPARE_TRIAL_DIR)/cuts.tsv
 	$(call spare_trial_session,flow/spare_trial_budgets.tcl,budgets,SS,SPARE_TRIAL_WIRES=$(SPARE_TRIAL_WIRES) \
 	    SPARE_TRIAL_CUTS=$(SPARE_TRIAL_DIR)/cuts.tsv SPARE_TRIAL_TIMING=$(SPARE_TRIAL_DIR)/cut_times.tsv)
@@ -59,7 +66,7 @@ speed-grade-spare-trial-synth: speed-grade-spare-trial-budgets
 # The spoiled mapping puts one gate on a spare of another function, and its check must fail
 # for that reason.
 speed-grade-spare-trial-map: speed-grade-spare-trial-synth
-	python3 flow/eco_patch.py --netlist $(SPARE_TRIAL_COPY).v --patch $(SPARE_TRIAL_PATCH) \
+	python3 flow/eco_patch.py --vectors $(SPARE_TRIAL_VECTORS) --netlist $(SPARE_TRIAL_COPY).v --patch $(SPARE_TRIAL_PATCH) \
 	    --reference $(SPARE_TRIAL_REFERENCE) --liberty $(ASAP7_SLOW_LIBS) --tcl $(SPARE_TRIAL_DIR)/eco_patch.tcl \
 	    --report $(SPARE_TRIAL_DIR)/eco_patch.rpt
 	$(SPARE_TRIAL) map $(SPARE_TRIAL_MAP_INPUTS) --patch-tcl $(SPARE_TRIAL_DIR)/eco_patch.tcl \

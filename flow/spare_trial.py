@@ -597,6 +597,7 @@ def command_spoil(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--vectors', type=int, default=eco_patch.WIDTH, help='random states of each simulation')
     commands = parser.add_subparsers(dest='command', required=True)
 
     cuts = commands.add_parser('cuts', help='pins whose times set the patch budgets')
@@ -647,6 +648,7 @@ def main():
     masters.add_argument('--output', required=True)
 
     arguments = parser.parse_args()
+    eco_patch.set_vectors(arguments.vectors)
     {'cuts': command_cuts, 'budgets': command_budgets, 'map': command_map, 'check': command_check,
      'masters': command_masters, 'spoil': command_spoil, 'dont-use': command_dont_use,
      'calibrate': command_calibrate}[arguments.command](arguments)

@@ -46,15 +46,21 @@ speed-grade-eco-early:
 	signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) --early $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def
 
 # The routed ECO netlist against the ECO RTL
+# The spare flops that hold critical_pointer keep their spare names in the layout. The proof
+# reads a copy of the netlist in which they carry the RTL's register names, so that it pairs
+# them by name as it pairs every other register.
 speed-grade-eco-equivalence:
-	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) eco-equivalence-routed
+	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) eco-equivalence-routed \
+	    ECO_MAPPING=$(SPARE_TRIAL_DIR)/mapping.tsv
 
 .PHONY: eco-equivalence-routed
-eco-equivalence-routed: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).v
+eco-equivalence-routed: private EQ_NETLIST = $(ECO_LAYOUT_DIR)/$(FINAL_STAGE)_named.v
 eco-equivalence-routed: private EQ_DIR = $(shell readlink -f $(BUILD_DIR))/eco/equivalence
 eco-equivalence-routed: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 eco-equivalence-routed: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence-routed:
+	python3 flow/eco_flop_names.py --netlist $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).v --mapping $(ECO_MAPPING) \
+	    --output $(EQ_NETLIST)
 	$(run_equivalence)
 
 
