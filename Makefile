@@ -600,6 +600,7 @@ SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
 include flow/spare_report.mk
 include flow/spare_trial.mk
 include flow/speed_grade_eco.mk
+include flow/speed_grade_eco_release.mk
 include flow/spare_use.mk
 include flow/eco_whole.mk
 

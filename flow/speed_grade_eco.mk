@@ -72,4 +72,15 @@ speed-grade-eco-own-checks:
 	    own-check-outputs own-check-scan
 	$(MAKE) --no-print-directory speed-grade-eco-spare-use
 
+# Further DRC draws of the ECO layout, and the windows that all its draws covered
+.PHONY: speed-grade-eco-drc-draws speed-grade-eco-drc-windows
+speed-grade-eco-drc-draws:
+	status=0; $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) \
+	    --only drc --seed $(seed) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/drc_speed_grade_eco_seed$(seed) > /dev/null \
+	    || status=1;) exit $$status
+
+speed-grade-eco-drc-windows:
+	python3 flow/drc_windows.py --runs default=$(SPEED_GRADE_ECO_SIGNOFF_OUT) \
+	    $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_speed_grade_eco_seed$(seed))
+
 .DEFAULT_GOAL := $(speed_grade_eco_default_goal)

@@ -173,8 +173,20 @@ def main():
                         help="colour the unnamed synthesis gates by the units they connect to")
     parser.add_argument("--mark", metavar="PREFIX",
                         help="draw the cells whose instance name starts with PREFIX as enlarged magenta squares")
+    parser.add_argument("--mark-names", metavar="FILE",
+                        help="mark the cells named in FILE, one instance name a line, in the same way")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the cells of --mark-names")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    if args.mark and args.mark_names:
+        parser.error("give --mark or --mark-names, not both")
+    names = None
+    if args.mark_names:
+        with open(args.mark_names) as listing:
+            names = {line.strip() for line in listing if line.strip()}
+        if not names:
+            sys.exit(f"{args.mark_names} names no cell")
+    marking = bool(args.mark or names)
 
     sizes, classes = read_macros(args.lef)
     scale, die, components, pins, nets = read_def(args.def_file, args.follow_nets)
@@ -197,7 +209,7 @@ def main():
     die_layer = layout.layer(100, 0)
     pin_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
-    mark_layer = layout.layer(103, 0) if args.mark else None
+    mark_layer = layout.layer(103, 0) if marking else None
 
     # Cells and SRAMs
     counts = {unit: 0 for unit in order}
@@ -208,12 +220,17 @@ def main():
     sram_labels = []
     marks = db.Region()
     marked = 0
+    found = set()
     # Each mark is a square 1.6 um wider than its cell, so that a cluster shows at a few pixels.
     mark_margin = round(0.8 * scale)
     for name, master, x, y, orient in components:
         if SKIPPED_MASTERS.match(master):
             continue
-        if args.mark and name.replace("\\", "").startswith(args.mark) and master in sizes:
+        plain = name.replace("\\", "")
+        chosen = plain.startswith(args.mark) if args.mark else names is not None and plain in names
+        if chosen:
+            found.add(plain)
+        if chosen and master in sizes:
             width, height = (round(size * scale) for size in sizes[master])
             half = max(width, height) // 2 + mark_margin
             centre_x, centre_y = x + width // 2, y + height // 2
@@ -244,9 +261,12 @@ def main():
                 other_kinds[kind] = other_kinds.get(kind, 0) + 1
     if missing:
         sys.exit(f"masters without a LEF size: {', '.join(sorted(missing)[:10])}")
-    if args.mark:
-        if not marked:
-            sys.exit(f"no placed cell starts with {args.mark}")
+    if args.mark and not marked:
+        sys.exit(f"no placed cell starts with {args.mark}")
+    if names is not None and names - found:
+        absent = sorted(names - found)
+        sys.exit(f"{len(absent)} cells of {args.mark_names} are not placed: {', '.join(absent[:10])}")
+    if marking:
         top.shapes(mark_layer).insert(marks.merged())
     empty = [name for name, _, _ in UNITS[:-1] if counts[name] == 0]
     if empty:
@@ -288,9 +308,10 @@ def main():
         if srams[unit]:
             label += f", {srams[unit]} SRAMs"
         labels.append(text_region(label, text_height, dbu))
-    if args.mark:
+    if marking:
         entries.append(None)
-        labels.append(text_region(f"{args.mark}* cells {marked:,}", text_height, dbu))
+        legend = f"{args.mark}* cells" if args.mark else args.mark_label
+        labels.append(text_region(f"{legend} {marked:,}", text_height, dbu))
     swatch_size = round(text_height * scale)
     entry_width = max(label.bbox().width() for label in labels) + 3 * swatch_size
     columns = max(1, min(len(entries), die_box.width() // entry_width))
@@ -331,7 +352,7 @@ def main():
         add_layer(sram_layers[unit], colours[unit], colours[unit], 5)
         add_layer(traced_layers[unit], tint(colours[unit]), tint(colours[unit]), 0)
         add_layer(cell_layers[unit], colours[unit], colours[unit], 0)
-    if args.mark:
+    if marking:
         add_layer(mark_layer, 0xff00ff, 0x000000, 0)
     add_layer(die_layer, 0x202020, 0x202020, 0)
     add_layer(text_layer, 0x000000, 0x000000, 0)
@@ -351,6 +372,8 @@ def main():
         print(line)
     if args.mark:
         print(f"{args.mark + '*':14s} {marked:7d} cells marked")
+    elif names is not None:
+        print(f"{args.mark_label}: {marked:,} cells marked, named in {args.mark_names}")
     print("other, by name:", ", ".join(f"{kind} {count}" for kind, count in
                                        sorted(other_kinds.items(), key=lambda item: -item[1])[:8]))
 

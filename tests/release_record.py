@@ -38,6 +38,16 @@ FIGURES = [
 
 VERDICT = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s+\w+\s")
 
+LEVELS = (("base", "Base"), ("eco", "ECO revision"), ("speed grade", "Speed grade"),
+          ("speed grade ECO", "Speed grade ECO"))
+
+# Spares taken up, from the spare-use check of the speed grade's ECO revision
+SPARES = [
+    ("Spare gates taken up", "spare gates taken up"),
+    ("Spare flops taken up", "spare flops taken up"),
+    ("Spare tie cells taken up", "spare tie cells taken up"),
+]
+
 
 def figure_text(report, key, unit, scale):
     value = report.get("figures", {}).get(key)
@@ -52,6 +62,17 @@ def figure_text(report, key, unit, scale):
     else:
         text = f"{int(value):,}"
     return f"{text} {unit}".strip()
+
+
+def spare_figures(path):
+    """Counts that the spare-use check printed in a make log; its spoiled runs print to logs of their own."""
+    found = {}
+    if path.exists():
+        for line in path.read_text(errors="replace").splitlines():
+            match = re.match(r"^(spare \w+(?: \w+)? taken up): (\d+)$", line)
+            if match and match.group(1) not in found:
+                found[match.group(1)] = int(match.group(2))
+    return found
 
 
 def read_steps(path):
@@ -79,7 +100,8 @@ def check_lines(path):
         if line.startswith("CHECK "):
             lines.append(line.rstrip() + ("   [spoiled copy: this run must fail]" if spoiled else ""))
         elif line and not line[0].isspace():
-            spoiled = line.startswith("! ")
+            # A grep that quotes a spoiled run's log prints that run's CHECK lines.
+            spoiled = line.startswith("! ") or (line.startswith("grep ") and "/spoiled/" in line)
     return lines
 
 
@@ -106,12 +128,16 @@ def main():
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--eco-report", required=True, type=pathlib.Path)
     parser.add_argument("--speed-grade-report", required=True, type=pathlib.Path)
+    parser.add_argument("--speed-grade-eco-report", required=True, type=pathlib.Path)
+    parser.add_argument("--signoff-parallel", type=int, choices=(2, 4), default=2,
+                        help="sign-off runs that went side by side")
     parser.add_argument("--output", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
     steps = read_steps(args.logs / "steps.txt")
     reports = {}
-    for name, path in (("base", args.report), ("eco", args.eco_report), ("speed grade", args.speed_grade_report)):
+    paths = (args.report, args.eco_report, args.speed_grade_report, args.speed_grade_eco_report)
+    for (name, _), path in zip(LEVELS, paths):
         reports[name] = json.loads(path.read_text()) if path.exists() else {}
     failures = [name for name, status, _, _ in steps if status != 0]
     failures += [f"{name} sign-off verdict {report.get('verdict', 'missing')}" for name, report in reports.items()
@@ -126,11 +152,13 @@ def main():
     title = f"Release {args.release}"
     text = [f".. Written by tests/release_record.py from the logs of make release. Regenerate it; do not edit.", "",
             title, "=" * len(title), ""]
-    outcome = ("Every step ended with exit status 0, and all three sign-off runs ended SIGNOFF PASS with the release bars."
+    outcome = ("Every step ended with exit status 0, and all four sign-off runs ended SIGNOFF PASS with the release bars."
                if not failures else f"Not released: {', '.join(failures)}.")
+    side_by_side = ("the four sign-off runs side by side" if args.signoff_parallel == 4 else
+                    "the sign-off runs two at a time, the 850 MHz revisions and then the 1 GHz ones")
     text += [f"Release {args.release} is commit ``{args.commit[:7]}`` ({args.commit}), built by ``make release`` "
              f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
-             f"minutes, the three sign-off runs side by side. {outcome}", ""]
+             f"minutes, {side_by_side}. {outcome}", ""]
 
     text += ["The lock check has nothing to compare in a clean clone, which has no locked originals beside it, "
              "so it reads N/A here. ``signoff lock`` compares the work tree of the same commit.", ""]
@@ -139,14 +167,21 @@ def main():
     text += list_table(["Step", "Command", "Exit", "Time"], rows, [14, 60, 6, 8]) + [""]
 
     text += ["Figures", "-------", "",
-             "From the three sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named.", ""]
-    rows = [[label] + [figure_text(reports[name], key, unit, scale) for name in ("base", "eco", "speed grade")]
+             "From the four sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named. "
+             "Sign-off sees a spare that the speed grade's ECO only reconnects as an unchanged cell, so the spares "
+             "taken up come from the spare-use check of ``make speed-grade-eco-own-checks``.", ""]
+    rows = [[label] + [figure_text(reports[name], key, unit, scale) for name, _ in LEVELS]
             for label, key, unit, scale in FIGURES]
-    text += list_table(["Figure", "Base", "ECO revision", "Speed grade"], rows) + [""]
+    spares = spare_figures(args.logs / "speed-grade-eco-own-checks.log")
+    rows += [[label] + ["not applicable"] * 3 + [f"{spares[key]:,}" if key in spares else "not reported"]
+             for label, key in SPARES]
+    text += list_table(["Figure"] + [heading for _, heading in LEVELS], rows) + [""]
 
     for name, log, heading in (("signoff", "signoff.log", "Sign-off of the base revision"),
                                ("eco-signoff", "eco-signoff.log", "Sign-off of the ECO revision"),
-                               ("speed-grade-signoff", "speed-grade-signoff.log", "Sign-off of the speed grade")):
+                               ("speed-grade-signoff", "speed-grade-signoff.log", "Sign-off of the speed grade"),
+                               ("speed-grade-eco-signoff", "speed-grade-eco-signoff.log",
+                                "Sign-off of the speed grade's ECO revision")):
         lines = log_lines(args.logs / log, re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s|^SIGNOFF |^figures: "))
         text += [heading, "-" * len(heading), ""] + code_block(lines)
 
@@ -154,17 +189,20 @@ def main():
     text += [heading, "-" * len(heading), "",
              "Each own check also runs on a spoiled copy, and make fails unless that run fails. The lines of "
              "those runs are marked.", ""]
-    for name in ("own-checks", "eco-own-checks", "speed-grade-own-checks", "handoff", "eco-handoff",
-                 "speed-grade-handoff"):
+    for name in ("own-checks", "eco-own-checks", "speed-grade-own-checks", "speed-grade-eco-own-checks", "handoff",
+                 "eco-handoff", "speed-grade-handoff", "speed-grade-eco-handoff"):
         lines = check_lines(args.logs / f"{name}.log")
         text += [f"``make {name}``:", ""] + code_block(lines or ["(no CHECK line)"])
     equal = {name: status for name, status, _, _ in steps}
     text += ["The routed netlists were compared with their RTL by ``make equivalence-routed`` (base, exit "
              f"{equal.get('equivalence-routed', 'not run')}), ``make eco-equivalence`` (ECO revision, exit "
-             f"{equal.get('eco-equivalence', 'not run')}) and ``make speed-grade-equivalence-routed`` (speed grade, "
-             f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}), each against ``rtl/``; only exit "
-             "status 0 counts as equal. Steps ``layouts-1.0`` and ``layouts-1.2`` compare the 850 MHz DEF files with "
-             "release 1.0's routed layouts and release 1.2's repaired ones by their SHA-256 sums.", ""]
+             f"{equal.get('eco-equivalence', 'not run')}), ``make speed-grade-equivalence-routed`` (speed grade, "
+             f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}) and ``make speed-grade-eco-equivalence`` "
+             f"(the speed grade's ECO revision, exit {equal.get('speed-grade-eco-equivalence', 'not run')}), the base "
+             "and the speed grade against ``rtl/`` and the ECO revisions against ``rtl/`` with the patches of "
+             "``eco/``. Only exit status 0 counts as equal. Steps ``layouts-1.0`` and ``layouts-1.2`` compare the "
+             "850 MHz DEF files with release 1.0's routed layouts and release 1.2's repaired ones by their SHA-256 "
+             "sums.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
