@@ -273,6 +273,33 @@ these buffers.
 The router's own repair also buffers nets against crosstalk. No limit of ours
 asks for that, so it is turned off in every step.
 
+The speed grade's event arbiter
+-------------------------------
+
+The 1 GHz speed grade is built to take the critical-first event order later as a
+metal-only ECO on its spare cells, and that patch runs in series with the base's
+winner logic. So the flow, not the sign-off constraints, holds slack on the
+arbiter's cone. Every layout step after placement gives the clock pins of the
+cone's registers a setup uncertainty of 135 ps in place of the SDC's 35 ps
+(``CONE_REGISTERS`` and ``CONE_SETUP_UNCERTAINTY`` in ``flow/speed_grade.mk``,
+applied by ``flow/layout_sdc.tcl``). The cone is the patch's endpoints and the
+base fanout of the nets it taps: each bank FIFO's count, read and write pointers,
+``pointer``, ``ev_data``, ``ev_valid`` and ``event_credit``, 117 registers. Repair
+therefore leaves those paths 100 ps faster than the clock asks. The 100 ps is the
+shortfall of release 1.3's spare trial after its calibration, and the trial on
+this base's final layout confirms it (run record *Critical-first ECO of the speed
+grade*).
+
+After global placement, the registers that the critical test reads (read
+pointer, count and the critical bit of both slots of every bank, 80 flops) are
+pulled to within 10 um of the arbiter's pointer register
+(``flow/cone_gather.tcl``), because a bank whose FIFO had been placed 50 um away
+set the patch's worst path. Detailed placement then legalizes them.
+
+Sign-off reads only ``constraints/func_1ghz.sdc``, so these settings tighten
+nothing that it checks, and the speed grade's slack on other paths is the true
+one. The ECO stage times the true constraints too.
+
 Routing
 =======
 
