@@ -45,6 +45,13 @@ speed-grade-eco-signoff: unpack-cases
 speed-grade-eco-early:
 	signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) --early $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def
 
+# At every landing: the ECO level's constraints and taps on the speed grade's placed base,
+# which carries the spares that the ECO takes up
+.PHONY: speed-grade-eco-early-placed
+speed-grade-eco-early-placed:
+	$(MAKE) --no-print-directory speed-grade-place speed-grade-eco-rtl
+	signoff run signoff/$(DESIGN)_1ghz_eco.toml -D build=$(SPEED_GRADE_BUILD) --early $(SPEED_GRADE_BUILD)/layout/3_place.def
+
 # The routed ECO netlist against the ECO RTL
 # The spare flops that hold critical_pointer keep their spare names in the layout. The proof
 # reads a copy of the netlist in which they carry the RTL's register names, so that it pairs

@@ -8,6 +8,7 @@ steps=(
   "speed-grade-function"
   "check-stage-inputs"
   "ci-flow"
+  "speed-grade-eco-early-placed"
 )
 passed=0
 failed=0
