@@ -23,17 +23,22 @@ speed-grade-eco-interface-timing:
 	python3 flow/interface_timing.py --design $(DESIGN) --speed-grade-eco $(SPEED_GRADE_ECO_DIR)/handoff \
 	    --speed-grade $(SPEED_GRADE_BUILD)/handoff --document doc/integration.rst
 
-# Worst paths with its sign-off's parasitics and the 1 GHz SDC
-speed-grade-eco-paths:
-	$(MAKE) --no-print-directory LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) eco-paths \
-	    ECO_SIGNOFF_OUT=$(SPEED_GRADE_ECO_SIGNOFF_OUT)
-
-# Picture by unit, with the spares that the patch takes up in the spare trial's mapping marked
+# The spares that the patch takes up, from the spare trial's mapping
 SPARES_TAKEN = $(SPEED_GRADE_ECO_LAYOUT)/spares_taken.txt
+define spares_taken
+awk -F '\t' 'NR == 1 { for (field = 1; field <= NF; field++) if ($$field == "spare") column = field; next } \
+    column { print $$column } END { exit !column }' $(SPARE_TRIAL_DIR)/mapping.tsv > $(SPARES_TAKEN)
+endef
 
+# Worst paths with its sign-off's parasitics and the 1 GHz SDC, with a group of the patch's own
+speed-grade-eco-paths:
+	$(spares_taken)
+	PATHS_PATCH_CELLS=$(abspath $(SPARES_TAKEN)) $(MAKE) --no-print-directory LEVEL=speed_grade \
+	    BUILD_DIR=$(SPEED_GRADE_BUILD) eco-paths ECO_SIGNOFF_OUT=$(SPEED_GRADE_ECO_SIGNOFF_OUT)
+
+# Picture by unit, with the spares that the patch takes up marked
 speed-grade-eco-picture:
-	awk -F '\t' 'NR == 1 { for (field = 1; field <= NF; field++) if ($$field == "spare") column = field; next } \
-	    column { print $$column } END { exit !column }' $(SPARE_TRIAL_DIR)/mapping.tsv > $(SPARES_TAKEN)
+	$(spares_taken)
 	python3 flow/unit_picture.py --def $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
 	    --mark-names $(SPARES_TAKEN) --mark-label "spares taken up" \
 	    --title "frangipani_pmu 1 GHz speed grade ECO revision, placed cells by unit" \

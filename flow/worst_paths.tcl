@@ -25,6 +25,17 @@ if {[catch {
         "register to output" [list -from $register_clocks -to [all_outputs]] \
         "into the SRAMs" [list -to $ram_inputs] \
         "out of the SRAMs" [list -from $ram_clocks]]
+    # A patch's own paths, through the outputs of the cells that PATHS_PATCH_CELLS lists
+    if {[info exists ::env(PATHS_PATCH_CELLS)] && $::env(PATHS_PATCH_CELLS) ne ""} {
+        set patch_pins {}
+        foreach name [split [string trim [read [open $::env(PATHS_PATCH_CELLS)]]] \n] {
+            lappend patch_pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        }
+        if {![llength $patch_pins]} {
+            error "no output pin among the cells of $::env(PATHS_PATCH_CELLS)"
+        }
+        lappend groups "through the patch" [list -through $patch_pins]
+    }
     set check [dict get {SS setup FF hold} $corner]
     set side [dict get {setup max hold min} $check]
     set endpoints 3
