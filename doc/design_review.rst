@@ -351,3 +351,64 @@ speed grade records and the sign-off help.
      - Only sign-off figures are compared: sg-5 against ``sgr-1``, the first sign-off of the
        new layout.
      - the before-and-after table of the record, both columns from sign-off
+
+Review of the critical-first ECO plan of the speed grade
+=========================================================
+
+The plan's section on the critical-first ECO of the speed grade was reviewed against release
+1.3's recovery record and spare trial, the event queue's RTL and ECO patches, the ECO
+revision's sign-off configuration and the speed grade's limits. The runs named are in the
+run record *Critical-first ECO of the speed grade*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - CE-1
+     - The cone's slack was to come from the ECO RTL built whole at 1 GHz, whose one shared
+       selection is sized and placed freely, while the patch is a second round-robin on
+       fixed spares. On release 1.3's layout the spares alone cost about 73 ps.
+     - high
+     - The whole build (``sgw-1``, +40.4 ps at global route) only shows that the function
+       closes at 1 GHz. The cone's target (135 ps of setup uncertainty in the flow) comes from
+       the patch mapped onto the spares and timed with the trial's estimate; the trial on a
+       placed copy of the final base (``sgb-1-placed``) is kept as a record.
+     - ``sgw-1``, ``sgb-1-placed`` and the trials of ``sgb-t1`` to ``sgb-t4``. The placed copy
+       read -57.8 ps where the routed base closed, so it is listed as open that it cannot set
+       the target by itself.
+   * - CE-2
+     - Spares re-chosen after the trial give a new placement, tree, chain order and routing,
+       so the base that ships would never have been tried.
+     - high
+     - The last step before the base is final is the trial and its routed, extracted check
+       on the final base with its final spares. The ECO revision is that check carried
+       through sign-off.
+     - ``runs/spare_trial.txt`` on ``sgb-1`` (+2.5 ps at SS, estimated), the routed ECO
+       (+39.2 ps in the flow) and ``sge-1``'s ``SIGNOFF PASS``; ``make release`` repeats the
+       trial and compares it with the committed excerpt
+   * - CE-3
+     - Counting flops added as registers minus a total, and cells as added plus moved, reads
+       the same whether the ECO takes four spare flops or sixteen, and 0 cells for 192 spare
+       gates.
+     - high
+     - The own check ``spare_use`` (``flow/spare_use.py``) counts against the base's spare
+       table: a spare is taken up when an input leaves its tie net or its output drives a
+       new load. Sign-off's figures see such a spare as unchanged, so its goals stay as a
+       second count that reads 0 and 4.
+     - ``make speed-grade-eco-spare-use``: 215 of 300 cells and 4 of 6 flops on ``sge-1``,
+       and 301 of 300 and 7 of 6 on the two spoiled netlists, which fail
+   * - CE-4
+     - Pin loads of the tapped nets, the reset net among them, slowed a base endpoint outside
+       the patch by about 28 ps in release 1.3's trial, and a metal-only ECO cannot resize the
+       tapped drivers.
+     - medium
+     - The trial lists every endpoint whose slack the patch changes, and the cone covers the
+       tapped nets' base fanout. A tap that slows a base path would be isolated by a spare
+       buffer; none needed one.
+     - the trial's endpoint list (worst base endpoint +100.5 ps, 2.9 ps lost), and
+       ``sge-1``'s sign-off, whose setup at SS equals the base's, +44.5 ps

@@ -322,6 +322,54 @@ estimate.
      - 0
      - 0 beyond stock rules in each default draw
      - 58,246, 58,435 and 61,499 cells placed
+   * - sgw-1
+     - The whole ECO RTL at 1 GHz on the speed grade's floorplan through global route, no spares or cone settings (``make speed-grade-eco-whole`` at ``48d8137``, ``speed_grade_eco_whole.txt``)
+     - +40.4 ps (router, global route, SS); critical-first paths +60.1 ps
+     - 0
+     - not repaired here
+     - 0
+     - not routed
+     - 
+   * - sgb-t1 to sgb-t4
+     - Speed grade bases for the ECO: leakage steps off and the cone at 135 ps, then SLVT queue spares with the patch on the spares' functions, then the FIFO state gathered near the arbiter, then the arbiter cluster recounted (``speed_grade_eco.rst``)
+     - patch on spares -215.4, -148.5, -59.0, -14.6 ps (trial, estimated wires, SS)
+     - 
+     - 
+     - 0
+     - routed ECO -127.2 ps (t2) and +13.7 ps (t4) in the flow
+     - 219 of 222, 198, 197 of 199 and 240 patch cells on spares
+   * - sgb-1
+     - The speed grade base of release 1.4 at ``48d8137``; ``make speed-grade-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``, own checks and equivalence passed
+     - +44.5 ps (sign-off, SS)
+     - 0
+     - +2.9 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in the default draw; drop 1.24% VDD worst over five origins
+     - 50,376 cells after synthesis, 62,152 placed with 1,233 spares; leakage 2.670 mW
+   * - sge-0
+     - The ECO on sgb-1 with taps found over 1,024 random states; full sign-off
+     - +44.5 ps (sign-off, SS)
+     - 0
+     - passed
+     - 0
+     - ``equiv`` and ``rtl`` failed (bank 6's winner tap), ``structure`` failed (floating inputs)
+     - 240 spares taken up
+   * - sge-1
+     - The speed grade's ECO revision at ``3e13c1e``, metal-only on sgb-1; ``make speed-grade-eco-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``; equivalence and own checks passed
+     - +44.5 ps (sign-off, SS); patch +52.6 ps
+     - 0
+     - +2.8 ps (sign-off, FF)
+     - 0
+     - 0 (router), 0 beyond stock rules in the default draw
+     - 207 spare gates, 4 spare flops and 4 tie cells taken up, no cell added or moved
+   * - sgb-1-placed
+     - ``make speed-grade-spare-trial`` on sgb-1's clock tree stage (``SPARE_TRIAL_LAYOUT=.../4_cts``, ``SPARE_TRIAL_WIRES=placement``)
+     - -57.8 ps (trial, estimated wires, SS)
+     - 
+     - 
+     - no route
+     - 
+     - 203 patch cells on spares
 
 Records
 -------
@@ -375,7 +423,7 @@ Records
 - ``speed_grade_recovery_signoff.txt``: the verdict lines, own checks and equivalence verdict of run sgr-2.
 - ``speed_grade_recovery.rst``: the speed grade rebuilt from ``rtl/`` with spare cells, and the trial of the critical-first patch on them.
 - ``release-1.2_layouts.sha256``: SHA-256 sums of release 1.2's three routed DEF files, built at its commit.
-- ``spare_cells.txt``, ``spare_trial.txt``: the spare record and the trial excerpt of sgr-2's layout.
+- ``spare_cells.txt``, ``spare_trial.txt``: the spare record and the trial excerpt of the speed grade's layout (run sgb-1).
 - ``speed_grade_paths.txt``: the speed grade's routed worst paths of each
   group, setup at SS and hold at FF, written by ``make speed-grade-paths``.
 
@@ -417,4 +465,8 @@ A trap met on the way: ``extract_parasitics`` alone does not hand its result
 to the timer, so a report right after it showed no wires at all (hold -29.9
 ps on the scan inputs, which the repair, reading its own extraction, did not
 see). The flow uses ``extract_parasitics -for_timing``.
-
+- ``release-1.3_layouts.sha256``: SHA-256 sums of release 1.3's three routed DEF files, built at its commit.
+- ``speed_grade_eco.rst``: the speed grade's base rebuilt for the critical-first ECO, the trials with their calibration, and the metal-only ECO revision.
+- ``speed_grade_eco_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs sgb-1 and sge-1.
+- ``speed_grade_eco_paths.txt``: the ECO revision's worst paths of each group, the patch's own among them (``make speed-grade-eco-paths``).
+- ``speed_grade_eco_whole.txt``: the whole ECO RTL at 1 GHz through global route (run sgw-1).
