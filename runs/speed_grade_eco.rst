@@ -175,6 +175,10 @@ cell, so its cells and area are the base's.
      - the same
      - the same (frozen)
 
+Of the base's 1,024 bank SRAM ``wd_in`` pins, 981 are driven by the write-data
+multiplexer's own gates, 41 by setup repair's buffers and inverters and 2 by hold buffers
+(``make speed-grade-sram-write-legs``; release 1.3: 993, 17 and 14).
+
 Leakage is 2.670 mW, against 2.600 mW in release 1.2 and 2.599 mW in release 1.3, so
 release 1.3's target of less leakage than release 1.2's is withdrawn. It rose by 2.7%
 because the leakage steps are gone and the cone's tighter target and the SLVT spares took
