@@ -61,11 +61,33 @@ def read_run(folder, columns, rows, die):
     return {"status": check["status"], "windows": windows, "markers": markers, "judged": judged}
 
 
+def cell_windows(names_path, layout_path, die, columns, rows):
+    """Grid cells that hold the origins of the named instances, from the DEF's COMPONENTS."""
+    if not layout_path:
+        raise ValueError("--cells needs --def")
+    names = {line.strip() for line in open(names_path) if line.strip()}
+    units, found, windows = 1000.0, set(), set()
+    width, height = die[0] / columns, die[1] / rows
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(layout_path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = component.match(line)
+        if match and match.group(1) in names:
+            found.add(match.group(1))
+            windows.add((int(int(match.group(2)) / units // width), int(int(match.group(3)) / units // height)))
+    if found != names:
+        raise ValueError(f"{len(names - found)} cells of {names_path} are not placed in {layout_path}")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--runs", nargs="+", required=True, help="LABEL=FOLDER of each sign-off run with a drc check")
     parser.add_argument("--die", nargs=2, type=float, help="die width and height in um, else from a full run's report")
     parser.add_argument("--grid", nargs=2, type=int, default=(33, 14), help="window columns and rows")
+    parser.add_argument("--cells", help="file of instance names, such as an ECO's changed cells, whose windows are listed")
+    parser.add_argument("--def", dest="layout", help="DEF that places the cells of --cells")
     args = parser.parse_args()
 
     columns, rows = args.grid
@@ -100,6 +122,15 @@ def main():
         print(f"  {row:2d} {line}")
     unchecked = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in covered]
     print("never drawn (column, row): " + " ".join(f"({column},{row})" for column, row in unchecked))
+    if args.cells:
+        try:
+            region = cell_windows(args.cells, args.layout, die, columns, rows)
+        except (OSError, ValueError) as error:
+            print(f"drc windows: {error}", file=sys.stderr)
+            return 1
+        drawn = sorted(window for window in region if window in covered)
+        print(f"windows that hold the cells of {args.cells}: {len(region)}, drawn {len(drawn)}: "
+              + " ".join(f"({column},{row})" for column, row in drawn))
     return 0 if all(run["status"] == "pass" for run in runs.values()) else 1
 
 

@@ -87,7 +87,9 @@ speed-grade-eco-drc-draws:
 	    || status=1;) exit $$status
 
 speed-grade-eco-drc-windows:
+	$(spares_taken)
 	python3 flow/drc_windows.py --runs default=$(SPEED_GRADE_ECO_SIGNOFF_OUT) \
-	    $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_speed_grade_eco_seed$(seed))
+	    $(foreach seed,$(SPEED_GRADE_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_speed_grade_eco_seed$(seed)) \
+	    --cells $(SPARES_TAKEN) --def $(SPEED_GRADE_ECO_LAYOUT)/$(FINAL_STAGE).def
 
 .DEFAULT_GOAL := $(speed_grade_eco_default_goal)

@@ -273,9 +273,11 @@ DRC
 ---
 
 ``make speed-grade-drc-draws`` and ``make speed-grade-eco-drc-draws`` (seeds 13, 17 and 19)
-drew three more samples of each layout beyond the default one. The windows are random over
-the die, not limited to the ECO's changed region, so the patch's nets are covered only where
-a window falls on them. The results are in ``runs/speed_grade_eco_drc_windows.txt``.
+drew three more samples of 93 windows of each layout beyond the default one
+(``runs/speed_grade_eco_drc_windows.txt``). Every draw passed with no marker beyond the stock
+rules. Together the base's draws covered 198 and the ECO's 199 of the die's 462 windows. The
+windows are drawn over the whole die, not only the changed region: of the 12 windows that
+hold the spares that the patch takes up, 11 were drawn, and window (17,7) never was.
 
 Open
 ----
@@ -287,3 +289,4 @@ Open
 * Hold is +2.8 ps on the ECO and +2.9 ps on the base (``scan_in`` to SI in ``func``).
 * Leakage rose 2.7% over release 1.3's.
 * The drop at the four other bump origins was not run on the ECO revision.
+* DRC is sampled: 263 of the ECO's 462 windows, one of them over the patch, were never drawn.
