@@ -362,6 +362,14 @@ estimate.
      - 0
      - 0 (router), 0 beyond stock rules in the default draw
      - 207 spare gates, 4 spare flops and 4 tie cells taken up, no cell added or moved
+   * - sgb-1-drc, sge-1-drc
+     - ``make speed-grade-drc-draws`` and ``make speed-grade-eco-drc-draws`` (seeds 13, 17 and 19) on sgb-1's and sge-1's GDS, with the windows (``speed_grade_eco_drc_windows.txt``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules in each draw; 198 and 199 of 462 windows with the default draw, 11 of the 12 over the patch
+     - 
    * - sgb-1-placed
      - ``make speed-grade-spare-trial`` on sgb-1's clock tree stage (``SPARE_TRIAL_LAYOUT=.../4_cts``, ``SPARE_TRIAL_WIRES=placement``)
      - -57.8 ps (trial, estimated wires, SS)
@@ -470,3 +478,4 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``speed_grade_eco_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs sgb-1 and sge-1.
 - ``speed_grade_eco_paths.txt``: the ECO revision's worst paths of each group, the patch's own among them (``make speed-grade-eco-paths``).
 - ``speed_grade_eco_whole.txt``: the whole ECO RTL at 1 GHz through global route (run sgw-1).
+- ``speed_grade_eco_drc_windows.txt``: the DRC draws of the speed grade's base and ECO revision and the windows they covered.

@@ -64,8 +64,8 @@ Open:
 - On the speed grade, 2 of the 1,024 bank SRAM `wd_in` pins carry a hold buffer and 41 a
   setup buffer or inverter after the write-data multiplexer (run `sgb-1`).
 - Two of 30 mutants survive on each released level, and no legal test reaches them.
-- DRC is sampled. Of the 462 windows, 265 of the speed grade's and 266 of the 850 MHz
-  revisions' were never drawn.
+- DRC is sampled. Of the 462 windows, 264 of the speed grade's, 263 of its ECO revision's
+  (one over the patch) and 266 of the 850 MHz revisions' were never drawn.
 - The 850 MHz ECO patch is 182 gates where about 100 were asked for.
 - The case `hist_drops_carry` takes 15 to 21 s of the bench's 40 s.
 - The equivalence proofs run with registers free, not paired one to one. The SRAM timing
