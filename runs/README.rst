@@ -378,6 +378,14 @@ estimate.
      - no route
      - 
      - 203 patch cells on spares
+   * - release-1.4
+     - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
+     - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
+     - 0
+     - +15.5 ps (850 MHz), +2.9 and +2.8 ps (FF)
+     - 0
+     - 0 beyond stock rules in each default draw
+     - 58,246, 58,435, 62,152 and 62,152 cells placed
 
 Records
 -------
@@ -479,3 +487,4 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``speed_grade_eco_paths.txt``: the ECO revision's worst paths of each group, the patch's own among them (``make speed-grade-eco-paths``).
 - ``speed_grade_eco_whole.txt``: the whole ECO RTL at 1 GHz through global route (run sgw-1).
 - ``speed_grade_eco_drc_windows.txt``: the DRC draws of the speed grade's base and ECO revision and the windows they covered.
+- ``release-1.4.rst``: the record of release 1.4, all four levels.

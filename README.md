@@ -23,8 +23,8 @@ and clock gating. Four levels are built from the RTL in `rtl/`:
 ## Targets and results
 
 Setup is at SS and hold at the worst corner (FF). Each column's figures come from the sign-off
-run and commit in its last row. The 850 MHz layouts and figures equal run `release-1.2`'s
-(`7e04106`).
+run and commit in its last row. The 850 MHz layouts equal releases 1.2's and 1.3's, and the
+1 GHz layouts equal runs `sgb-1` and `sge-1`.
 
 | Figure | Target | `frangipani_pmu` | `frangipani_pmu_eco` | `frangipani_pmu_1ghz` | `frangipani_pmu_1ghz_eco` |
 |---|---|---|---|---|---|
@@ -42,7 +42,7 @@ run and commit in its last row. The 850 MHz layouts and figures equal run `relea
 | ECO flops added, with spare flops taken up | at most 6 | – | 4 | – | 4 |
 | Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 |
 | Record to event latency, bench `latency` | at most 10 cycles | 9 | 9 | 9 | 9 |
-| Run, commit | | `release-1.3`, `823f43c` | `release-1.3`, `823f43c` | `sgb-1`, `48d8137` | `sge-1`, `3e13c1e` |
+| Run, commit | | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` |
 
 Drop and power rest on the SRAMs' Liberty power and the locked macro power, so they are
 estimates; *Integration notes*, section "Placement and supply", gives the bumps assumed.
@@ -51,11 +51,12 @@ estimates; *Integration notes*, section "Placement and supply", gives the bumps 
 
 Closed:
 
-- Both 850 MHz revisions ended `SIGNOFF PASS` with `--release` in release 1.3, with their own
-  checks, equivalence, hand-off views and path excerpts passing.
+- All four levels ended `SIGNOFF PASS` with `--release` in release 1.4 (`051bd66`, 97 minutes),
+  and every other release step passed: own checks, equivalence, the layout sums of the
+  850 MHz revisions, hand-off views and path excerpts.
 - The speed grade's base was rebuilt for the critical-first ECO, without the leakage steps
   and with a tighter flow target on the event arbiter's cone, and its ECO revision was made
-  as a metal-only change on the spares. Both ended `SIGNOFF PASS` (runs `sgb-1` and `sge-1`),
+  as a metal-only change on the spares. Both closed at their targets (runs `sgb-1` and `sge-1`),
   with their routed netlists proved equal to their RTL and the spare use counted against the
   base's spare table (*Critical-first ECO of the speed grade* in `runs/`).
 
