@@ -81,3 +81,10 @@ TEST ?= latency
 sim:
 	poppy sim --threads $(SIMULATOR_THREADS) --top tb_frangipani_pmu -Irtl $(RTL_FILES) tb/models/*.sv \
 	    tb/tb_frangipani_pmu.sv +test=$(TEST)
+
+# The area report by module (gatesyn): the same synthesis with every module kept as a group
+# of cells, for the compact floorplan's regions
+define run_unit_synthesis
+SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth_units.tcl $(1) $(DESIGN) $(RTL_FILES) \
+    > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+endef
