@@ -6,10 +6,18 @@ RESULTS_DIR = $(LAYOUT_DIR)
 REPORTS_DIR = $(LAYOUT_DIR)/reports
 EQ_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 DESIGN_JSON = design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export FUNC_SDC = constraints/func.sdc
 FLOW_SETTINGS = flow/config.mk
+# The floorplan generator and its further inputs; the compact derivative has its own.
+FLOORPLAN_SCRIPT = flow/floorplan.py
+FLOORPLAN_UNITS =
+FLOORPLAN_ARGS =
+# A check of the floorplan stage's DEF that stops the flow, and its inputs
+FLOORPLAN_CHECK = true
+FLOORPLAN_CHECK_INPUTS =
 
 # A level other than the base revision, such as LEVEL=speed_grade, overrides these settings
 # in flow/LEVEL.mk and builds in a folder of its own.
@@ -58,6 +66,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/frangipan
 	    cat $(SYNTH_DIR)/cell_report.txt; \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
+# Synthesis's area report by module, for a floorplan that sizes its regions by unit
+$(SYNTH_DIR)/units/cell_usage.rpt: $(RTL_FILES) tools/synth_units.tcl $(FUNC_SDC) constraints/frangipani_pmu.sdc FORCE
+	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
+	    mkdir -p $(SYNTH_DIR)/units; \
+	    $(call run_unit_synthesis,$(SYNTH_DIR)/units); \
+	    $(call record,$@,$(STAGE_INPUTS)); }
+
 # ECO revision RTL
 # The patches go onto a fresh copy of rtl/ without fuzz. A hunk that fails or lands at an
 # offset stops the build, because the ECO must start from the base that was routed.
@@ -80,18 +95,19 @@ eco-rtl:
 # Floorplan
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(FLOORPLAN_PLAN): $(SYNTH_NETLIST) flow/floorplan.py $(FLOW_SETTINGS) FORCE
+$(FLOORPLAN_PLAN): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_UNITS) $(FLOW_SETTINGS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    mkdir -p $(LAYOUT_DIR); \
-	    python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings $(FLOW_SETTINGS) \
-	        --lef $(PLATFORM_LEFS) --output $@; \
+	    python3 $(firstword $(FLOORPLAN_SCRIPT)) --netlist $(SYNTH_NETLIST) --settings $(FLOW_SETTINGS) \
+	        --lef $(PLATFORM_LEFS) --output $@ $(FLOORPLAN_ARGS); \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
 $(RESULTS_DIR)/2_floorplan.odb: $(FLOORPLAN_PLAN) flow/floorplan.tcl flow/libraries.tcl flow/pdn.tcl flow/scan_swap.tcl \
-    $(LAYOUT_INPUTS) FORCE
+    $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
 	    mkdir -p $(REPORTS_DIR); \
 	    $(call run_layout,flow/floorplan.tcl,2_floorplan); \
+	    $(FLOORPLAN_CHECK); \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
 # Placement
@@ -301,7 +317,7 @@ doc/layout_eco.png: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
 # proved equal to the ECO RTL first
 .PHONY: eco-signoff
 eco-signoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds eco-equivalence unpack-cases
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # The ECO revision's grid repair against its own release 1.0 layout: the metal-only proof
 # that the base level's sign-off gives in its [frozen] table
@@ -409,14 +425,37 @@ speed-grade-interface-timing:
 	    --document doc/integration.rst
 
 # Checks
-# The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF.
+# The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF. A level
+# with a capped die is also held to its floorplan plan, and two more copies must fail: one with
+# the die widened past the cap, one with the first histogram SRAM moved 0.54 um west.
+CHECK_PLAN = $(if $(DIE_AREA_MAX),--plan $(FLOORPLAN_PLAN))
+
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --settings $(FLOW_SETTINGS) \
-	    --lef $(PLATFORM_LEFS)
+	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
 	sed '0,/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(RESULTS_DIR)/3_place.def \
 	    > $(LAYOUT_DIR)/3_place_turned_macro.def
 	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_turned_macro.def --settings $(FLOW_SETTINGS) \
-	    --lef $(PLATFORM_LEFS)
+	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
+ifneq ($(DIE_AREA_MAX),)
+	awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {$$7 = int($(DIE_AREA_MAX) * units * units / $$8) + units} 1' \
+	    $(RESULTS_DIR)/3_place.def > $(LAYOUT_DIR)/3_place_wide_die.def
+	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_wide_die.def --settings $(FLOW_SETTINGS) \
+	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
+	awk '/^UNITS DISTANCE MICRONS/ {units = $$4} !moved && $$3 == "fakeram7_256x32" && $$6 == "(" \
+	    {$$7 -= 0.54 * units; $$0 = "    " $$0; moved = 1} 1' $(RESULTS_DIR)/3_place.def > $(LAYOUT_DIR)/3_place_moved_histogram.def
+	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_moved_histogram.def --settings $(FLOW_SETTINGS) \
+	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
+endif
+
+# The bump landing at the floorplan stage. The spoiled copy has the first histogram SRAM moved
+# 0.54 um east, past the positions that keep every offset of the range fed.
+.PHONY: check-feed-points
+check-feed-points: $(RESULTS_DIR)/2_floorplan.odb
+	$(FEED_CHECK) $(RESULTS_DIR)/2_floorplan.def
+	awk '!moved && / fakeram7_256x32 \+ FIXED \( / { $$7 += 540; moved = 1 } { print }' $(RESULTS_DIR)/2_floorplan.def \
+	    > $(LAYOUT_DIR)/2_floorplan_moved_column.def
+	! $(FEED_CHECK) $(LAYOUT_DIR)/2_floorplan_moved_column.def
 
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
@@ -488,7 +527,7 @@ signoff: $(RESULTS_DIR)/$(FINAL_STAGE).gds check-power-sources unpack-cases
 # Worst paths and loops with sign-off's parasitics
 # Both read the sign-off output of a layout, so make signoff must have run on it first.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
-ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(DESIGN)_eco
+ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 PATHS_DIR ?= $(REPORTS_DIR)
 ECO_PATHS_DIR ?= $(ECO_LAYOUT_DIR)/reports
 TIMING_SESSION = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
@@ -530,6 +569,19 @@ loops:
 	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(FUNC_SDC) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
 	    $(call run_layout,flow/loop_paths.tcl,loop_paths_5_1_grt,$(PATHS_DIR))
 	$(call time_loops,$(FINAL_STAGE),$(RESULTS_DIR)/$(FINAL_STAGE).def,$(SIGNOFF_OUT)/parasitics/SS.spef,1,$(SIGNOFF_OUT),$(PATHS_DIR))
+	cat $(PATHS_DIR)/loop_paths.txt
+
+# The loops of a floorplan candidate, at placement, after the tree and at global route, before
+# any sign-off
+.PHONY: candidate-loops
+candidate-loops:
+	mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/loop_paths.txt
+	$(call time_loops,3_place,$(RESULTS_DIR)/3_place.def,placement,0,$(SIGNOFF_OUT),$(PATHS_DIR))
+	$(call time_loops,4_cts,$(RESULTS_DIR)/4_cts.def,placement,1,$(SIGNOFF_OUT),$(PATHS_DIR))
+	LOOPS_STAGE=5_1_grt TIMING_LAYOUT=$(RESULTS_DIR)/5_1_grt.odb TIMING_PARASITICS=global_routing TIMING_TREE=1 \
+	    TIMING_CORNER=SS SIGNOFF_OUT=$(SIGNOFF_OUT) TIMING_SDC=$(FUNC_SDC) LOOPS_FILE=$(PATHS_DIR)/loop_paths.txt \
+	    $(call run_layout,flow/loop_paths.tcl,loop_paths_5_1_grt,$(PATHS_DIR))
 	cat $(PATHS_DIR)/loop_paths.txt
 
 eco-loops:
@@ -595,6 +647,13 @@ speed-grade-%:
 	$(MAKE) LEVEL=speed_grade BUILD_DIR=$(SPEED_GRADE_BUILD) $*
 
 SPEED_GRADE_SIGNOFF_OUT = $(SPEED_GRADE_BUILD)/signoff/$(DESIGN)_1ghz
+
+# The compact derivative at 850 MHz, base and ECO revisions, in a build folder of its own:
+# make compact-gds, compact-eco-gds, for example
+COMPACT_BUILD = $(BUILD_DIR)/compact
+
+compact-%:
+	$(MAKE) LEVEL=compact BUILD_DIR=$(COMPACT_BUILD) $*
 
 # The speed grade's spare cells: their record, and the trial of the critical-first patch on them
 include flow/spare_report.mk

@@ -13,6 +13,10 @@ UTILIZATION_TOLERANCE = 5.0
 BANK_RAM = "fakeram_256x64"
 HISTOGRAM_RAM = "fakeram7_256x32"
 PLANNED_ORIENT = {0: "FN", 1: "N"}
+DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+# West to east: the histogram SRAMs at the ends with their pins outward, the banks in mirrored pairs
+DERIVATIVE_COLUMNS = ([(HISTOGRAM_RAM, "R0")] + [(BANK_RAM, "MY"), (BANK_RAM, "R0")] * 4
+                      + [(HISTOGRAM_RAM, "MY")])
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M8", "M9"}
 
@@ -39,6 +43,24 @@ def read_sizes(lef_paths):
             elif words[:1] == ["SIZE"] and master:
                 sizes[master] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_plan(path):
+    """Outline and macro columns of a floorplan plan written by the floorplan generator."""
+    text = pathlib.Path(path).read_text()
+    plan = {}
+    for match in re.finditer(r"^set (\w+) (-?[\d.]+)\s*$", text, re.M):
+        plan[match.group(1)] = float(match.group(2))
+    block = re.search(r"^set macro_columns \{(.*?)^\}", text, re.S | re.M)
+    if block:
+        plan["macro_columns"] = [(int(index), master, orient, float(x)) for index, master, orient, x in
+                                 re.findall(r"\{(\d+) (\S+) (\S+) (-?[\d.]+)\}", block.group(1))]
+    return plan
+
+
+def dictionary_key(name):
+    """Sort key of Tcl's lsort -dictionary, by which the floorplan script numbers the histogram SRAMs."""
+    return [(0, int(part), "") if part.isdigit() else (1, 0, part.lower()) for part in re.split(r"(\d+)", name)]
 
 
 def sections(text):
@@ -108,8 +130,100 @@ def west_pins():
             + [f"scan_in[{bit}]" for bit in range(16)] + [f"scan_out[{bit}]" for bit in range(16)])
 
 
-def check(design, settings, sizes):
+def check_released_columns(banks, histograms, core_top, settings):
+    """Macro columns of the released levels: the banks to the west, the histogram SRAMs in the two east columns."""
     faults = []
+    columns = []
+    for column in range(8):
+        _, lower, lower_orient = banks[column]
+        _, upper, upper_orient = banks[column + 8]
+        columns.append((lower, upper, lower_orient, upper_orient, f"banks {column} and {column + 8}"))
+    histograms.sort(key=lambda item: (item[1][0], item[1][1]))
+    for pair in (histograms[0:2], histograms[2:4]):
+        (_, lower, lower_orient), (_, upper, upper_orient) = sorted(pair, key=lambda item: item[1][1])
+        columns.append((lower, upper, lower_orient, upper_orient, f"{pair[0][0]} and {pair[1][0]}"))
+    columns.sort(key=lambda item: item[0][0])
+    least_channel = float(settings["MACRO_CHANNEL_WIDTH_MIN"])
+    stack_gap = float(settings["MACRO_STACK_GAP"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    for index, (lower, upper, lower_orient, upper_orient, label) in enumerate(columns):
+        if abs(upper[3] - core_top) > 0.05:
+            faults.append(f"{label}: the column is not flush with the north edge")
+        if abs(upper[1] - lower[3] - stack_gap) > 0.05 or abs(upper[0] - lower[0]) > 1e-6:
+            faults.append(f"{label}: the two SRAMs are not stacked")
+        planned = PLANNED_ORIENT[index % 2]
+        if lower_orient != planned or upper_orient != planned:
+            faults.append(f"{label}: oriented {lower_orient}/{upper_orient}, planned {planned}")
+        if index % 2:
+            channel = lower[0] - columns[index - 1][0][2]
+            if channel < least_channel:
+                faults.append(f"{label}: channel of {channel:.2f} um, under {least_channel} um")
+        elif index:
+            gap = lower[0] - columns[index - 1][0][2]
+            if gap < back_gap - 1e-6:
+                faults.append(f"{label}: {gap:.3f} um from the column behind it, under {back_gap} um")
+    return faults
+
+
+def check_columns(plan, banks, histograms, core_top, settings):
+    """Macro columns of the derivative against its plan."""
+    faults = []
+    missing = [key for key in ("macro_columns", "macro_lower_y", "macro_upper_y") if key not in plan]
+    if missing:
+        return [f"the plan has no {', '.join(missing)}"]
+    columns = sorted(plan["macro_columns"], key=lambda column: column[3])
+    if columns != plan["macro_columns"]:
+        faults.append("the plan's columns are not listed west to east")
+    if sorted(column[0] for column in columns) != list(range(10)):
+        faults.append(f"the plan has columns {sorted(column[0] for column in columns)}, not 0 to 9")
+        return faults
+    if [(master, orient) for _, master, orient, _ in columns] != DERIVATIVE_COLUMNS:
+        faults.append("the plan's columns are not the histogram SRAMs at the ends with their pins outward "
+                      "and the banks in mirrored pairs")
+
+    histograms = sorted(histograms, key=lambda item: dictionary_key(item[0]))
+    stack_gap = float(settings["MACRO_STACK_GAP"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    least_channel = float(settings["MACRO_CHANNEL_WIDTH_MIN"])
+    placed = []
+    for index, master, orient, x in columns:
+        if index < 8:
+            pair = [banks[index], banks[index + 8]]
+        else:
+            pair = [histograms[index - 8], histograms[index - 6]]
+        (lower_name, lower, lower_orient), (upper_name, upper, upper_orient) = pair
+        label = f"column {index} ({lower_name} and {upper_name})"
+        for name, box, planned_y in ((lower_name, lower, plan["macro_lower_y"]),
+                                     (upper_name, upper, plan["macro_upper_y"])):
+            if abs(box[0] - x) > 1e-3 or abs(box[1] - planned_y) > 1e-3:
+                faults.append(f"{label}: {name} at ({box[0]:.3f}, {box[1]:.3f}), planned ({x:.3f}, {planned_y:.3f})")
+        if (master == BANK_RAM) != (index < 8):
+            faults.append(f"{label}: planned as {master}")
+        planned = DEF_ORIENT.get(orient, orient)
+        if lower_orient != planned or upper_orient != planned:
+            faults.append(f"{label}: oriented {lower_orient}/{upper_orient}, planned {planned} ({orient})")
+        if abs(upper[3] - core_top) > 0.05:
+            faults.append(f"{label}: the column is not flush with the north edge")
+        if abs(upper[1] - lower[3] - stack_gap) > 0.05 or abs(upper[0] - lower[0]) > 1e-6:
+            faults.append(f"{label}: the two SRAMs are not stacked")
+        placed.append((lower, orient, label))
+
+    # Neighbours
+    # An R0 SRAM has its pins on its west side, so R0 then MY meet back to back, and MY then R0
+    # face each other across a channel.
+    for (west, west_orient, _), (east, east_orient, label) in zip(placed, placed[1:]):
+        gap = east[0] - west[2]
+        if (west_orient, east_orient) == ("MY", "R0"):
+            if gap < least_channel:
+                faults.append(f"{label}: channel of {gap:.2f} um, under {least_channel} um")
+        elif gap < back_gap - 1e-6:
+            faults.append(f"{label}: {gap:.3f} um from the column behind it, under {back_gap} um")
+    return faults
+
+
+def check(design, settings, sizes, plan=None):
+    faults = []
+    derivative = "DIE_AREA_MAX" in settings
     core_x = min(row[0] for row in design.rows)
     core_y = min(row[1] for row in design.rows)
     core_right = design.die[2] - core_x
@@ -118,12 +232,33 @@ def check(design, settings, sizes):
     core_height = core_top - core_y
 
     # Outline
-    aspect = core_width / core_height
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-        faults.append(f"core aspect {aspect:.3f}:1, planned {ASPECT}:1")
-    aspect_setting = float(settings["CORE_ASPECT_RATIO"])
-    if abs(aspect_setting * ASPECT - 1) > 1e-6:
-        faults.append(f"CORE_ASPECT_RATIO {aspect_setting} is not {1 / ASPECT}")
+    if derivative:
+        die_width = design.die[2] - design.die[0]
+        die_height = design.die[3] - design.die[1]
+        cap = float(settings["DIE_AREA_MAX"])
+        if die_width * die_height > cap + 1e-6:
+            faults.append(f"die {die_width:.3f} x {die_height:.3f} um is {die_width * die_height:,.1f} um2, "
+                          f"over the cap of {cap:,.0f} um2")
+        # The tolerance is a share of the planned aspect, as for the released levels. A die taller
+        # than it is wide has an aspect under 1 and fails here.
+        aspect = die_width / die_height
+        planned_aspect = float(settings["DIE_ASPECT"])
+        tolerance = float(settings["DIE_ASPECT_TOLERANCE"])
+        if abs(aspect / planned_aspect - 1) > tolerance:
+            faults.append(f"die aspect {aspect:.3f}:1, planned {planned_aspect}:1 with the long side south "
+                          f"within {100 * tolerance:.0f}%")
+        if "core_width" not in plan or "core_height" not in plan:
+            faults.append("the plan has no core_width or core_height")
+        elif abs(core_width - plan["core_width"]) > 1e-3 or abs(core_height - plan["core_height"]) > 1e-3:
+            faults.append(f"core {core_width:.3f} x {core_height:.3f} um, planned "
+                          f"{plan['core_width']:g} x {plan['core_height']:g} um")
+    else:
+        aspect = core_width / core_height
+        if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+            faults.append(f"core aspect {aspect:.3f}:1, planned {ASPECT}:1")
+        aspect_setting = float(settings["CORE_ASPECT_RATIO"])
+        if abs(aspect_setting * ASPECT - 1) > 1e-6:
+            faults.append(f"CORE_ASPECT_RATIO {aspect_setting} is not {1 / ASPECT}")
 
     # Utilization
     used = 0.0
@@ -138,7 +273,8 @@ def check(design, settings, sizes):
         planned = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
         if abs(core_width - planned[0]) > 1e-3 or abs(core_height - planned[1]) > 1e-3:
             faults.append(f"core {core_width:.3f} x {core_height:.3f} um, planned {planned[0]} x {planned[1]} um")
-    else:
+    # A derivative's utilization follows from its capped die and is only reported.
+    elif not derivative:
         target = float(settings["CORE_UTILIZATION"])
         if abs(utilization - target) > UTILIZATION_TOLERANCE:
             faults.append(f"utilization {utilization:.1f}%, planned {target:.0f}%")
@@ -179,35 +315,10 @@ def check(design, settings, sizes):
         faults.append(f"found banks {sorted(banks)} and {len(histograms)} histogram SRAMs")
         return faults, utilization
 
-    columns = []
-    for column in range(8):
-        _, lower, lower_orient = banks[column]
-        _, upper, upper_orient = banks[column + 8]
-        columns.append((lower, upper, lower_orient, upper_orient, f"banks {column} and {column + 8}"))
-    histograms.sort(key=lambda item: (item[1][0], item[1][1]))
-    for pair in (histograms[0:2], histograms[2:4]):
-        (_, lower, lower_orient), (_, upper, upper_orient) = sorted(pair, key=lambda item: item[1][1])
-        columns.append((lower, upper, lower_orient, upper_orient, f"{pair[0][0]} and {pair[1][0]}"))
-    columns.sort(key=lambda item: item[0][0])
-    least_channel = float(settings["MACRO_CHANNEL_WIDTH_MIN"])
-    stack_gap = float(settings["MACRO_STACK_GAP"])
-    back_gap = float(settings["MACRO_BACK_GAP"])
-    for index, (lower, upper, lower_orient, upper_orient, label) in enumerate(columns):
-        if abs(upper[3] - core_top) > 0.05:
-            faults.append(f"{label}: the column is not flush with the north edge")
-        if abs(upper[1] - lower[3] - stack_gap) > 0.05 or abs(upper[0] - lower[0]) > 1e-6:
-            faults.append(f"{label}: the two SRAMs are not stacked")
-        planned = PLANNED_ORIENT[index % 2]
-        if lower_orient != planned or upper_orient != planned:
-            faults.append(f"{label}: oriented {lower_orient}/{upper_orient}, planned {planned}")
-        if index % 2:
-            channel = lower[0] - columns[index - 1][0][2]
-            if channel < least_channel:
-                faults.append(f"{label}: channel of {channel:.2f} um, under {least_channel} um")
-        elif index:
-            gap = lower[0] - columns[index - 1][0][2]
-            if gap < back_gap - 1e-6:
-                faults.append(f"{label}: {gap:.3f} um from the column behind it, under {back_gap} um")
+    if derivative:
+        faults += check_columns(plan, banks, histograms, core_top, settings)
+    else:
+        faults += check_released_columns(banks, histograms, core_top, settings)
 
     # Pins
     order = south_pin_order()
@@ -298,14 +409,28 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--plan", help="the floorplan plan, which a level with DIE_AREA_MAX is held to")
     args = parser.parse_args()
 
     design = Design(args.def_path)
     settings = read_settings(args.settings)
     sizes = read_sizes(args.lef)
-    result = check(design, settings, sizes)
+    if "DIE_AREA_MAX" not in settings:
+        result = check(design, settings, sizes)
+        print(f"utilization {result[1]:.1f}%")
+    elif not args.plan or not pathlib.Path(args.plan).is_file():
+        print(f"FAIL the settings give DIE_AREA_MAX but there is no plan: {args.plan}")
+        print("floorplan check failed")
+        return 1
+    else:
+        result = check(design, settings, sizes, read_plan(args.plan))
+        width = design.die[2] - design.die[0]
+        height = design.die[3] - design.die[1]
+        print(f"targets of the derivative: die {width:.3f} x {height:.3f} um ({width * height:,.1f} um2) "
+              f"held to at most {float(settings['DIE_AREA_MAX']):,.0f} um2 and {settings['DIE_ASPECT']}:1 "
+              f"within {100 * float(settings['DIE_ASPECT_TOLERANCE']):.0f}%, macro columns held to "
+              f"{args.plan}, utilization {result[1]:.1f}% derived, not held")
     faults = result[0]
-    print(f"utilization {result[1]:.1f}%")
     if len(result) > 2:
         print(f"scan flops {result[2]}, chains {result[3]}")
     for fault in faults:

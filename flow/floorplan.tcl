@@ -109,6 +109,30 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) \
     -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# Room kept for an ECO, where the plan gives one
+# Global placement takes a blockage as full whatever its density, so the room is blocked in
+# upright stripes that leave open the share of its width that the room's density over the
+# placement density gives. flow/place.tcl removes the stripes after global placement, and the
+# cells stay spread out to that density.
+if {[info exists eco_room]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $eco_room room_x1 room_y1 room_x2 room_y2
+    set stripe_pitch 2.16
+    set open_share [expr {$eco_room_density / $::env(PLACE_DENSITY)}]
+    set site [expr {round(0.054 * $dbu)}]
+    set pitch [expr {round($stripe_pitch * $dbu)}]
+    set open [expr {round($open_share * $pitch / $site) * $site}]
+    set stripes 0
+    for {set x [expr {round($room_x1 * $dbu)}]} {$x < round($room_x2 * $dbu)} {incr x $pitch} {
+        set right [expr {min($x + $pitch, round($room_x2 * $dbu))}]
+        if {$x + $open < $right} {
+            odb::dbBlockage_create $block [expr {$x + $open}] [expr {round($room_y1 * $dbu)}] $right [expr {round($room_y2 * $dbu)}]
+            incr stripes
+        }
+    }
+    puts "eco room: $eco_room, $stripes stripes leave [format %.0f [expr {100.0 * $open / $pitch}]]% open"
+}
+
 source flow/pdn.tcl
 source flow/scan_swap.tcl
 

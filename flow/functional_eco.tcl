@@ -118,6 +118,20 @@ foreach inst $eco_cells {
     }
 }
 
+# Room kept for the ECO
+# A floorplan that keeps a room beside the event arbiter gives each new cell a start place
+# inside it, and the stage stops below if a cell does not end up there.
+if {[info exists ::env(ECO_ROOM_PLAN)]} {
+    source $::env(ECO_ROOM_PLAN)
+    lassign [lmap value $eco_room {expr {round($value * $dbu)}}] room_x1 room_y1 room_x2 room_y2
+    foreach inst $eco_cells {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {min(max($x, $room_x1), $room_x2 - $width)}] [expr {min(max($y, $room_y1), $room_y2 - $height)}]
+    }
+}
+
 # Room for the new cells
 # Fill and decap within a few microns of each new cell give way. filler_placement closes
 # the gaps again at the end.
@@ -186,6 +200,22 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+
+if {[info exists ::env(ECO_ROOM_PLAN)]} {
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {[info exists base_cells([$inst getName])]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $room_x1 || [$box xMax] > $room_x2 || [$box yMin] < $room_y1 || [$box yMax] > $room_y2} {
+            puts "outside the ECO room: [$inst getName] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+            incr outside
+        }
+    }
+    if {$outside} {
+        error "$outside new cells could not be placed in the ECO room $eco_room"
+    }
+    puts "eco room: every new cell lies in $eco_room"
+}
 
 # Nets of cells that repair added
 foreach inst [$block getInsts] {

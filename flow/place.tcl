@@ -12,6 +12,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_ASAP7* *DFFLQ*_ASAP7* SDF*_ASAP7
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS_DIR)/3_1_global.odb
 
+# The ECO room's stripes have done their work
+if {[info exists ::env(ECO_ROOM_DENSITY)]} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Registers of a level's cone, gathered near their anchor
 if {[info exists ::env(CONE_GATHER)] && $::env(CONE_GATHER) ne ""} {
     source flow/cone_gather.tcl

@@ -3,6 +3,7 @@
 
 Without --check it prints the [power] sources in TOML, to be pasted into the sign-off configuration.
 With --origin it prints them for that x origin of the bump columns instead of the chosen one.
+With --range it checks that every macro has feed points of each net at every origin of the range.
 """
 
 import argparse
@@ -134,6 +135,35 @@ def on_strap(point, boxes):
     return any(left <= x <= right and low <= y <= high for left, low, right, high in boxes)
 
 
+def check_range(die, straps, macros, settings, bounds, least):
+    """Exit status 1 and the gaps where a macro has under `least` feed points of a net at an origin."""
+    layer = settings["BUMP_LAYER"]
+    pitch_x, pitch_y, pad = (float(settings[key]) for key in ("BUMP_PITCH_X", "BUMP_PITCH_Y", "BUMP_PAD"))
+    step = float(settings["BUMP_ORIGIN_STEP"])
+    low, high = bounds
+    if any(not straps.get(net) for net in NETS):
+        print(f"FEED FAIL no {layer} straps of {[net for net in NETS if not straps.get(net)]}")
+        return 1
+    gaps = []
+    fewest = None
+    count = int(round((high - low) / step)) + 1
+    for index in range(count):
+        origin = round(low + index * step, 4)
+        points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)
+        for name, box in macros:
+            for net in NETS:
+                found = sum(1 for _, x, y in points[net] if box[0] <= x <= box[2] and box[1] <= y <= box[3])
+                fewest = found if fewest is None else min(fewest, found)
+                if found < least:
+                    gaps.append(f"{origin:.3f} um: {name} has {found} feed points of {net}")
+    for gap in gaps[:10]:
+        print(f"FEED gap at {gap}")
+    verdict = "FAIL" if gaps else "PASS"
+    print(f"FEED {verdict} {count} bump offsets from {low:.3f} to {high:.3f} um, {len(macros)} macros, "
+          f"fewest feed points of a net {fewest} (at least {least}), {len(gaps)} gaps")
+    return 1 if gaps else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -141,6 +171,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the macros' sizes")
     parser.add_argument("--check", help="sign-off configuration whose [power] sources must equal the points")
     parser.add_argument("--origin", type=float, help="x origin of the bump columns in um, instead of the chosen one")
+    parser.add_argument("--range", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="check every origin from LOW to HIGH um in steps of BUMP_ORIGIN_STEP")
+    parser.add_argument("--least", type=int, default=3, help="feed points of each net that every macro needs")
     args = parser.parse_args()
     if args.check and args.origin is not None:
         parser.error("--check compares with the chosen origin, so it takes no --origin")
@@ -153,6 +186,8 @@ def main():
     if not macros:
         print("no macro found in the DEF", file=sys.stderr)
         return 1
+    if args.range:
+        return check_range(die, straps, macros, settings, args.range, args.least)
     origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
                                               float(settings["BUMP_ORIGIN_STEP"]))
     points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)

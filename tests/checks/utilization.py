@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed core's utilization near the floorplan's starting target."""
+"""Hold the placed core's utilization near the floorplan's starting target, or a capped die to its cap."""
 
 import argparse
 import pathlib
@@ -9,6 +9,11 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
 from check_floorplan import Design, read_settings, read_sizes  # noqa: E402
 
 MACROS = ("fakeram_256x64", "fakeram7_256x32")
+RELEASED_LIMITS = (45.0, 60.0)
+# Limits of a derivative whose die is capped. The SRAMs and the synthesized cells alone fill about
+# 60% of the largest core that the cap allows, so a layout under 50% has lost some of them. Over
+# 80% the cells can no longer be spread at the regions' stated densities.
+DERIVATIVE_LIMITS = (50.0, 80.0)
 
 
 def main():
@@ -16,8 +21,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--low", type=float, default=45.0)
-    parser.add_argument("--high", type=float, default=60.0)
+    parser.add_argument("--low", type=float)
+    parser.add_argument("--high", type=float)
     args = parser.parse_args()
 
     if not pathlib.Path(args.def_path).is_file():
@@ -26,7 +31,15 @@ def main():
     design = Design(args.def_path)
     sizes = read_sizes(args.lef)
     settings = read_settings(args.settings)
-    target = "fixed outline" if "CORE_WIDTH" in settings else f"target {float(settings['CORE_UTILIZATION']):.0f}%"
+    derivative = "DIE_AREA_MAX" in settings
+    if derivative:
+        limits = DERIVATIVE_LIMITS
+        target = "derived from the die"
+    else:
+        limits = RELEASED_LIMITS
+        target = "fixed outline" if "CORE_WIDTH" in settings else f"target {float(settings['CORE_UTILIZATION']):.0f}%"
+    low = limits[0] if args.low is None else args.low
+    high = limits[1] if args.high is None else args.high
 
     # Core from the rows
     # Rows are cut around the macros, but every edge of the core still has rows along it.
@@ -53,11 +66,19 @@ def main():
         areas[kind] += width * height
     utilization = 100.0 * sum(areas.values()) / core
 
-    passed = args.low <= utilization <= args.high
+    # Die against the cap
+    die_passed = True
+    if derivative:
+        die = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+        cap = float(settings["DIE_AREA_MAX"])
+        die_passed = die <= cap + 1e-6
+        print(f"CHECK die area {'PASS' if die_passed else 'FAIL'} {die:,.1f} um2, cap {cap:,.0f} um2")
+
+    passed = low <= utilization <= high
     print(f"CHECK utilization {'PASS' if passed else 'FAIL'} {utilization:.1f}% of a {core:,.0f} um2 core "
           f"(cells {areas['cells']:,.0f}, taps {areas['taps']:,.0f}, macros {areas['macros']:,.0f} um2), "
-          f"{target}, limits {args.low:.0f} to {args.high:.0f}%")
-    return 0 if passed else 1
+          f"{target}, limits {low:.0f} to {high:.0f}%")
+    return 0 if passed and die_passed else 1
 
 
 if __name__ == "__main__":
