@@ -501,9 +501,12 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS_MK = tests/checks/checks.mk
 -include $(OWN_CHECKS_MK)
 
+# A level's supply settings that no layout stage reads, such as a stated bump origin
+POWER_SETTINGS = $(wildcard flow/$(LEVEL)_power.mk)
+
 check-power-sources: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/power_sources.py
-	python3 flow/power_sources.py --def $(RESULTS_DIR)/$(FINAL_STAGE).def --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEFS) \
-	    --check $(SIGNOFF_CONFIG)
+	python3 flow/power_sources.py --def $(RESULTS_DIR)/$(FINAL_STAGE).def --settings $(FLOW_SETTINGS) $(POWER_SETTINGS) \
+	    --lef $(PLATFORM_LEFS) --check $(SIGNOFF_CONFIG)
 
 # Static drop with the bump columns at other x origins, from the full sign-offs of both revisions
 BUMP_ORIGINS ?= 10.368 12.690 17.442 19.818
@@ -662,6 +665,7 @@ include flow/speed_grade_eco.mk
 include flow/speed_grade_eco_release.mk
 include flow/spare_use.mk
 include flow/eco_whole.mk
+include flow/compact_release.mk
 
 # Hold into the bank SRAMs' write data by start register before repair, and the cells that
 # drive wd_in on the final layout: make speed-grade-sram-write-legs

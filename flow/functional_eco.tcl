@@ -119,16 +119,29 @@ foreach inst $eco_cells {
 }
 
 # Room kept for the ECO
-# A floorplan that keeps a room beside the event arbiter gives each new cell a start place
-# inside it, and the stage stops below if a cell does not end up there.
+# A floorplan that keeps a room beside the event arbiter makes it a region that the new cells
+# are legalized in, with its fill taken out, and the stage stops below if a cell does not end
+# up there.
 if {[info exists ::env(ECO_ROOM_PLAN)]} {
     source $::env(ECO_ROOM_PLAN)
     lassign [lmap value $eco_room {expr {round($value * $dbu)}}] room_x1 room_y1 room_x2 room_y2
+    set room_region [odb::dbRegion_create $block eco_room]
+    $room_region setRegionType INCLUSIVE
+    odb::dbBox_create $room_region $room_x1 $room_y1 $room_x2 $room_y2
+    set room_group [odb::dbGroup_create $room_region eco_room]
     foreach inst $eco_cells {
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
         $inst setLocation [expr {min(max($x, $room_x1), $room_x2 - $width)}] [expr {min(max($y, $room_y1), $room_y2 - $height)}]
+        $room_group addInst $inst
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $room_x1 && $x < $room_x2 && $y >= $room_y1 && $y < $room_y2} {
+            odb::dbInst_destroy $inst
+        }
     }
 }
 
@@ -194,6 +207,13 @@ set_dont_touch [get_nets $fixed_nets]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 unset_dont_touch [get_cells $fixed_insts]
 unset_dont_touch [get_nets $fixed_nets]
+if {[info exists room_group]} {
+    foreach inst [$block getInsts] {
+        if {![info exists base_cells([$inst getName])] && [$inst getGroup] eq "NULL"} {
+            $room_group addInst $inst
+        }
+    }
+}
 detailed_placement
 
 foreach inst $locked {
@@ -215,6 +235,11 @@ if {[info exists ::env(ECO_ROOM_PLAN)]} {
         error "$outside new cells could not be placed in the ECO room $eco_room"
     }
     puts "eco room: every new cell lies in $eco_room"
+    foreach inst [$room_group getInsts] {
+        $room_group removeInst $inst
+    }
+    odb::dbGroup_destroy $room_group
+    odb::dbRegion_destroy $room_region
 }
 
 # Nets of cells that repair added

@@ -190,6 +190,10 @@ def main():
         return check_range(die, straps, macros, settings, args.range, args.least)
     origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
                                               float(settings["BUMP_ORIGIN_STEP"]))
+    # A level whose bump range is a condition of its floorplan is signed off at a stated origin.
+    if settings.get("BUMP_ORIGIN"):
+        origin = float(settings["BUMP_ORIGIN"])
+        fewest = fewest_points(feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin), macros)
     points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)
     if not all(points.values()):
         print(f"no feed point for {[net for net in NETS if not points[net]]}", file=sys.stderr)
