@@ -449,11 +449,11 @@ ifneq ($(DIE_AREA_MAX),)
 endif
 
 # The bump landing at the floorplan stage. The spoiled copy has the first histogram SRAM moved
-# 0.54 um east, past the positions that keep every offset of the range fed.
+# 2.16 um east, so that its straps no longer keep every offset of the range fed.
 .PHONY: check-feed-points
 check-feed-points: $(RESULTS_DIR)/2_floorplan.odb
 	$(FEED_CHECK) $(RESULTS_DIR)/2_floorplan.def
-	awk '!moved && / fakeram7_256x32 \+ FIXED \( / { $$7 += 540; moved = 1 } { print }' $(RESULTS_DIR)/2_floorplan.def \
+	awk '!moved && / fakeram7_256x32 \+ FIXED \( / { $$7 += 2160; moved = 1 } { print }' $(RESULTS_DIR)/2_floorplan.def \
 	    > $(LAYOUT_DIR)/2_floorplan_moved_column.def
 	! $(FEED_CHECK) $(LAYOUT_DIR)/2_floorplan_moved_column.def
 
@@ -614,7 +614,7 @@ drc-windows:
 # From a clean clone with an empty build folder: both layouts, both sign-off runs with the
 # release bars, the own checks, both equivalence checks, the hand-off views and the path
 # excerpts. tests/release.sh writes the record runs/release-$(RELEASE).rst.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 
 .PHONY: release
 release:

@@ -14,8 +14,9 @@ BANK_RAM = "fakeram_256x64"
 HISTOGRAM_RAM = "fakeram7_256x32"
 PLANNED_ORIENT = {0: "FN", 1: "N"}
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
-# West to east: the histogram SRAMs at the ends with their pins outward, the banks in mirrored pairs
-DERIVATIVE_COLUMNS = ([(HISTOGRAM_RAM, "R0")] + [(BANK_RAM, "MY"), (BANK_RAM, "R0")] * 4
+# West to east: the banks in mirrored pairs, one histogram column back to back with the second
+# pair and its pins toward the first, and one at the east end with its pins outward
+DERIVATIVE_COLUMNS = ([(BANK_RAM, "MY"), (BANK_RAM, "R0"), (HISTOGRAM_RAM, "R0")] + [(BANK_RAM, "MY"), (BANK_RAM, "R0")] * 3
                       + [(HISTOGRAM_RAM, "MY")])
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -178,8 +179,8 @@ def check_columns(plan, banks, histograms, core_top, settings):
         faults.append(f"the plan has columns {sorted(column[0] for column in columns)}, not 0 to 9")
         return faults
     if [(master, orient) for _, master, orient, _ in columns] != DERIVATIVE_COLUMNS:
-        faults.append("the plan's columns are not the histogram SRAMs at the ends with their pins outward "
-                      "and the banks in mirrored pairs")
+        faults.append("the plan's columns are not the banks in mirrored pairs with the histogram SRAMs after "
+                      "the first pair and at the east end")
 
     histograms = sorted(histograms, key=lambda item: dictionary_key(item[0]))
     stack_gap = float(settings["MACRO_STACK_GAP"])

@@ -11,16 +11,20 @@ layout's share of repair and clock cells), at the region's stated density:
   middle of the banks, the third from the west, which the strip's lower density allows for;
 - each of the four bank channels holds the engines of the four banks whose SRAMs face it, and
   the middle one also holds the room kept beside the event arbiter for the ECO's cells;
-- the histogram SRAM columns stand at the west and east ends, back to back with the outer bank
-  columns, with their pins toward the die's edge, and the edge channel between holds only the
-  hold buffers of their inputs.
+- the histogram SRAM columns need no channel of their own: one stands back to back with the
+  second bank pair, its pins toward the back of the first, and one at the east end, back to
+  back with the last pair, its pins toward the die's edge; the narrow pin channel in front of
+  each holds only the hold buffers of their inputs.
 
 The strip's height follows from its units at the strip density, the die's height from the strip
 and the SRAM columns, and the width from the die area. The bank channels share the width that the
-SRAMs and edge channels leave. The generator then moves the histogram columns in whole sites, from
-their least edge channel outward, until every SRAM has a fed M9 strap of each net at every bump
-offset of the stated range (flow/power_sources.py's feed model), and stops with a message when a
-region can't hold its cells at its stated density or no position keeps the range.
+SRAMs and pin channels leave. The generator then widens each histogram column's pin channel in
+whole sites until both its SRAMs have a fed M9 strap of each net at every bump offset of the stated
+range, and stops with a message when a region can't hold its cells at its stated density or no
+position keeps the range. A strap feeds a histogram SRAM only if it lies wholly over the SRAM's
+supply pins, because the grid's via stacks into the SRAM may be dropped where a strap hangs over
+its edge; the bank SRAMs are twice as wide and have straps to spare. The floorplan stage counts the
+via stacks that the grid really has (flow/power_sources.py --range).
 """
 
 import argparse
@@ -42,6 +46,8 @@ HISTOGRAM_RAM = floorplan.HISTOGRAM_RAM
 STRIP_UNITS = ("pmu_port", "pmu_crossbar", "pmu_config", "pmu_event_queue", "pmu_histogram", "pmu_reset_sync", "top")
 QUEUE_UNIT = "pmu_event_queue"
 QUEUE_CHANNEL = 2
+# The SRAMs' supply pins on M4 stop this far inside their outline.
+PIN_INSET = 0.048
 BANK_UNIT = "pmu_bank"
 BLOCK = re.compile(r"^=== (\S+) ===\n(.*?)^\s*Chip area for (?:top )?module '\\(\S+)': ([\d.]+)", re.S | re.M)
 CELL_LINE = re.compile(r"^\s+(\d+)\s+([\d.]+)\s+(\S+_ASAP7_\S+|fakeram\S+)$", re.M)
@@ -85,6 +91,13 @@ def lef_area(cells, sizes):
                if not master.startswith("fakeram"))
 
 
+def fewest_whole_points(points, macros, width, inset):
+    """The fewest feed points of either net that any macro has on straps wholly over its pins."""
+    return min(sum(1 for _, x, y in points[net]
+                   if box[0] + inset <= x - width / 2 and x + width / 2 <= box[2] - inset and box[1] <= y <= box[3])
+               for _, box in macros for net in power_sources.NETS)
+
+
 def fed_everywhere(die, core, columns, sizes, settings, low, high):
     """The first bump offset in [low, high] at which an SRAM has no fed M9 strap of a net, or None."""
     pitch = float(settings["PDN_M9_PITCH"])
@@ -109,7 +122,11 @@ def fed_everywhere(die, core, columns, sizes, settings, low, high):
     for index in range(steps + 1):
         origin = low + index * step
         points = power_sources.feed_points(die, straps, pitch_x, pitch_y, pad, settings["BUMP_LAYER"], origin)
-        if power_sources.fewest_points(points, macros) < least:
+        narrow = [macro for macro in macros if macro[0] == HISTOGRAM_RAM]
+        wide = [macro for macro in macros if macro[0] != HISTOGRAM_RAM]
+        if narrow and fewest_whole_points(points, narrow, width, PIN_INSET) < least:
+            return origin
+        if wide and power_sources.fewest_points(points, wide) < least:
             return origin
     return None
 
@@ -229,7 +246,7 @@ def main():
     lower_y = floorplan.snap(upper_y - bank_height - stack_gap, MACRO_GRID_Y)
     strip_height = lower_y - margin
 
-    # Edge channels: the histogram SRAMs' input hold buffers, and never under the least width
+    # Pin channels of the histogram columns: their inputs' hold buffers, and never under the least width
     edge_width = max(edge_least, hold_area / 2 / edge_density / column_height + halo_x)
     edge_width = floorplan.snap_up(edge_width, SITE_WIDTH)
 
@@ -237,19 +254,22 @@ def main():
     fixed = 8 * bank_width + 2 * histogram_width + 2 * back_gap + 3 * back_gap + 10 * SITE_WIDTH
 
     def columns_at(west_edge, east_edge):
-        """Columns west to east for the given edge channels: index, master, orient, x, lower, upper."""
+        """Columns west to east for the given pin channels of the two histogram columns: index,
+        master, orient, x, lower, upper."""
         free = core_width - fixed - west_edge - east_edge
         channels = [free * need / sum(channel_needs) for need in channel_needs]
         channel = min(channels)
         placed = []
-        x = floorplan.snap_up(margin + west_edge, SITE_WIDTH)
-        placed.append((8, HISTOGRAM_RAM, "R0", x, lower_y, upper_y))
-        x = floorplan.snap_up(x + histogram_width + back_gap, SITE_WIDTH)
+        x = floorplan.snap_up(margin, SITE_WIDTH)
         for pair in range(4):
             placed.append((2 * pair, BANK_RAM, "MY", x, lower_y, upper_y))
             x = floorplan.snap_up(x + bank_width + channels[pair], SITE_WIDTH)
             placed.append((2 * pair + 1, BANK_RAM, "R0", x, lower_y, upper_y))
             x = floorplan.snap_up(x + bank_width + back_gap, SITE_WIDTH)
+            if pair == 0:
+                x = floorplan.snap_up(x - back_gap + west_edge, SITE_WIDTH)
+                placed.append((8, HISTOGRAM_RAM, "R0", x, lower_y, upper_y))
+                x = floorplan.snap_up(x + histogram_width + back_gap, SITE_WIDTH)
         east_x = floorplan.snap(margin + core_width - east_edge - histogram_width, SITE_WIDTH)
         if east_x < x - 1e-6:
             return None, channel
@@ -276,12 +296,14 @@ def main():
 
     # Each histogram column is moved inward from its least edge channel on its own, and keeps
     # the middle of the longest run of positions at which both its SRAMs are fed over the range.
-    chosen = {}
-    for index in (8, 9):
+    # The east column's pin channel narrows the bank channels and so moves the west one, so the
+    # two searches take turns until neither moves.
+    chosen = {8: 0, 9: 0}
+    for index in (8, 9, 8, 9, 8, 9):
         fed = []
         for shift in range(steps + 1):
-            west = edge_width + (shift if index == 8 else chosen.get(8, 0)) * SITE_WIDTH
-            east = edge_width + (shift if index == 9 else 0) * SITE_WIDTH
+            west = edge_width + (shift if index == 8 else chosen[8]) * SITE_WIDTH
+            east = edge_width + (shift if index == 9 else chosen[9]) * SITE_WIDTH
             placed, channels = columns_at(west, east)
             if placed is None or min(channels) < channel_least:
                 fed.append(False)
@@ -291,7 +313,7 @@ def main():
         middle, length = middle_of_longest_run(fed)
         if middle is None:
             print(f"no position of histogram column {index - 8} within {settings['EDGE_CHANNEL_SEARCH']} um of its "
-                  f"edge channel feeds both its SRAMs at every bump offset from {offset_low} to {offset_high} um",
+                  f"pin channel feeds both its SRAMs at every bump offset from {offset_low} to {offset_high} um",
                   file=sys.stderr)
             return 1
         chosen[index] = middle
@@ -320,7 +342,7 @@ def main():
         faults.append(f"the strip of {strip_height:.2f} um holds its cells at {100 * strip_share:.1f}%, "
                       f"over {100 * strip_density:.0f}%")
     if edge_share > edge_density + 1e-3:
-        faults.append(f"edge channels hold their buffers at {100 * edge_share:.1f}%, over {100 * edge_density:.0f}%")
+        faults.append(f"the histogram pin channels hold their buffers at {100 * edge_share:.1f}%, over {100 * edge_density:.0f}%")
 
     # Pins
     south_pin_count = 8 * 41 + 66 + 66 + 34
@@ -355,7 +377,7 @@ def main():
         f" {utilization:.1f}% of the core at the start.",
         f"# Strip {strip_height:.2f} um at {100 * strip_share:.1f}%, bank channels "
         f"{', '.join(f'{width:.2f}' for width in channels)} um at up to {100 * channel_share:.1f}%,",
-        f"# edge channels {west_edge:.3f} and {east_edge:.3f} um at {100 * edge_share:.1f}%.",
+        f"# histogram pin channels {west_edge:.3f} and {east_edge:.3f} um at {100 * edge_share:.1f}%.",
         f"# Every SRAM has a fed M9 strap of each net at every bump offset from {offset_low} to {offset_high} um,",
         f"# with either histogram column moved by up to {feed_margin:.3f} um.",
         "",
@@ -407,7 +429,7 @@ def main():
         for index, (width, need, share) in enumerate(zip(channels, channel_needs, channel_shares)):
             sized.append((f"Bank channel {index}", f"{width:.2f} x {column_height:.2f} um", f"{need:,.1f}",
                           f"{100 * share:.1f}% (limit {100 * channel_density:.0f}%)"))
-        sized.append(("Edge channels", f"{west_edge:.3f} and {east_edge:.3f} um", f"{hold_area:.1f}",
+        sized.append(("Histogram pin channels", f"{west_edge:.3f} and {east_edge:.3f} um", f"{hold_area:.1f}",
                       f"{100 * edge_share:.1f}% (limit {100 * edge_density:.0f}%)"))
         sized.append(("ECO room", f"{room[2] - room[0]:.2f} x {room[3] - room[1]:.2f} um at x {room[0]}",
                       f"{room_area:.1f}", f"placement density {100 * eco_room_density:.0f}%"))

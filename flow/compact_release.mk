@@ -23,8 +23,10 @@ compact-picture:
 	test -s doc/layout_compact.png
 
 compact-eco-picture:
-	grep -o '^ *- [^ ]*' $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def | sed 's/^ *- //' | sort > $(COMPACT_ECO_LAYOUT)/cells.txt
-	grep -o '^ *- [^ ]*' $(COMPACT_BUILD)/layout/6_final.def | sed 's/^ *- //' | sort > $(COMPACT_BUILD)/layout/cells.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def | sort \
+	    > $(COMPACT_ECO_LAYOUT)/cells.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(COMPACT_BUILD)/layout/6_final.def | sort \
+	    > $(COMPACT_BUILD)/layout/cells.txt
 	comm -23 $(COMPACT_ECO_LAYOUT)/cells.txt $(COMPACT_BUILD)/layout/cells.txt | grep -v '^FILLER\|^DECAP' | sed 's/\\//g' \
 	    > $(COMPACT_ECO_LAYOUT)/cells_added.txt
 	python3 flow/unit_picture.py --def $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
@@ -38,3 +40,42 @@ compact-eco-picture:
 compact-interface-timing:
 	python3 flow/interface_timing.py --design $(DESIGN) --compact $(COMPACT_BUILD)/handoff \
 	    --compact-eco $(COMPACT_BUILD)/eco/handoff --document doc/integration.rst
+
+# The generator's area table, committed for the floorplan document
+.PHONY: compact-floorplan-table compact-placed-picture compact-drc-draws compact-drc-windows compact-bump-range
+compact-floorplan-table:
+	$(MAKE) --no-print-directory compact-floorplan
+	cp $(COMPACT_BUILD)/layout/floorplan_table.rst doc/compact_floorplan_table.rst
+
+# The chosen floorplan at placement
+compact-placed-picture:
+	python3 flow/unit_picture.py --def $(COMPACT_BUILD)/layout/3_place.def --lef $(PLATFORM_LEFS) --follow-nets \
+	    --title "frangipani_pmu compact derivative, candidate 3 at placement" --output doc/layout_compact_placed.png \
+	    > $(COMPACT_BUILD)/layout/unit_picture_placed.log
+	test -s doc/layout_compact_placed.png
+
+# Further DRC draws of both revisions after their full sign-offs, and the windows they covered,
+# the ECO's added cells among them
+COMPACT_DRC_SEEDS ?= 13 17 19
+COMPACT_DRC_DRAW = signoff run signoff/$(DESIGN)_$(1).toml --only drc --seed $(2) -j $(SIGNOFF_JOBS) \
+    --out $(BUILD_DIR)/signoff/drc_$(1)_seed$(2) > /dev/null
+
+compact-drc-draws:
+	status=0; $(foreach seed,$(COMPACT_DRC_SEEDS),$(call COMPACT_DRC_DRAW,compact,$(seed)) || status=1;) \
+	    $(foreach seed,$(COMPACT_DRC_SEEDS),$(call COMPACT_DRC_DRAW,compact_eco,$(seed)) || status=1;) exit $$status
+
+compact-drc-windows:
+	python3 flow/drc_windows.py --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact \
+	    $(foreach seed,$(COMPACT_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_compact_seed$(seed))
+	python3 flow/drc_windows.py --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact_eco \
+	    $(foreach seed,$(COMPACT_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_compact_eco_seed$(seed)) \
+	    --cells $(COMPACT_ECO_LAYOUT)/cells_added.txt --def $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def
+
+# Static drop of both revisions with the bump columns at the other four offsets
+compact-bump-range: flow/bump_range.py flow/power_sources.py
+	status=0; for design in $(DESIGN)_compact $(DESIGN)_compact_eco; do for origin in $(BUMP_ORIGINS); do \
+	    python3 flow/bump_range.py --ir $(COMPACT_BUILD)/signoff/$$design/ir --origin $$origin \
+	        --work $(BUILD_DIR)/bump_range/$$design/$$origin --def $(COMPACT_BUILD)/signoff/$$design/layout/final.def \
+	        --settings flow/config.mk flow/compact.mk --lef $(PLATFORM_LEFS) --limits signoff/$$design.limits.toml \
+	        || status=1; \
+	done; done; exit $$status

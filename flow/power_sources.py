@@ -135,8 +135,26 @@ def on_strap(point, boxes):
     return any(left <= x <= right and low <= y <= high for left, low, right, high in boxes)
 
 
-def check_range(die, straps, macros, settings, bounds, least):
-    """Exit status 1 and the gaps where a macro has under `least` feed points of a net at an origin."""
+def read_macro_vias(path, layer="M4"):
+    """For each supply net, the places of its via stacks' lowest cuts, from the layer into the
+    macros' supply pins, in um."""
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M).group(1)
+    vias = {}
+    for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
+        net = block.split()[0]
+        if net in NETS:
+            vias[net] = [(float(x) / scale, float(y) / scale) for x, y in
+                         re.findall(rf"NEW {layer} \d+ \+ SHAPE \w+ \( (\d+) (\d+) \) VIA45\S*", block)]
+    return vias
+
+
+def check_range(die, straps, macros, settings, bounds, least, vias):
+    """Exit status 1 and the gaps where a macro has under `least` feed points of a net at an origin.
+
+    A feed point counts for a macro only on a strap that has a via stack into the macro's supply
+    pins, because the grid drops the stack where a strap hangs over the macro's edge."""
     layer = settings["BUMP_LAYER"]
     pitch_x, pitch_y, pad = (float(settings[key]) for key in ("BUMP_PITCH_X", "BUMP_PITCH_Y", "BUMP_PAD"))
     step = float(settings["BUMP_ORIGIN_STEP"])
@@ -144,6 +162,12 @@ def check_range(die, straps, macros, settings, bounds, least):
     if any(not straps.get(net) for net in NETS):
         print(f"FEED FAIL no {layer} straps of {[net for net in NETS if not straps.get(net)]}")
         return 1
+    reaching = {}
+    for name, box in macros:
+        for net in NETS:
+            reaching[(name, net)] = [(left, right) for left, low_y, right, high_y in straps[net]
+                                     if any(left <= x <= right and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                            for x, y in vias.get(net, []))]
     gaps = []
     fewest = None
     count = int(round((high - low) / step)) + 1
@@ -152,7 +176,8 @@ def check_range(die, straps, macros, settings, bounds, least):
         points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)
         for name, box in macros:
             for net in NETS:
-                found = sum(1 for _, x, y in points[net] if box[0] <= x <= box[2] and box[1] <= y <= box[3])
+                found = sum(1 for _, x, y in points[net] if box[1] <= y <= box[3]
+                            and any(left <= x <= right for left, right in reaching[(name, net)]))
                 fewest = found if fewest is None else min(fewest, found)
                 if found < least:
                     gaps.append(f"{origin:.3f} um: {name} has {found} feed points of {net}")
@@ -187,7 +212,7 @@ def main():
         print("no macro found in the DEF", file=sys.stderr)
         return 1
     if args.range:
-        return check_range(die, straps, macros, settings, args.range, args.least)
+        return check_range(die, straps, macros, settings, args.range, args.least, read_macro_vias(args.def_file))
     origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
                                               float(settings["BUMP_ORIGIN_STEP"]))
     # A level whose bump range is a condition of its floorplan is signed off at a stated origin.
