@@ -9,6 +9,8 @@ steps=(
   "check-stage-inputs"
   "ci-flow"
   "speed-grade-eco-early-placed"
+  "compact-early-placed"
+  "compact-eco-early-placed"
 )
 passed=0
 failed=0

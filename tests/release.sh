@@ -1,6 +1,8 @@
 #!/bin/bash
-# Release build of the 850 MHz revisions, the 1 GHz speed grade and its ECO revision from a
-# clean clone; writes runs/release-$RELEASE.rst.
+# Release build of six levels from a clean clone: frangipani_pmu and frangipani_pmu_eco at
+# 850 MHz, the 1 GHz speed grade frangipani_pmu_1ghz and frangipani_pmu_1ghz_eco, and the
+# compact derivative frangipani_pmu_compact and frangipani_pmu_compact_eco at 850 MHz. The
+# record goes to runs/release-$RELEASE.rst.
 # Every step runs even after a failure, so that the record shows all of them.
 
 set -u
@@ -10,15 +12,15 @@ jobs=${SIGNOFF_JOBS:-4}
 log_dir=$build/release
 parallel=${RELEASE_SIGNOFF_PARALLEL:-2}
 
-if [ "$parallel" != 2 ] && [ "$parallel" != 4 ]; then
-  echo "release: RELEASE_SIGNOFF_PARALLEL is 2 or 4, not $parallel"
+if [ "$parallel" != 2 ] && [ "$parallel" != 3 ]; then
+  echo "release: RELEASE_SIGNOFF_PARALLEL is 2 or 3, not $parallel"
   exit 1
 fi
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
   echo "release: the work tree has uncommitted changes"
   exit 1
 fi
-if [ -e "$build/layout" ] || [ -e "$build/synth" ] || [ -e "$build/eco" ]; then
+if [ -e "$build/layout" ] || [ -e "$build/synth" ] || [ -e "$build/eco" ] || [ -e "$build/compact" ]; then
   echo "release: $build already holds a build; a release starts from an empty build folder"
   exit 1
 fi
@@ -42,8 +44,9 @@ step() {
 
 # Layouts
 # The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
-# repair, and as release 1.2's after it. Release 1.2's speed grade is replaced here, so its
-# sum is not checked. The sums name the files from the build folder.
+# repair, and as release 1.2's after it. Release 1.2's speed grade was replaced in release
+# 1.4, so both speed grade revisions are held to release 1.4's sums instead. The sums name the
+# files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
@@ -51,22 +54,52 @@ step layouts-1.2 bash -c "grep -v speed_grade/ runs/release-1.2_layouts.sha256 |
 step eco-metal-frozen make --no-print-directory eco-metal-frozen
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 step speed-grade-eco-layout make --no-print-directory speed-grade-eco-gds
+step layouts-1.4 bash -c "sed 's|  |  $build/|' runs/release-1.4_layouts.sha256 | sha256sum -c -"
+step compact-layout make --no-print-directory compact-gds compact-check-power-sources
+step compact-eco-layout make --no-print-directory compact-eco-gds
 step unpack-cases make --no-print-directory unpack-cases
 
 # Sign-off
-# Each run has its own folder and log (about 10 GB each). The two 850 MHz runs go side by
-# side, then the two 1 GHz ones, or all four at once with RELEASE_SIGNOFF_PARALLEL=4.
-step signoff signoff run signoff/frangipani_pmu.toml --release -j "$jobs" \
-  --out "$build/signoff/frangipani_pmu" &
-step eco-signoff signoff run signoff/frangipani_pmu_eco.toml --release -j "$jobs" \
-  --out "$build/signoff/frangipani_pmu_eco" &
+# Each run has its own folder and log and takes about 30 minutes and up to about 20 GB. They
+# go two at a time, the 850 MHz pair, the 1 GHz pair and then the compact pair, or three at a
+# time with RELEASE_SIGNOFF_PARALLEL=3, the base revisions and then the ECO revisions. Three
+# at a time needs about 60 GB of memory.
+signoff_step() {
+  case $1 in
+    signoff)
+      step signoff signoff run signoff/frangipani_pmu.toml --release -j "$jobs" \
+        --out "$build/signoff/frangipani_pmu" ;;
+    eco-signoff)
+      step eco-signoff signoff run signoff/frangipani_pmu_eco.toml --release -j "$jobs" \
+        --out "$build/signoff/frangipani_pmu_eco" ;;
+    speed-grade-signoff)
+      step speed-grade-signoff signoff run signoff/frangipani_pmu_1ghz.toml --release -D build="$build/speed_grade" \
+        -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz" ;;
+    speed-grade-eco-signoff)
+      step speed-grade-eco-signoff signoff run signoff/frangipani_pmu_1ghz_eco.toml --release -D build="$build/speed_grade" \
+        -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz_eco" ;;
+    compact-signoff)
+      step compact-signoff signoff run signoff/frangipani_pmu_compact.toml --release -D build="$build/compact" \
+        -j "$jobs" --out "$build/compact/signoff/frangipani_pmu_compact" ;;
+    compact-eco-signoff)
+      step compact-eco-signoff signoff run signoff/frangipani_pmu_compact_eco.toml --release -D build="$build/compact" \
+        -j "$jobs" --out "$build/compact/signoff/frangipani_pmu_compact_eco" ;;
+  esac
+}
+
 if [ "$parallel" = 2 ]; then
-  wait
+  signoff_order=(signoff eco-signoff speed-grade-signoff speed-grade-eco-signoff compact-signoff compact-eco-signoff)
+else
+  signoff_order=(signoff speed-grade-signoff compact-signoff eco-signoff speed-grade-eco-signoff compact-eco-signoff)
 fi
-step speed-grade-signoff signoff run signoff/frangipani_pmu_1ghz.toml --release -D build="$build/speed_grade" \
-  -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz" &
-step speed-grade-eco-signoff signoff run signoff/frangipani_pmu_1ghz_eco.toml --release -D build="$build/speed_grade" \
-  -j "$jobs" --out "$build/speed_grade/signoff/frangipani_pmu_1ghz_eco" &
+started=0
+for name in "${signoff_order[@]}"; do
+  signoff_step "$name" &
+  started=$((started + 1))
+  if [ $((started % parallel)) = 0 ]; then
+    wait
+  fi
+done
 wait
 
 # Base revision
@@ -97,12 +130,29 @@ step speed-grade-spare-trial bash -c "make --no-print-directory speed-grade-spar
 step speed-grade-eco-handoff make --no-print-directory speed-grade-eco-handoff
 step speed-grade-eco-paths bash -c "make --no-print-directory speed-grade-eco-paths && cmp $build/speed_grade/eco/layout/reports/worst_paths.txt runs/speed_grade_eco_paths.txt"
 
+# Compact derivative
+step compact-own-checks make --no-print-directory compact-own-checks
+step compact-equivalence-routed make --no-print-directory compact-equivalence-routed
+step compact-handoff make --no-print-directory compact-handoff
+step compact-paths bash -c "make --no-print-directory compact-paths && cmp $build/compact/layout/reports/worst_paths.txt runs/compact_paths.txt"
+
+# Compact derivative ECO revision
+step compact-eco-equivalence make --no-print-directory compact-eco-equivalence
+step compact-eco-own-checks make --no-print-directory compact-eco-own-checks
+step compact-eco-handoff make --no-print-directory compact-eco-handoff
+step compact-eco-paths bash -c "make --no-print-directory compact-eco-paths && cmp $build/compact/eco/layout/reports/worst_paths.txt runs/compact_eco_paths.txt"
+
 # Committed views of the layouts, which must come out the same
-step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing speed-grade-eco-interface-timing && git diff --exit-code doc/integration.rst"
-step pictures bash -c "touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png && make --no-print-directory picture eco-picture speed-grade-picture speed-grade-eco-picture && git diff --exit-code doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_speed_grade.png doc/layout_speed_grade_eco.png"
+# git diff passes on a file that git does not track, so every picture must be tracked first.
+pictures="doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_speed_grade.png doc/layout_speed_grade_eco.png doc/layout_compact.png doc/layout_compact_eco.png doc/layout_compact_placed.png"
+step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing speed-grade-eco-interface-timing compact-interface-timing && git diff --exit-code doc/integration.rst"
+step pictures bash -c "git ls-files --error-unmatch $pictures > /dev/null && touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_compact.png doc/layout_compact_eco.png && make --no-print-directory picture eco-picture speed-grade-picture speed-grade-eco-picture compact-picture compact-eco-picture compact-placed-picture && git diff --exit-code $pictures"
+step compact-floorplan-table bash -c "make --no-print-directory compact-floorplan-table && git diff --exit-code doc/compact_floorplan_table.rst"
 
 python3 tests/release_record.py --release "$release" --commit "$commit" --logs "$log_dir" \
   --report "$build/signoff/frangipani_pmu/report.json" --eco-report "$build/signoff/frangipani_pmu_eco/report.json" \
   --speed-grade-report "$build/speed_grade/signoff/frangipani_pmu_1ghz/report.json" \
   --speed-grade-eco-report "$build/speed_grade/signoff/frangipani_pmu_1ghz_eco/report.json" \
+  --compact-report "$build/compact/signoff/frangipani_pmu_compact/report.json" \
+  --compact-eco-report "$build/compact/signoff/frangipani_pmu_compact_eco/report.json" \
   --signoff-parallel "$parallel" --output "runs/release-$release.rst"
