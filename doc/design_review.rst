@@ -412,3 +412,60 @@ run record *Critical-first ECO of the speed grade*.
        buffer; none needed one.
      - the trial's endpoint list (worst base endpoint +100.5 ps, 2.9 ps lost), and
        ``sge-1``'s sign-off, whose setup at SS equals the base's, +44.5 ps
+
+Review of the compact derivative plan
+=====================================
+
+Four findings on the plan's section on the compact derivative, worked from the released
+layout, the pin plan, the bump landing and the loops, with the fix and the run or test that
+answers each. The runs named are in the run record *Compact derivative at 850 MHz*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - CD-1
+     - A ``fakeram7_256x32`` column is narrower than the 10 um between pad columns, so the
+       stated bump range depends on where the histogram columns stand modulo 20 um. An SRAM
+       with no fed strap of a net would draw its current down its own M9 straps, about 40 to
+       80 mV against 21 mV.
+     - high
+     - The generator places the histogram columns in whole sites so that every SRAM has three
+       or more feed points of each net at every offset from 10.368 to 19.818 um, counting
+       only straps wholly over a histogram SRAM, and the floorplan stage checks the feed
+       points on straps with via stacks into each SRAM and stops on a gap. The west column
+       stands behind the first bank pair, because no position near the west end keeps the
+       range.
+     - ``make compact-check-feed-points`` (176 offsets pass; the copy with a histogram SRAM
+       moved 2.16 um has 45 gaps), candidate ``cpb-c3``, whose drop at 19.818 um was 28.0%,
+       and the drop at the five offsets on ``cpb-1``
+   * - CD-2
+     - The derivative can't meet the 52% starting utilization, so a floorplan check that holds
+       every level to 45 to 60% fails on its first landing.
+     - medium
+     - The die cap takes the place of the starting utilization for the derivative only. Its
+       utilization is derived and reported, and the checks read each level's own targets.
+     - ``make compact-check-floorplan`` and ``own-check-utilization`` on ``cpb-1`` (63.5%
+       derived, die 34,997 um2), each failing on its spoiled copies, and the released base's
+       checks unchanged (52.3%, 45 to 60%)
+   * - CD-3
+     - Synthesis keeps RTL names only on flops and SRAMs, so unit areas found by name
+       undercount the crossbar and the gates between registers.
+     - medium
+     - The region sizes come from synthesis's area report by module, and the generator stops
+       unless the report's cells equal the flat netlist's and the units add up to its area.
+     - the generator's table in Floorplan, *Compact derivative* (units 8,089.4 um2 against the
+       netlist's 8,089.4 um2)
+   * - CD-4
+     - The request and grant loop runs from the port FIFOs under the record pins to the
+       arbiters in the middle of their 189 um span, which the smaller die does not shorten.
+     - low
+     - The loop's slack is judged with the other loops' on every candidate at placement and
+       global route.
+     - the loops of ``cpb-c3`` (port head to port pop +122.2 ps and bank ready to port pop
+       +135.5 ps at global route) and of ``cpb-1`` after sign-off

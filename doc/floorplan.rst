@@ -382,6 +382,80 @@ changes.
      - 2.1%
      - ``ir3``
 
+Compact derivative
+==================
+
+The compact derivative (levels ``frangipani_pmu_compact`` and
+``frangipani_pmu_compact_eco``) keeps the base's netlist, pins, SRAMs, scan and
+clocks in a slot of at most 35,000 um2, about 2.5:1 with the long side south.
+The floorplan is derived again from the data flow by
+``flow/compact_floorplan.py``, which takes the die area as its input.
+
+Synthesis keeps RTL names only on flops and SRAMs, so the generator takes each
+unit's area from synthesis's area report by module (``tools/synth_units.tcl``,
+the same synthesis with every module kept as a group of the flat netlist's
+cells). It stops unless the report's cells equal the flat netlist's and the
+units add up to the netlist's area. Flops count at their scan twin's size, and
+every unit grows by 15% for the port buffers, the clock tree and repair.
+
+Each region is sized from what it holds, at its stated density:
+
+* The strip holds the port front ends, the crossbar, the configuration unit,
+  the event queue, the histogram logic and the top's glue, at 45%. Its density
+  is lower than the channels' because the crossbar's record bundles fan out
+  through it from the south pins to all 16 banks. The strip's height follows
+  from its cells, the die's height from the strip and the SRAM columns, and the
+  width from the die area.
+* Each bank channel holds the engines of the four banks whose SRAMs face it, at
+  up to 70%. The channels share what the SRAMs and edge channels leave, in
+  proportion to what they hold.
+* The event queue takes events from all 16 banks, so the placer pulls it up into
+  the middle of the banks, the third channel from the west. That channel also
+  holds the room kept for the ECO (below), which makes it 1.8 um wider.
+* The histogram SRAMs need no channel of their own, and their logic is in the
+  strip. One column stands back to back with the second bank pair, its pins
+  toward the back of the first pair, and the other at the east end, back to back
+  with the last pair, its pins toward the die's edge. The pin channel in front of
+  each holds only the hold buffers of its inputs (5 a pin) and is at least
+  4.32 um wide.
+
+The bump landing is a constraint of the floorplan. A ``fakeram7_256x32`` is
+8.36 um wide, less than the 10 um between pad columns, so whether it has a fed
+M9 strap of each net depends on where it stands modulo 20 um. A strap feeds the
+SRAM only through its via stacks into the SRAM's M4 supply pins, and pdngen
+drops them where a strap hangs over the SRAM's edge. So one net of a histogram
+SRAM has a single strap wholly over it, and the pad column over that strap must
+cover the whole offset range: the strap's centre must lie within 14.818 to
+15.368 um modulo 20 um. On the M9 pitch of 2.7 um by net that happens only at
+75.06, 174.96 and 274.86 um from the die's west edge, so a histogram column can
+stand near the east end but not near the west end, which is why the west column
+sits after the first bank pair. The generator widens each histogram column's pin
+channel in whole sites and keeps the middle of the longest run of positions at
+which both its SRAMs have three or more feed points of each net, on straps
+wholly over them, at every bump offset from 10.368 to 19.818 um. The run allows
+0.81 um either way. The floorplan stage checks the feed points on its own DEF
+with ``flow/power_sources.py --range``, counting only straps with via stacks
+into the SRAM, and stops on a gap; ``make compact-check-feed-points`` runs the
+check again and on a copy with the first histogram SRAM moved 2.16 um east, which
+must fail.
+
+The ECO revision adds its cells beside the event arbiter, so the floorplan keeps
+room there for about 300 cells of 0.15 um2, a box across the middle channel at
+the height of the gap between its SRAM tiers. Global placement takes any
+blockage as full, so the box is blocked in upright stripes that leave 48% of its
+width open (the room's density of 30% over the placement density of 0.62), and
+``flow/place.tcl`` removes them after global placement. The base's cells then
+fill the box to about 28% against about 55% around it. The ECO stage legalizes
+its new cells in a region over the box and stops if one ends outside it.
+
+.. include:: compact_floorplan_table.rst
+
+The SRAM columns, stacking gaps, keep-outs, pin order and pitch, grid, scan and
+clock settings are the base's. ``flow/check_floorplan.py`` holds the derivative
+to its own targets (die cap, aspect within 6% of 2.5:1, the plan's columns and
+orientations, pins, keep-outs, chains and layers) and reports the utilization,
+and the released levels to theirs.
+
 Layout picture
 ==============
 

@@ -378,6 +378,46 @@ estimate.
      - no route
      - 
      - 203 patch cells on spares
+   * - cpb-c1, cpb-c2
+     - Compact derivative candidates at placement: equal channels with the ECO room at the strip's foot, then the queue and room counted in the middle channel (``compact.rst``)
+     - -3.4 ps and -71.3 ps (placement, SS)
+     - -11.5 ps and -553 ps
+     - 
+     - 0.098 (global placement)
+     - not routed
+     - die 34,995 um2
+   * - cpb-c3
+     - Compact candidate with histogram columns at both ends; routed and signed off (``SIGNOFF PASS`` both levels), then dropped
+     - +33.1 ps (global route), +45.1 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off, FF)
+     - 1,395 gcell edges over the adjusted capacity, none over the real one
+     - drop 28.0% on VDD at bump offset 19.818 um (unfed histogram SRAM)
+     - die 34,997 um2
+   * - cpb-1
+     - The compact derivative's base at ``232022f`` (candidate cpb-c4); ``make compact-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``, own checks and equivalence passed
+     - +83.5 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - 2,194 gcell edges over the adjusted capacity by 2,339 tracks, none over the real one
+     - 0 (router), 0 beyond stock rules in the default draw; drop 1.44% worst over five offsets
+     - die 34,997 um2, 59,445 cells, 65.4% routed
+   * - cpe-1
+     - The compact derivative's ECO revision on cpb-1; ``make compact-eco-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``; equivalence and own checks passed
+     - +30.8 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - 
+     - 0 (router), 0 beyond stock rules in the default draw
+     - 190 cells added (185 gates, 4 flops, 1 buffer), none moved
+   * - cpb-1-drc, cpe-1-drc
+     - ``make compact-drc-draws`` (seeds 13, 17 and 19) on cpb-1's and cpe-1's GDS, with the windows (``compact_drc_windows.txt``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - {drc_row}
+     - 
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
@@ -488,3 +528,8 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``speed_grade_eco_whole.txt``: the whole ECO RTL at 1 GHz through global route (run sgw-1).
 - ``speed_grade_eco_drc_windows.txt``: the DRC draws of the speed grade's base and ECO revision and the windows they covered.
 - ``release-1.4.rst``: the record of release 1.4, all four levels.
+- ``release-1.4_layouts.sha256``: SHA-256 sums of release 1.4's routed DEF files of both speed grade levels, built at its commit.
+- ``compact.rst``: the compact derivative, its floorplan candidates, base and ECO revision against the released base.
+- ``compact_paths.txt``, ``compact_eco_paths.txt``: the compact levels' worst paths of each group (``make compact-paths``, ``make compact-eco-paths``).
+- ``compact_drc_windows.txt``: the DRC draws of both compact levels and the windows they covered.
+- ``compact_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs cpb-1 and cpe-1.

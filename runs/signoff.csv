@@ -49,6 +49,40 @@ frangipani_pmu_1ghz_eco,setup_slack_ns,0.044518
 frangipani_pmu_1ghz_eco,synth_cells,49748
 frangipani_pmu_1ghz_eco,timed_endpoints,51053
 frangipani_pmu_1ghz_eco,wire_length_um,575516
+frangipani_pmu_compact,bench_dump_dropped_records,80
+frangipani_pmu_compact,bench_event_latency_cycles,9
+frangipani_pmu_compact,bench_records_per_kcycle,8000
+frangipani_pmu_compact,cell_area_um2,8944.6
+frangipani_pmu_compact,core_area_um2,33231.8
+frangipani_pmu_compact,die_area_um2,34997.3
+frangipani_pmu_compact,excepted_endpoints,26154
+frangipani_pmu_compact,exceptions,10
+frangipani_pmu_compact,hold_slack_ns,0.009955
+frangipani_pmu_compact,max_delays_ns,11.176
+frangipani_pmu_compact,period_ns,1.176
+frangipani_pmu_compact,power_mw,136.755
+frangipani_pmu_compact,setup_slack_ns,0.083507
+frangipani_pmu_compact,synth_cells,48541
+frangipani_pmu_compact,timed_endpoints,50955
+frangipani_pmu_compact,wire_length_um,637704
+frangipani_pmu_compact_eco,bench_dump_dropped_records,80
+frangipani_pmu_compact_eco,bench_event_latency_cycles,9
+frangipani_pmu_compact_eco,bench_records_per_kcycle,8000
+frangipani_pmu_compact_eco,cell_area_um2,8962.88
+frangipani_pmu_compact_eco,core_area_um2,33231.8
+frangipani_pmu_compact_eco,die_area_um2,34997.3
+frangipani_pmu_compact_eco,eco_cells_changed,190
+frangipani_pmu_compact_eco,eco_registers_added,4
+frangipani_pmu_compact_eco,excepted_endpoints,26162
+frangipani_pmu_compact_eco,exceptions,10
+frangipani_pmu_compact_eco,hold_slack_ns,0.010046
+frangipani_pmu_compact_eco,max_delays_ns,11.176
+frangipani_pmu_compact_eco,period_ns,1.176
+frangipani_pmu_compact_eco,power_mw,136.764
+frangipani_pmu_compact_eco,setup_slack_ns,0.030764
+frangipani_pmu_compact_eco,synth_cells,48904
+frangipani_pmu_compact_eco,timed_endpoints,50971
+frangipani_pmu_compact_eco,wire_length_um,640886
 frangipani_pmu_eco,bench_dump_dropped_records,80
 frangipani_pmu_eco,bench_event_latency_cycles,9
 frangipani_pmu_eco,bench_records_per_kcycle,8000

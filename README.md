@@ -8,41 +8,40 @@ configuration link.
 
 The block is implemented flat in ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C). It
 has about 50,000 cells and 20 SRAM macros (16 `fakeram_256x64`, 4 `fakeram7_256x32`), full scan
-and clock gating. Four levels are built from the RTL in `rtl/`:
+and clock gating. Six levels are built from the RTL in `rtl/`:
 
-- `frangipani_pmu`, the base revision at 850 MHz.
-- `frangipani_pmu_eco`, the ECO revision, which serves critical events first at the event
-  queue. It is a scripted stage on the base's routed layout that adds cells and moves none.
-- `frangipani_pmu_1ghz`, the 1 GHz speed grade. It has the base's function, pins, SRAMs and
-  die, and carries spare cells for a metal-only ECO.
-- `frangipani_pmu_1ghz_eco`, the speed grade's critical-first ECO revision, metal-only on
-  the speed grade's spare cells.
+- `frangipani_pmu` (base) and `frangipani_pmu_eco` (ECO), which serves critical events first.
+  The ECO is a scripted stage on the base's routed layout that adds cells and moves none.
+- `frangipani_pmu_1ghz` (1 GHz) and `frangipani_pmu_1ghz_eco`, the speed grade with the base's
+  die, and its critical-first ECO made metal-only on the speed grade's spare cells.
+- `frangipani_pmu_compact` (compact) and `frangipani_pmu_compact_eco`, the base and its ECO in a
+  derivative's slot of at most 35,000 um2, with the floorplan derived again.
 
 ![Base revision, placed cells and SRAMs by unit](doc/layout.png)
 
 ## Targets and results
 
-Setup is at SS and hold at the worst corner (FF). Each column's figures come from the sign-off
-run and commit in its last row. The 850 MHz layouts equal releases 1.2's and 1.3's, and the
-1 GHz layouts equal runs `sgb-1` and `sge-1`.
+Setup is at SS and hold at the worst corner (FF). Each column's figures come from the run and
+commit in its last row.
 
-| Figure | Target | `frangipani_pmu` | `frangipani_pmu_eco` | `frangipani_pmu_1ghz` | `frangipani_pmu_1ghz_eco` |
-|---|---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` with `--release` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| Setup slack, `clk` | at least 0 at 1.176 ns (850 MHz) or 1.0 ns (1 GHz) | +58.4 ps | +58.4 ps | +44.5 ps | +44.5 ps (patch +52.6 ps) |
-| Hold slack | at least 0 with 8 ps uncertainty | +15.5 ps | +15.5 ps | +2.9 ps | +2.8 ps |
-| Cells after synthesis | about 50,000 | 48,541 | 48,904 | 50,376 | 49,748 (ECO RTL whole, the reference) |
-| Cells placed | reported | 58,246 | 58,435 | 62,152, of which 1,233 spares | 62,152, 211 spares taken up |
-| Standard-cell area | reported | 8,822.8 um2 | 8,841 um2 | 9,212.7 um2 | 9,212.7 um2 |
-| Utilization of the 40,520 um2 core, routed | reported (45 to 60% at placement) | 53.3% | 53.4% | 54.3% | 54.3% |
-| Total power at the workload, TT | reported | 136.6 mW | 136.6 mW | 160.5 mW | 160.5 mW |
-| Leakage, TT | reported | 2.617 mW | 2.618 mW | 2.670 mW | 2.671 mW |
-| Static IR drop, worst rail | at most 3% | 1.46% | 1.46% | 1.24% | 1.24% |
-| ECO cells added and moved, with spares taken up | at most 300 | – | 189 | – | 215 (207 gates, 4 flops, 4 ties) |
-| ECO flops added, with spare flops taken up | at most 6 | – | 4 | – | 4 |
-| Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 |
-| Record to event latency, bench `latency` | at most 10 cycles | 9 | 9 | 9 | 9 |
-| Run, commit | | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` |
+| Figure | Target | base | ECO | 1 GHz | 1 GHz ECO | compact | compact ECO |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS` with `--release` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Die | at most 42,700 um2; compact at most 35,000 um2 | 42,463 um2 | 42,463 um2 | 42,463 um2 | 42,463 um2 | 34,997 um2 | 34,997 um2 |
+| Setup slack, `clk` | at least 0 at 1.176 ns, or 1.0 ns at 1 GHz | +58.4 ps | +58.4 ps | +44.5 ps | +44.5 ps | +83.5 ps | +30.8 ps |
+| Hold slack | at least 0 with 8 ps uncertainty | +15.5 ps | +15.5 ps | +2.9 ps | +2.8 ps | +10.0 ps | +10.0 ps |
+| Cells after synthesis | about 50,000 | 48,541 | 48,904 | 50,376 | 49,748 | 48,541 | 48,904 |
+| Cells placed | reported | 58,246 | 58,435 | 62,152 | 62,152 | 59,445 | 59,635 |
+| Standard-cell area | reported | 8,823 um2 | 8,841 um2 | 9,213 um2 | 9,213 um2 | 8,945 um2 | 8,963 um2 |
+| Utilization, routed | 45 to 60% at placement; compact reported | 53.3% | 53.4% | 54.3% | 54.3% | 65.4% | 65.4% |
+| Total power at the workload, TT | reported | 136.6 mW | 136.6 mW | 160.5 mW | 160.5 mW | 136.8 mW | 136.8 mW |
+| Leakage, TT | reported | 2.617 mW | 2.618 mW | 2.670 mW | 2.671 mW | 2.620 mW | 2.621 mW |
+| Static IR drop, worst rail | at most 3% | 1.46% | 1.46% | 1.24% | 1.24% | 0.95% | 0.95% |
+| ECO cells added and moved (spares taken up) | at most 300 | – | 189 | – | 215 | – | 190 |
+| ECO flops added | at most 6 | – | 4 | – | 4 | – | 4 |
+| Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 |
+| Record to event latency | at most 10 cycles | 9 | 9 | 9 | 9 | 9 | 9 |
+| Run, commit | | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `cpb-1`, `232022f` | `cpe-1`, `232022f` |
 
 Drop and power rest on the SRAMs' Liberty power and the locked macro power, so they are
 estimates; *Integration notes*, section "Placement and supply", gives the bumps assumed.
@@ -51,82 +50,69 @@ estimates; *Integration notes*, section "Placement and supply", gives the bumps 
 
 Closed:
 
-- All four levels ended `SIGNOFF PASS` with `--release` in release 1.4 (`051bd66`, 97 minutes),
-  and every other release step passed: own checks, equivalence, the layout sums of the
-  850 MHz revisions, hand-off views and path excerpts.
-- The speed grade's base was rebuilt for the critical-first ECO, without the leakage steps
-  and with a tighter flow target on the event arbiter's cone, and its ECO revision was made
-  as a metal-only change on the spares. Both closed at their targets (runs `sgb-1` and `sge-1`),
-  with their routed netlists proved equal to their RTL and the spare use counted against the
-  base's spare table (*Critical-first ECO of the speed grade* in `runs/`).
+- The four released levels ended `SIGNOFF PASS` with `--release` in release 1.4 (`051bd66`),
+  and the build at the head reproduces their routed DEF sums (releases 1.0, 1.2 and 1.4).
+- The compact derivative's base and ECO revision ended `SIGNOFF PASS` in full sign-off with
+  their own checks and routed equivalence (runs `cpb-1` and `cpe-1`). Its floorplan is derived
+  from the die area and the units' areas, and every SRAM is fed at every bump offset from
+  10.368 to 19.818 um, where the drop is at most 1.44% (*Compact derivative at 850 MHz*).
 
 Open:
 
-- On the speed grade, 2 of the 1,024 bank SRAM `wd_in` pins carry a hold buffer and 41 a
-  setup buffer or inverter after the write-data multiplexer (run `sgb-1`).
-- Two of 30 mutants survive on each released level, and no legal test reaches them.
-- DRC is sampled. Of the 462 windows, 264 of the speed grade's, 263 of its ECO revision's
-  (one over the patch) and 266 of the 850 MHz revisions' were never drawn.
-- The 850 MHz ECO patch is 182 gates where about 100 were asked for.
-- The case `hist_drops_carry` takes 15 to 21 s of the bench's 40 s.
-- The equivalence proofs run with registers free, not paired one to one. The SRAM timing
-  rests on typical-only views. Content records cover only the files each rule names.
-- The speed grade's hold is +2.9 ps on the base and +2.8 ps on its ECO revision, on the
-  scan inputs' path to SI in `func`.
-- The speed grade's leakage (2.670 mW) is 2.7% above release 1.3's, because the leakage
-  steps were taken out for the ECO; release 1.3's target of less leakage is withdrawn.
-- The speed grade's patch is 211 cells against about 100. The spare trial on a placed copy
-  read 58 ps short where the routed base closed, and its wire estimate is within about
-  35 ps of extraction. Sign-off's figures cannot count spares taken up, so the own check
-  `spare_use` does.
+- Hold is +2.9 ps on the speed grade and +2.8 ps on its ECO revision (scan inputs to SI), and
+  +10.0 ps on both compact levels (a record input).
+- The ECO patches are 182 gates at 850 MHz, 185 on the compact derivative and 211 spares on
+  the speed grade, where about 100 were asked for.
+- The compact derivative keeps the bump range by 0.81 um of histogram column position, and its
+  router exceeds the adjusted capacity on 2,194 gcell edges, none beyond the real capacity.
+- Two of 30 mutants survive on each level, and no legal test reaches them.
+- DRC is sampled, and about 260 of the 462 windows of each level were never drawn.
+- The speed grade's leakage is 2.7% above release 1.3's, and release 1.3's target of less
+  leakage is withdrawn. Its placed-copy spare trial read 58 ps short where the routed base
+  closed, and sign-off cannot count spares taken up, so the own check `spare_use` does.
+- The case `hist_drops_carry` takes 15 to 21 s of the bench's 40 s. The equivalence proofs
+  run with registers free. The SRAM timing rests on typical-only views. Content records cover
+  only the files each rule names.
 
 ## Building, testing and sign-off
 
 `build/` is ignored by git and should be a symbolic link to a folder outside the clone,
-because a full sign-off run writes about 10 GB. The speed grade builds in `build/speed_grade`.
+because a full sign-off run writes about 10 GB. The speed grade builds in `build/speed_grade`
+and the compact derivative in `build/compact`.
 
 The test command is
 
     make ci
 
 It checks the generated test cases and the reference model, runs sign-off's function checks
-on the base and the speed grade, tests the stage records, and runs the flow through placement
-with the floorplan check, early sign-off and equivalence, and the speed grade ECO level's
-early sign-off on the speed grade's placement.
+on the base and the speed grade, tests the stage records, runs the flow through placement with
+the floorplan check, early sign-off and equivalence, and runs early sign-off of the speed
+grade's ECO level and of both compact levels on their placed bases.
 
 | Target | Does |
 |---|---|
-| `make synth` | synthesis of the base revision |
-| `make gds` | the base layout to GDS through every stage, `grid` (the M8 straps on the routed layout) last |
-| `make eco-gds` | the ECO revision on the routed base, to GDS |
-| `make speed-grade-gds` | the speed grade to GDS (`make speed-grade-TARGET` runs any base target for it) |
-| `make speed-grade-eco-gds` | the speed grade's ECO revision, metal-only on its routed base's spares |
-| `make speed-grade-eco-signoff` | its sign-off; `speed-grade-eco-equivalence` and `speed-grade-eco-own-checks` add the proof and own checks |
-| `make signoff` | the base's sign-off, own checks and routed equivalence, then the ECO revision's sign-off and own checks |
-| `make eco-signoff` | the ECO revision's routed equivalence and sign-off |
+| `make gds`, `make eco-gds` | the base layout to GDS, and the ECO revision on the routed base |
+| `make signoff` | the base's sign-off, own checks and routed equivalence, then the ECO revision's |
+| `make speed-grade-TARGET`, `make compact-TARGET` | any base target for the speed grade or the compact derivative, such as `compact-gds`, `compact-eco-gds`, `compact-signoff` and `compact-eco-signoff` |
+| `make speed-grade-eco-gds` | the speed grade's ECO revision, metal-only on its spares |
 | `make own-checks` | own checks, each also on a spoiled copy that must fail |
-| `make equivalence-routed` | the routed netlist proved equal to the RTL |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
 | `make release` | every level from a clean clone with an empty build folder, and its record |
-| `make ci` | the test command above |
 
 Sign-off is the installed `signoff` command, which the project needs and does not contain.
 `signoff/` holds each level's configuration and locked limits. A level is signed off only when
 its run ends `SIGNOFF PASS`. The build also needs the ASAP7 platform of the OpenROAD flow scripts
-under `$FLOW_HOME`, OpenROAD, KLayout's Python module, Python 3 with pytest, and the tools that
+under `$FLOW_HOME`, OpenROAD, KLayout's Python module, Python 3, and the tools that
 [*Tools*](tools/README.rst) lists in `tools/` with their versions and the step each one runs.
 
 ## Records and documents
 
-The run table and the list of run records are in [*Runs*](runs/README.rst). Each release has its
-record in `runs/`, written by `make release`, and the speed grade's ECO is described in
-[*Critical-first ECO of the speed grade*](runs/speed_grade_eco.rst).
+The run table and the list of run records are in [*Runs*](runs/README.rst), with a record of
+each release. The speed grade's ECO is in [*Critical-first ECO of the speed grade*](runs/speed_grade_eco.rst)
+and the derivative in [*Compact derivative at 850 MHz*](runs/compact.rst).
 
 The documents are the specification [*Frangipani-PMU*](doc/specification.rst),
 [*Frangipani-PMU interface*](doc/interface.rst), [*Floorplan*](doc/floorplan.rst),
-[*Integration notes*](doc/integration.rst) and [*Design review*](doc/design_review.rst).
-
-The ECO revision is described in [*ECO revision*](eco/README.rst), the speed grade in
-[*The 1 GHz speed grade*](speed_grade/README.rst), the testbench in
-[*Top-level testbench*](tb/README.rst) and the own checks in
-[*Own checks*](tests/checks/README.rst).
+[*Integration notes*](doc/integration.rst) and [*Design review*](doc/design_review.rst), with
+[*ECO revision*](eco/README.rst), [*The 1 GHz speed grade*](speed_grade/README.rst),
+[*Top-level testbench*](tb/README.rst) and [*Own checks*](tests/checks/README.rst).
