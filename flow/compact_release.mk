@@ -55,7 +55,7 @@ compact-placed-picture:
 	test -s doc/layout_compact_placed.png
 
 # Further DRC draws of both revisions after their full sign-offs, and the windows they covered,
-# the ECO's added cells among them
+# the ECO's added cells among them. Sign-off cuts the derivative's die into 30 by 12 windows.
 COMPACT_DRC_SEEDS ?= 13 17 19
 COMPACT_DRC_DRAW = signoff run signoff/$(DESIGN)_$(1).toml --only drc --seed $(2) -j $(SIGNOFF_JOBS) \
     --out $(BUILD_DIR)/signoff/drc_$(1)_seed$(2) > /dev/null
@@ -65,11 +65,12 @@ compact-drc-draws:
 	    $(foreach seed,$(COMPACT_DRC_SEEDS),$(call COMPACT_DRC_DRAW,compact_eco,$(seed)) || status=1;) exit $$status
 
 compact-drc-windows:
-	python3 flow/drc_windows.py --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact \
+	python3 flow/drc_windows.py --grid 30 12 --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact \
 	    $(foreach seed,$(COMPACT_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_compact_seed$(seed))
-	python3 flow/drc_windows.py --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact_eco \
+	sed 's/\[/\\[/g; s/\]/\\]/g' $(COMPACT_ECO_LAYOUT)/cells_added.txt > $(COMPACT_ECO_LAYOUT)/cells_added_def.txt
+	python3 flow/drc_windows.py --grid 30 12 --runs default=$(COMPACT_BUILD)/signoff/$(DESIGN)_compact_eco \
 	    $(foreach seed,$(COMPACT_DRC_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_compact_eco_seed$(seed)) \
-	    --cells $(COMPACT_ECO_LAYOUT)/cells_added.txt --def $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def
+	    --cells $(COMPACT_ECO_LAYOUT)/cells_added_def.txt --def $(COMPACT_ECO_LAYOUT)/$(FINAL_STAGE).def
 
 # Static drop of both revisions with the bump columns at the other four offsets
 compact-bump-range: flow/bump_range.py flow/power_sources.py

@@ -416,7 +416,7 @@ estimate.
      - not timed
      - not timed
      - no new route
-     - {drc_row}
+     - 0 beyond stock rules in each draw; 163 and 164 of 360 windows drawn, the 3 over the ECO's cells among them
      - 
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)

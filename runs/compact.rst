@@ -247,6 +247,8 @@ Not run or not drawn
 DRC is sampled: each sign-off run and each further draw checks a random set of windows.
 Beside the default draw of each full sign-off, three further draws of each level (seeds 13, 17
 and 19, ``make compact-drc-draws``) are listed with the windows they covered in
-``compact_drc_windows.txt``. The drop of the ECO revision was solved only at the sign-off offset. Candidates
+``compact_drc_windows.txt``. Every draw found no marker beyond the rules that stock blocks
+break. Together they drew 163 of the base's 360 windows and 164 of the ECO revision's, the
+3 windows over the ECO's cells among them, so 197 and 196 were never drawn. The drop of the ECO revision was solved only at the sign-off offset. Candidates
 ``cpb-c1`` and ``cpb-c2`` were not routed, and ``cpb-c3``'s ECO revision was signed off before
 its drop miss was found and is not kept.

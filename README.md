@@ -66,7 +66,8 @@ Open:
 - The compact derivative keeps the bump range by 0.81 um of histogram column position, and its
   router exceeds the adjusted capacity on 2,194 gcell edges, none beyond the real capacity.
 - Two of 30 mutants survive on each level, and no legal test reaches them.
-- DRC is sampled, and about 260 of the 462 windows of each level were never drawn.
+- DRC is sampled: about 265 of the 462 windows of each released level and 196 of the
+  compact levels' 360 were never drawn.
 - The speed grade's leakage is 2.7% above release 1.3's, and release 1.3's target of less
   leakage is withdrawn. Its placed-copy spare trial read 58 ps short where the routed base
   closed, and sign-off cannot count spares taken up, so the own check `spare_use` does.
