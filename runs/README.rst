@@ -410,6 +410,14 @@ estimate.
      - 
      - 0 (router), 0 beyond stock rules in the default draw
      - 190 cells added (185 gates, 4 flops, 1 buffer), none moved
+   * - release-1.5
+     - ``make release`` from a clean clone at ``c290467``, 182 minutes, all six levels with ``--release``: ``SIGNOFF PASS`` each, every step exit 0 (``release-1.5.rst``)
+     - +58.4, +58.4, +44.5, +44.5, +83.5, +30.8 ps
+     - 0
+     - +15.5, +15.5, +2.9, +2.8, +10.0, +10.0 ps
+     - 
+     - 0 beyond stock rules in each default draw
+     - layouts equal releases 1.0, 1.2 and 1.4 and runs cpb-1 and cpe-1
    * - cpb-1-drc, cpe-1-drc
      - ``make compact-drc-draws`` (seeds 13, 17 and 19) on cpb-1's and cpe-1's GDS, with the windows (``compact_drc_windows.txt``)
      - not timed
@@ -533,3 +541,4 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``compact_paths.txt``, ``compact_eco_paths.txt``: the compact levels' worst paths of each group (``make compact-paths``, ``make compact-eco-paths``).
 - ``compact_drc_windows.txt``: the DRC draws of both compact levels and the windows they covered.
 - ``compact_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs cpb-1 and cpe-1.
+- ``release-1.5.rst``: the record of release 1.5, all six levels.

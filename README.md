@@ -41,7 +41,7 @@ commit in its last row.
 | ECO flops added | at most 6 | – | 4 | – | 4 | – | 4 |
 | Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 |
 | Record to event latency | at most 10 cycles | 9 | 9 | 9 | 9 | 9 | 9 |
-| Run, commit | | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `release-1.4`, `051bd66` | `cpb-1`, `232022f` | `cpe-1`, `232022f` |
+| Run, commit | | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` |
 
 Drop and power rest on the SRAMs' Liberty power and the locked macro power, so they are
 estimates; *Integration notes*, section "Placement and supply", gives the bumps assumed.
@@ -50,10 +50,11 @@ estimates; *Integration notes*, section "Placement and supply", gives the bumps 
 
 Closed:
 
-- The four released levels ended `SIGNOFF PASS` with `--release` in release 1.4 (`051bd66`),
-  and the build at the head reproduces their routed DEF sums (releases 1.0, 1.2 and 1.4).
-- The compact derivative's base and ECO revision ended `SIGNOFF PASS` in full sign-off with
-  their own checks and routed equivalence (runs `cpb-1` and `cpe-1`). Its floorplan is derived
+- All six levels ended `SIGNOFF PASS` with `--release` in release 1.5 (`c290467`, 182 minutes),
+  and every other release step passed: own checks, equivalence, the DEF sums of the four
+  levels of releases 1.0, 1.2 and 1.4, hand-off views, path excerpts and pictures.
+- The compact derivative's base and ECO revision (runs `cpb-1` and `cpe-1`, the same
+  layouts as in the release) closed at their targets with routed equivalence to their RTL. Its floorplan is derived
   from the die area and the units' areas, and every SRAM is fed at every bump offset from
   10.368 to 19.818 um, where the drop is at most 1.44% (*Compact derivative at 850 MHz*).
 
