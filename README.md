@@ -66,6 +66,8 @@ Open:
   the speed grade, where about 100 were asked for.
 - The compact derivative keeps the bump range by 0.81 um of histogram column position, and its
   router exceeds the adjusted capacity on 2,194 gcell edges, none beyond the real capacity.
+- `make ci` took 26.5 minutes on a clean clone, about 6.5 over its 20, of which the two
+  compact early checks take 7.
 - Two of 30 mutants survive on each level, and no legal test reaches them.
 - DRC is sampled: about 265 of the 462 windows of each released level and 196 of the
   compact levels' 360 were never drawn.
