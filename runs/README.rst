@@ -378,6 +378,14 @@ estimate.
      - no route
      - 
      - 203 patch cells on spares
+   * - sums-1.4
+     - Both speed grade levels rebuilt at ``051bd66`` in a worktree with an empty build folder (``make speed-grade-gds speed-grade-eco-gds``, 4 threads), for ``release-1.4_layouts.sha256``
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - the same sums again at the head, in a scratch build and in release-1.5's step ``layouts-1.4``
    * - cpb-c1, cpb-c2
      - Compact derivative candidates at placement: equal channels with the ECO room at the strip's foot, then the queue and room counted in the middle channel (``compact.rst``)
      - -3.4 ps and -71.3 ps (placement, SS)
