@@ -545,6 +545,7 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``speed_grade_eco_drc_windows.txt``: the DRC draws of the speed grade's base and ECO revision and the windows they covered.
 - ``release-1.4.rst``: the record of release 1.4, all four levels.
 - ``release-1.4_layouts.sha256``: SHA-256 sums of release 1.4's routed DEF files of both speed grade levels, built at its commit.
+- ``release-1.5_layouts.sha256``: SHA-256 sums of release 1.5's routed DEF files of both compact levels, taken from the build folder of the ``make release`` run at ``c290467`` (clean clone, empty build folder).
 - ``compact.rst``: the compact derivative, its floorplan candidates, base and ECO revision against the released base.
 - ``compact_paths.txt``, ``compact_eco_paths.txt``: the compact levels' worst paths of each group (``make compact-paths``, ``make compact-eco-paths``).
 - ``compact_drc_windows.txt``: the DRC draws of both compact levels and the windows they covered.
