@@ -325,6 +325,12 @@ Counter entry. Each end record outside the sweep adds one to the histogram bin
 min(15, floor(log2(duration))) of its victim, duration 0 counting as bin 0, unless it is the
 third or later end of its cycle or a histogram access displaces it.
 
+The derivative with 32-bit counter memories (levels ``frangipani_pmu_sram32`` and
+``frangipani_pmu_sram32_eco``) behaves exactly as described here, with the same ports, pin
+order and budgets. Inside, each bank keeps bits 31:0 of its counter entries (the stall count)
+in one ``fakeram7_256x32`` and bits 63:32 in a second one, both written and read together,
+as *Frangipani-PMU specification*, section Overview, states.
+
 Latency
 -------
 

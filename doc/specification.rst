@@ -64,6 +64,30 @@ Records flow through four kinds of unit:
 The block is implemented flat in ASAP7 as one level, ``frangipani_pmu``, with 16
 ``fakeram_256x64`` and 4 ``fakeram7_256x32`` macros.
 
+A derivative SoC whose memory set holds only ``fakeram7_256x32`` takes the same RTL with a
+second wrapper of ``pmu_counter_ram`` (``rtl/pmu_counter_ram_split.sv``), which its file list
+selects. Each bank's counter memory is then two ``fakeram7_256x32`` side by side, and the block
+has 36 macros of one kind. The derivative's levels are ``frangipani_pmu_sram32`` (the base
+revision's function) and ``frangipani_pmu_sram32_eco`` (critical-first events).
+
+.. list-table:: Counter memory of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Instance in the wrapper
+     - Counter entry bits
+   * - ``fakeram7_256x32``
+     - ``u_ram_low``
+     - 31:0 (stall count)
+   * - ``fakeram7_256x32``
+     - ``u_ram_high``
+     - 63:32 (episode count, arm, critical, zero)
+
+Both macros take the same address, chip enable, write enable and clock, and both are disabled
+while ``scan_en`` is high. The wrapper reads and writes all 64 bits in one cycle with the same
+one-cycle read, so the bank engine, every timing rule of this document and the port trace are
+the same as for the single 256x64 macro.
+
 Conventions
 -----------
 
@@ -144,6 +168,10 @@ with the event.
 Because a group applies several records at once, an entry raises at most one event per
 update, and the stall count after the update is exactly the sum of the preload and all
 stalls, modulo 2^32.
+
+In the derivative with 32-bit counter memories (see Overview), bits 31:0 of the entry are held
+in the bank's low macro and bits 63:32 in its high macro. The carry out of the stall count, with
+the arm bit, decides the write of both halves and the arm bit written into the high half.
 
 Port front end
 ==============
