@@ -428,12 +428,13 @@ speed-grade-interface-timing:
 # The second run must fail: one bank SRAM is turned from MY to R0 in a copy of the DEF. A level
 # with a capped die is also held to its floorplan plan, and two more copies must fail: one with
 # the die widened past the cap, one with the first histogram SRAM moved 0.54 um west.
-CHECK_PLAN = $(if $(DIE_AREA_MAX),--plan $(FLOORPLAN_PLAN))
+CHECK_PLAN = $(if $(DIE_AREA_MAX)$(PLACED_BY_PLAN),--plan $(FLOORPLAN_PLAN))
+TURNED_MACRO ?= fakeram_256x64
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --settings $(FLOW_SETTINGS) \
 	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
-	sed '0,/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(RESULTS_DIR)/3_place.def \
+	sed '0,/\($(TURNED_MACRO) + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(RESULTS_DIR)/3_place.def \
 	    > $(LAYOUT_DIR)/3_place_turned_macro.def
 	! python3 flow/check_floorplan.py --def $(LAYOUT_DIR)/3_place_turned_macro.def --settings $(FLOW_SETTINGS) \
 	    --lef $(PLATFORM_LEFS) $(CHECK_PLAN)
@@ -449,13 +450,14 @@ ifneq ($(DIE_AREA_MAX),)
 endif
 
 # The bump landing at the floorplan stage. The spoiled copy has the first histogram SRAM moved
-# 2.16 um east, so that its straps no longer keep every offset of the range fed.
+# 2.16 um east, so that its straps no longer keep every offset of the range fed, or what a level
+# gives in FEED_SPOIL.
+FEED_SPOIL ?= awk '!moved && / fakeram7_256x32 \+ FIXED \( / { $$7 += 2160; moved = 1 } { print }'
 .PHONY: check-feed-points
 check-feed-points: $(RESULTS_DIR)/2_floorplan.odb
 	$(FEED_CHECK) $(RESULTS_DIR)/2_floorplan.def
-	awk '!moved && / fakeram7_256x32 \+ FIXED \( / { $$7 += 2160; moved = 1 } { print }' $(RESULTS_DIR)/2_floorplan.def \
-	    > $(LAYOUT_DIR)/2_floorplan_moved_column.def
-	! $(FEED_CHECK) $(LAYOUT_DIR)/2_floorplan_moved_column.def
+	$(FEED_SPOIL) $(RESULTS_DIR)/2_floorplan.def > $(LAYOUT_DIR)/2_floorplan_spoiled_grid.def
+	! $(FEED_CHECK) $(LAYOUT_DIR)/2_floorplan_spoiled_grid.def
 
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
@@ -657,6 +659,13 @@ COMPACT_BUILD = $(BUILD_DIR)/compact
 
 compact-%:
 	$(MAKE) LEVEL=compact BUILD_DIR=$(COMPACT_BUILD) $*
+
+# The derivative with 32-bit counter memories at 850 MHz, base and ECO revisions, in a build
+# folder of its own: make sram32-gds, sram32-eco-gds, for example
+SRAM32_BUILD = $(BUILD_DIR)/sram32
+
+sram32-%:
+	$(MAKE) LEVEL=sram32 BUILD_DIR=$(SRAM32_BUILD) $*
 
 # The speed grade's spare cells: their record, and the trial of the critical-first patch on them
 include flow/spare_report.mk

@@ -52,6 +52,10 @@ def read_plan(path):
     plan = {}
     for match in re.finditer(r"^set (\w+) (-?[\d.]+)\s*$", text, re.M):
         plan[match.group(1)] = float(match.group(2))
+    places = re.search(r"^set macro_places \{(.*?)^\}", text, re.S | re.M)
+    if places:
+        plan["macro_places"] = {name: (orient, float(x), float(y)) for name, orient, x, y in
+                                re.findall(r"\{(\S+) (\S+) (-?[\d.]+) (-?[\d.]+)\}", places.group(1))}
     block = re.search(r"^set macro_columns \{(.*?)^\}", text, re.S | re.M)
     if block:
         plan["macro_columns"] = [(int(index), master, orient, float(x)) for index, master, orient, x in
@@ -222,6 +226,74 @@ def check_columns(plan, banks, histograms, core_top, settings):
     return faults
 
 
+def check_planned_places(plan, macros, sizes, core, settings):
+    """SRAMs of a level whose plan places each one by name: the two halves of each bank facing each
+    other across a channel, the tiers stacked against the north edge, the histogram columns at both
+    ends with their pins outward, and every SRAM where the plan puts it."""
+    faults = []
+    places = plan["macro_places"]
+    names = {name.replace("\\", ""): value for name, value in macros.items()}
+    if set(names) != set(places):
+        faults.append(f"the plan places {len(places)} SRAMs and the layout has {len(names)}, "
+                      f"{len(set(names) ^ set(places))} differ")
+    for name, (orient, x, y) in places.items():
+        if name not in names:
+            continue
+        master, _, placed_x, placed_y, placed_orient = names[name]
+        if abs(placed_x - x) > 1e-3 or abs(placed_y - y) > 1e-3:
+            faults.append(f"{name} at ({placed_x:.3f}, {placed_y:.3f}), planned ({x:.3f}, {y:.3f})")
+        if placed_orient != DEF_ORIENT.get(orient, orient):
+            faults.append(f"{name} oriented {placed_orient}, planned {orient}")
+
+    stack_gap = float(settings["MACRO_STACK_GAP"])
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    least_channel = float(settings["BANK_CHANNEL_MIN"])
+    edge_least = float(settings["EDGE_CHANNEL_MIN"])
+    boxes = {}
+    for name, (master, _, x, y, orient) in names.items():
+        width, height = sizes[master]
+        boxes[name] = (x, y, x + width, y + height, orient)
+    tops = sorted({box[3] for box in boxes.values()})
+    if len(tops) != 2 or abs(tops[1] - core[3]) > 0.05:
+        faults.append(f"the SRAMs stand in {len(tops)} tiers, not two with the upper one flush with the north edge")
+    else:
+        uppers = [box for box in boxes.values() if box[3] == tops[1]]
+        if abs(min(box[1] for box in uppers) - tops[0] - stack_gap) > 0.05:
+            faults.append("the two tiers are not stacked")
+
+    # Banks: low half to the west with its pins east, high half to the east with its pins west
+    for bank in range(16):
+        low = boxes.get(f"g_bank[{bank}].u_bank.u_ram.u_ram_low")
+        high = boxes.get(f"g_bank[{bank}].u_bank.u_ram.u_ram_high")
+        if not low or not high:
+            faults.append(f"bank {bank} lacks a half")
+            continue
+        if low[4] != "FN" or high[4] != "N" or abs(low[1] - high[1]) > 1e-6:
+            faults.append(f"bank {bank}: halves oriented {low[4]}/{high[4]} at y {low[1]:.3f}/{high[1]:.3f}, "
+                          "planned MY and R0 in one tier")
+        elif high[0] - low[2] < least_channel:
+            faults.append(f"bank {bank}: channel of {high[0] - low[2]:.2f} um, under {least_channel} um")
+
+    # Neighbours in each tier, west to east
+    for top in tops:
+        row = sorted((box for box in boxes.values() if box[3] == top), key=lambda box: box[0])
+        if row[0][4] != "N" or row[-1][4] != "FN":
+            faults.append("the end columns do not have their pins toward the die's edges")
+        if row[0][0] - core[0] < edge_least - 1e-6 or core[2] - row[-1][2] < edge_least - 1e-6:
+            faults.append(f"a pin channel at an end is under {edge_least} um")
+        for west, east in zip(row, row[1:]):
+            gap = east[0] - west[2]
+            if (west[4], east[4]) == ("FN", "N"):
+                if gap < least_channel:
+                    faults.append(f"channel of {gap:.2f} um at x {west[2]:.3f}, under {least_channel} um")
+            elif (west[4], east[4]) == ("N", "FN"):
+                if gap < back_gap - 1e-6:
+                    faults.append(f"{gap:.3f} um between the backs of SRAMs at x {west[2]:.3f}, under {back_gap} um")
+            else:
+                faults.append(f"SRAMs at x {west[0]:.3f} and {east[0]:.3f} both face {'east' if west[4] == 'FN' else 'west'}")
+    return faults
+
+
 def check(design, settings, sizes, plan=None):
     faults = []
     derivative = "DIE_AREA_MAX" in settings
@@ -312,11 +384,15 @@ def check(design, settings, sizes, plan=None):
             if first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and \
                     first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6:
                 faults.append(f"macros at {first[:2]} and {second[:2]} overlap")
-    if sorted(banks) != list(range(16)) or len(histograms) != 4:
+    if plan and "macro_places" in plan:
+        faults += check_planned_places(plan, macros, sizes, (core_x, core_y, core_right, core_top), settings)
+    elif sorted(banks) != list(range(16)) or len(histograms) != 4:
         faults.append(f"found banks {sorted(banks)} and {len(histograms)} histogram SRAMs")
         return faults, utilization
 
-    if derivative:
+    if plan and "macro_places" in plan:
+        pass
+    elif derivative:
         faults += check_columns(plan, banks, histograms, core_top, settings)
     else:
         faults += check_released_columns(banks, histograms, core_top, settings)
@@ -416,7 +492,15 @@ def main():
     design = Design(args.def_path)
     settings = read_settings(args.settings)
     sizes = read_sizes(args.lef)
-    if "DIE_AREA_MAX" not in settings:
+    if "DIE_AREA_MAX" not in settings and args.plan:
+        plan = read_plan(args.plan)
+        if "macro_places" not in plan:
+            print(f"FAIL the plan {args.plan} places no SRAM by name")
+            print("floorplan check failed")
+            return 1
+        result = check(design, settings, sizes, plan)
+        print(f"utilization {result[1]:.1f}%, SRAMs held to {args.plan}")
+    elif "DIE_AREA_MAX" not in settings:
         result = check(design, settings, sizes)
         print(f"utilization {result[1]:.1f}%")
     elif not args.plan or not pathlib.Path(args.plan).is_file():

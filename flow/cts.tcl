@@ -76,11 +76,30 @@ proc driver_of {net} {
 }
 
 set scale [expr {double([$block getDbUnitsPerMicron])}]
-set sram_buffers 0
+
+# A level whose counter memory is two SRAMs gives the SRAMs of one wrapper one buffer, between
+# their clock pins, so that the read-modify-write loop between the halves sees no skew.
+set sram_groups {}
 foreach entry $macro_clock_pins {
-    lassign $entry iterm root
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
+    set key [[[lindex $entry 0] getInst] getName]
+    if {[info exists ::env(SRAM_CLOCK_BY_WRAPPER)] && $::env(SRAM_CLOCK_BY_WRAPPER)} {
+        regsub {\.[^.]*$} $key {} key
+    }
+    dict lappend sram_groups $key $entry
+}
+
+set sram_buffers 0
+dict for {key entries} $sram_groups {
+    set root [lindex $entries 0 1]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set x [expr {$sum_x / [llength $entries]}]
+    set y [expr {$sum_y / [llength $entries]}]
     set best ""
     set best_distance inf
     foreach leaf [leaf_nets $root] {
@@ -94,14 +113,24 @@ foreach entry $macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "no leaf buffer of [$root getName] for [$inst getName]"
+        error "no leaf buffer of [$root getName] for $key"
     }
-    $iterm connect [[$best findITerm A] getNet]
 
-    set box [$inst getBBox]
-    set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 2.0 : -2.0}]
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins $pin \
+    set pins {}
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
+        set inst [$iterm getInst]
+        $iterm connect [[$best findITerm A] getNet]
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    }
+    # A lone SRAM's buffer stands 2 um outside its pin edge.
+    if {[llength $entries] == 1} {
+        set box [$inst getBBox]
+        set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 2.0 : -2.0}]
+    } else {
+        set outward 0.0
+    }
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins $pins \
         -location [list [expr {$x / $scale + $outward}] [expr {$y / $scale}]] \
         -buffer_name clkbuf_sram_$sram_buffers -net_name clknet_sram_$sram_buffers
     incr sram_buffers

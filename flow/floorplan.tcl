@@ -17,39 +17,58 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macros
-# Column c holds bank c below bank c + 8. Columns come in mirrored pairs whose pins face
-# the channel between them. The histogram SRAMs fill the two columns at the east end.
+# The bank SRAMs are found by their place in the bank hierarchy, whatever the memory set.
 set block [ord::get_db_block]
-set bank_rams {}
-set histogram_rams {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x64"} {
-        if {![regexp {bank\D*(\d+)} [$inst getName] -> bank]} {
-            error "no bank number in [$inst getName]"
+if {[info exists macro_places]} {
+    # A plan that places each SRAM by name
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set odb_name([string map {\\ {}} [$inst getName]]) [$inst getName]
         }
-        lappend bank_rams [list $bank [$inst getName]]
-    } elseif {$master eq "fakeram7_256x32"} {
-        lappend histogram_rams [$inst getName]
     }
-}
-set bank_rams [lsort -integer -index 0 $bank_rams]
-set histogram_rams [lsort -dictionary $histogram_rams]
-if {[llength $bank_rams] != 16 || [llength $histogram_rams] != 4} {
-    error "expected 16 bank and 4 histogram SRAMs, found [llength $bank_rams] and [llength $histogram_rams]"
-}
+    foreach place $macro_places {
+        lassign $place name orient x y
+        if {![info exists odb_name($name)]} {
+            error "the plan places $name, which is no macro of the design"
+        }
+        place_macro -macro_name $odb_name($name) -location [list $x $y] -orientation $orient -exact
+        incr placed
+    }
+    if {$placed != [array size odb_name]} {
+        error "the plan places $placed of [array size odb_name] macros"
+    }
+} else {
+    # Column c holds bank c below bank c + 8. Columns come in mirrored pairs whose pins face
+    # the channel between them. The histogram SRAMs fill the two columns at the east end.
+    set bank_rams {}
+    set histogram_rams {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {[regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank\.u_ram\.} [$inst getName] -> bank]} {
+            lappend bank_rams [list $bank [$inst getName]]
+        } elseif {[string match u_histogram.* [$inst getName]]} {
+            lappend histogram_rams [$inst getName]
+        }
+    }
+    set bank_rams [lsort -integer -index 0 $bank_rams]
+    set histogram_rams [lsort -dictionary $histogram_rams]
+    if {[llength $bank_rams] != 16 || [llength $histogram_rams] != 4} {
+        error "expected 16 bank and 4 histogram SRAMs, found [llength $bank_rams] and [llength $histogram_rams]"
+    }
 
-foreach column $macro_columns {
-    lassign $column index master orient x
-    if {$index < 8} {
-        set lower [lindex $bank_rams $index 1]
-        set upper [lindex $bank_rams [expr {$index + 8}] 1]
-    } else {
-        set lower [lindex $histogram_rams [expr {$index - 8}]]
-        set upper [lindex $histogram_rams [expr {$index - 6}]]
+    foreach column $macro_columns {
+        lassign $column index master orient x
+        if {$index < 8} {
+            set lower [lindex $bank_rams $index 1]
+            set upper [lindex $bank_rams [expr {$index + 8}] 1]
+        } else {
+            set lower [lindex $histogram_rams [expr {$index - 8}]]
+            set upper [lindex $histogram_rams [expr {$index - 6}]]
+        }
+        place_macro -macro_name $lower -location [list $x $macro_lower_y] -orientation $orient -exact
+        place_macro -macro_name $upper -location [list $x $macro_upper_y] -orientation $orient -exact
     }
-    place_macro -macro_name $lower -location [list $x $macro_lower_y] -orientation $orient -exact
-    place_macro -macro_name $upper -location [list $x $macro_upper_y] -orientation $orient -exact
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -134,6 +153,9 @@ if {[info exists eco_room]} {
 }
 
 source flow/pdn.tcl
+if {[info exists ::env(TIER_STRAP_PIN_STEP)]} {
+    source flow/tier_straps.tcl
+}
 source flow/scan_swap.tcl
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

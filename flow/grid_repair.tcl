@@ -7,7 +7,10 @@
 # net. Every piece keeps the deck's spacing from the other net's M8 shapes, so the straps
 # meet only their own net's stacks.
 
-read_db $::env(GRID_REPAIR_INPUT).odb
+# flow/tier_straps.tcl sources the shapes and procedures below on the floorplan's open database.
+if {![info exists grid_repair_library]} {
+    read_db $::env(GRID_REPAIR_INPUT).odb
+}
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -232,6 +235,10 @@ puts "SRAMs: [llength $srams], lowest at [expr {double($sram_bottom) / $dbu}] um
 set sram_boxes {}
 foreach sram $srams {
     lappend sram_boxes [lrange $sram 0 3]
+}
+
+if {[info exists grid_repair_library]} {
+    return
 }
 
 # Straps on the rails

@@ -29,9 +29,12 @@ if {[catch {
     set bank {^g_bank\[\d+\]\.u_bank\.}
     set port {^g_port\[\d+\]\.u_port\.}
     set bank_ram_clocks [pins_of $register_clocks "${bank}u_ram\\."]
-    set bank_ram_data [pins_of [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name =~ wd_in*"] .]
+    # SRAMs by their place in the hierarchy, whatever the memory set
+    set ram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+    set ram_data [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name =~ wd_in*"]
+    set bank_ram_data [pins_of $ram_data "${bank}u_ram\\."]
     set histogram_ram_clocks [pins_of $register_clocks {^u_histogram\..*u_ram\.}]
-    set histogram_ram_data [pins_of [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x32"] -filter "name =~ wd_in*"] .]
+    set histogram_ram_data [pins_of $ram_data {^u_histogram\.}]
     set entry_data [pins_of $register_data "${bank}(entry_(sum|ends|valid|open)|age_order)"]
     set port_data [pins_of $register_data $port]
     set head_clocks [pins_of $register_clocks "${port}head_"]
@@ -47,6 +50,16 @@ if {[catch {
         "port head to port pop" [list -from $head_clocks -to $port_data] \
         "bank ready to port pop" [list -from [pins_of $register_clocks "${bank}ready"] -to $port_data] \
         "port head to switch register" [list -from $head_clocks -to [pins_of $register_data {^u_crossbar\.switch_}]]]
+
+    # A counter memory of two SRAMs: the stall half's carry decides both halves' write enable and
+    # the arm bit written into the high half, so the paths between the halves are a loop of their own.
+    if {![catch {pins_of $register_clocks "${bank}u_ram\\.u_ram_low$"} low_clocks]} {
+        set high_clocks [pins_of $register_clocks "${bank}u_ram\\.u_ram_high$"]
+        dict set loops "counter SRAM low half into high half" \
+            [list -from $low_clocks -to [pins_of $ram_inputs "${bank}u_ram\\.u_ram_high$"]]
+        dict set loops "counter SRAM high half into low half" \
+            [list -from $high_clocks -to [pins_of $ram_inputs "${bank}u_ram\\.u_ram_low$"]]
+    }
 
     set lines [list "" "$::env(LOOPS_STAGE): $layout, $parasitics, setup at $corner, times in ps"]
     lappend lines [format "  %-42s %8s %7s %7s %7s %5s  %s" loop slack arrival cell wire depth "start, end"]

@@ -7,6 +7,7 @@ With --range it checks that every macro has feed points of each net at every ori
 """
 
 import argparse
+import contextlib
 import math
 import pathlib
 import re
@@ -150,11 +151,41 @@ def read_macro_vias(path, layer="M4"):
     return vias
 
 
-def check_range(die, straps, macros, settings, bounds, least, vias):
+def read_m8_links(path, macros, vias):
+    """For each macro and net, the x ranges of the M9 straps that M8 ties to its supply pins.
+
+    An M8 strap reaches a macro where one of the macro's via stacks from M4 passes through it, and
+    an M9 strap where a cut from M8 to M9 lies on it. Only straps that run east and west count, so
+    the stacks' own pads tie nothing."""
+    _, m8 = read_straps(path, "M8")
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M).group(1)
+    cuts = {}
+    for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
+        net = block.split()[0]
+        if net in NETS:
+            cuts[net] = [(float(x) / scale, float(y) / scale) for x, y in
+                         re.findall(r"NEW M8 \d+ \+ SHAPE \w+ \( (\d+) (\d+) \) via8\S*", block)]
+    links = {}
+    for net in NETS:
+        straps = [box for box in m8.get(net, []) if box[2] - box[0] > 1.0 and box[2] - box[0] > box[3] - box[1]]
+        for name, box in macros:
+            stacks = [(x, y) for x, y in vias.get(net, []) if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            reached = []
+            for left, low, right, high in straps:
+                if any(left <= x <= right and low <= y <= high for x, y in stacks):
+                    reached += [x for x, y in cuts.get(net, []) if left <= x <= right and low <= y <= high]
+            links[(name, net)] = reached
+    return links
+
+
+def check_range(die, straps, macros, settings, bounds, least, vias, links=None):
     """Exit status 1 and the gaps where a macro has under `least` feed points of a net at an origin.
 
     A feed point counts for a macro only on a strap that has a via stack into the macro's supply
-    pins, because the grid drops the stack where a strap hangs over the macro's edge."""
+    pins, because the grid drops the stack where a strap hangs over the macro's edge, or, with
+    links, on a strap that an M8 strap with such a stack reaches."""
     layer = settings["BUMP_LAYER"]
     pitch_x, pitch_y, pad = (float(settings[key]) for key in ("BUMP_PITCH_X", "BUMP_PITCH_Y", "BUMP_PAD"))
     step = float(settings["BUMP_ORIGIN_STEP"])
@@ -168,6 +199,9 @@ def check_range(die, straps, macros, settings, bounds, least, vias):
             reaching[(name, net)] = [(left, right) for left, low_y, right, high_y in straps[net]
                                      if any(left <= x <= right and box[0] <= x <= box[2] and box[1] <= y <= box[3]
                                             for x, y in vias.get(net, []))]
+            if links is not None:
+                reaching[(name, net)] += [(left, right) for left, low_y, right, high_y in straps[net]
+                                          if any(left <= x <= right for x in links[(name, net)])]
     gaps = []
     fewest = None
     count = int(round((high - low) / step)) + 1
@@ -199,6 +233,8 @@ def main():
     parser.add_argument("--range", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         help="check every origin from LOW to HIGH um in steps of BUMP_ORIGIN_STEP")
     parser.add_argument("--least", type=int, default=3, help="feed points of each net that every macro needs")
+    parser.add_argument("--through-m8", action="store_true",
+                        help="with --range, count the M9 straps that M8 straps tie to a macro's stacks too")
     args = parser.parse_args()
     if args.check and args.origin is not None:
         parser.error("--check compares with the chosen origin, so it takes no --origin")
@@ -212,11 +248,28 @@ def main():
         print("no macro found in the DEF", file=sys.stderr)
         return 1
     if args.range:
-        return check_range(die, straps, macros, settings, args.range, args.least, read_macro_vias(args.def_file))
-    origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
-                                              float(settings["BUMP_ORIGIN_STEP"]))
+        vias = read_macro_vias(args.def_file)
+        links = read_m8_links(args.def_file, macros, vias) if args.through_m8 else None
+        return check_range(die, straps, macros, settings, args.range, args.least, vias, links)
+    # A level whose SRAMs draw through M8 from straps beyond their own is signed off at a stated
+    # origin, and each SRAM's feed points are counted on the straps that reach it.
+    through_m8 = args.through_m8 or settings.get("FEED_THROUGH_M8") == "1"
+    if through_m8:
+        if not settings.get("BUMP_ORIGIN"):
+            print("a grid fed through M8 needs a stated BUMP_ORIGIN", file=sys.stderr)
+            return 1
+        origin = low = high = float(settings["BUMP_ORIGIN"])
+        vias = read_macro_vias(args.def_file)
+        with contextlib.redirect_stdout(sys.stderr):
+            if check_range(die, straps, macros, settings, (origin, origin), args.least, vias,
+                           read_m8_links(args.def_file, macros, vias)):
+                return 1
+        fewest = args.least
+    else:
+        origin, fewest, low, high = choose_origin(die, straps, macros, pitch_x, pitch_y, pad, layer,
+                                                  float(settings["BUMP_ORIGIN_STEP"]))
     # A level whose bump range is a condition of its floorplan is signed off at a stated origin.
-    if settings.get("BUMP_ORIGIN"):
+    if settings.get("BUMP_ORIGIN") and not through_m8:
         origin = float(settings["BUMP_ORIGIN"])
         fewest = fewest_points(feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin), macros)
     points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, origin)
@@ -229,6 +282,10 @@ def main():
     summary = (f"bump columns at {origin:.3f} um from the die's west edge, modulo {pitch_x:g} um "
                f"(origins {low:.3f} to {high:.3f} um give each of the {len(macros)} macros "
                f"{fewest} or more feed points of each net)")
+    if through_m8:
+        summary = (f"bump columns at {origin:.3f} um from the die's west edge, modulo {pitch_x:g} um "
+                   f"(each of the {len(macros)} macros has {fewest} or more feed points of each net on the straps "
+                   f"that reach it directly or through M8)")
 
     if args.check:
         given = tomllib.loads(pathlib.Path(args.check).read_text()).get("power", {}).get("sources", {})

@@ -54,6 +54,22 @@ own-check-release-pins: | $(CHECKS_DIR)
 	sed 's/^\(1 rec0_valid input south M5\) [0-9.]*/\1 0.000/' $(CHECKS_DIR)/$(DESIGN).pins > $(CHECKS_DIR)/pin_moved.pins
 	! python3 tests/checks/same_pins.py --pins $(CHECKS_DIR)/pin_moved.pins --reference $(RELEASE_PINS)
 
+# Clocks of the two halves of each bank
+# A level whose counter memory is two SRAMs clocks both halves from one leaf buffer. The spoiled
+# copy has bank 0's high half moved to bank 1's clock net.
+ifneq ($(SRAM_CLOCK_BY_WRAPPER),)
+own-checks: own-check-bank-clocks
+endif
+
+.PHONY: own-check-bank-clocks
+own-check-bank-clocks: | $(CHECKS_DIR)
+	python3 tests/checks/bank_clocks.py $(CHECK_NETLIST)
+	netlist=$(CHECK_NETLIST); \
+	    other=$$(sed -n '/g_bank\[1\]\.u_bank\.u_ram\.u_ram_low /,/;/s/.*\.clk(\([^)]*\)).*/\1/p' $$netlist); \
+	    sed '/g_bank\[0\]\.u_bank\.u_ram\.u_ram_high /,/;/s/\.clk([^)]*)/.clk('"$$other"')/' $$netlist \
+	        > $(CHECKS_DIR)/bank_half_moved.v
+	! python3 tests/checks/bank_clocks.py $(CHECKS_DIR)/bank_half_moved.v
+
 # SLVT share
 # The spoiled copy has every RVT cell turned into SLVT.
 own-check-slvt: | $(CHECKS_DIR)
