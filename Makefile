@@ -474,6 +474,17 @@ equivalence-routed: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 
 ci-flow: synth floorplan place check-floorplan early equivalence
 
+# At every landing: the ECO revision's and the speed grade's constraints and taps on their
+# placed bases
+.PHONY: eco-early-placed speed-grade-early-placed
+eco-early-placed:
+	$(MAKE) --no-print-directory place eco-rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
+
+speed-grade-early-placed:
+	$(MAKE) --no-print-directory speed-grade-place
+	signoff run signoff/$(DESIGN)_1ghz.toml -D build=$(SPEED_GRADE_BUILD) --early $(SPEED_GRADE_BUILD)/layout/3_place.def
+
 # Function checks of the sign-off command: the bench on the RTL, coverage and mutants
 # The simulator's single runs read the plain stimuli too
 sim: unpack-cases
@@ -675,6 +686,7 @@ include flow/speed_grade_eco_release.mk
 include flow/spare_use.mk
 include flow/eco_whole.mk
 include flow/compact_release.mk
+include flow/sram32_release.mk
 
 # Hold into the bank SRAMs' write data by start register before repair, and the cells that
 # drive wd_in on the final layout: make speed-grade-sram-write-legs

@@ -49,9 +49,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views exist at the typical corner only, so they get twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The SRAM views exist at the typical corner only, so they get twice the derate. The pattern
+# takes whichever SRAMs a memory set has.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port budgets
 # In shift the tester drives and samples every port a fifth of the period from the edge.

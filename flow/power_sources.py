@@ -255,10 +255,10 @@ def main():
     # origin, and each SRAM's feed points are counted on the straps that reach it.
     through_m8 = args.through_m8 or settings.get("FEED_THROUGH_M8") == "1"
     if through_m8:
-        if not settings.get("BUMP_ORIGIN"):
-            print("a grid fed through M8 needs a stated BUMP_ORIGIN", file=sys.stderr)
+        if args.origin is None and not settings.get("BUMP_ORIGIN"):
+            print("a grid fed through M8 needs a stated BUMP_ORIGIN or --origin", file=sys.stderr)
             return 1
-        origin = low = high = float(settings["BUMP_ORIGIN"])
+        origin = low = high = args.origin if args.origin is not None else float(settings["BUMP_ORIGIN"])
         vias = read_macro_vias(args.def_file)
         with contextlib.redirect_stdout(sys.stderr):
             if check_range(die, straps, macros, settings, (origin, origin), args.least, vias,
@@ -301,7 +301,7 @@ def main():
               + summary)
         return 0
 
-    if args.origin is not None:
+    if args.origin is not None and not through_m8:
         points = feed_points(die, straps, pitch_x, pitch_y, pad, layer, args.origin)
         if not all(points.values()):
             print(f"no feed point for {[net for net in NETS if not points[net]]}", file=sys.stderr)

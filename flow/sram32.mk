@@ -44,10 +44,11 @@ FLOORPLAN_CHECK_INPUTS = flow/power_sources.py flow/tier_straps.tcl flow/grid_re
 
 # ECO revision
 # Room for the ECO near the event arbiter: about 300 cells of the 850 MHz patch's mean size, in a
-# box across the middle bank channel that the base's cells fill to 30% and the ECO's to 60%. The
-# ECO's cells start there, and the stage stops if one can't be placed in it
-# (flow/functional_eco.tcl).
+# box across the middle bank channel at the middle of the lower tier, next to the event queue's
+# output registers, that the base's cells fill to 30% and the ECO's to 60%. The ECO's cells start
+# there, and the stage stops if one can't be placed in it (flow/functional_eco.tcl).
 export ECO_ROOM_CHANNEL = 4
+export ECO_ROOM_PLACE = lower
 export ECO_ROOM_CELLS = 300
 export ECO_ROOM_CELL_AREA = 0.15
 export ECO_ROOM_DENSITY = 0.3
@@ -62,3 +63,19 @@ TURNED_MACRO = fakeram7_256x32
 FEED_SPOIL = awk '!($$1 == "NEW" && $$2 == "M8" && $$3 == 240 && $$9 >= 45000)'
 # The pins of release 1.0, which the derivative keeps
 RELEASE_PINS = speed_grade/release-1.0.pins
+
+# The event arbiter's cone, held for the critical-first ECO
+# The event queue's FIFOs spread over several of the narrow bank channels, so the FIFO state that
+# the critical test reads (read pointer, count and the critical bit of both slots of every bank)
+# is gathered near the arbiter after global placement (flow/cone_gather.tcl), and the registers
+# that the patch ends on get a setup uncertainty in the flow's constraints only
+# (flow/layout_sdc.tcl) of the SDC's 35 ps plus 150 ps, so that repair leaves that much slack
+# on them for the patch's logic. Sign-off times them with the true constraints.
+export CONE_REGISTERS = u_event_queue.ev_data* u_event_queue.ev_valid* u_event_queue.pointer* \
+    u_event_queue.event_credit* u_event_queue.g_fifo*.count* u_event_queue.g_fifo*.read_pointer* \
+    u_event_queue.g_fifo*.write_pointer*
+export CONE_SETUP_UNCERTAINTY = 185
+export CONE_GATHER = u_event_queue.g_fifo*.read_pointer* u_event_queue.g_fifo*.count* \
+    u_event_queue.g_fifo*.g_slot*.stored*12*
+export CONE_GATHER_ANCHOR = u_event_queue.pointer*
+export CONE_GATHER_RADIUS = 10
