@@ -627,7 +627,7 @@ drc-windows:
 # From a clean clone with an empty build folder: both layouts, both sign-off runs with the
 # release bars, the own checks, both equivalence checks, the hand-off views and the path
 # excerpts. tests/release.sh writes the record runs/release-$(RELEASE).rst.
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 
 .PHONY: release
 release:

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Release build of six levels from a clean clone: frangipani_pmu and frangipani_pmu_eco at
-# 850 MHz, the 1 GHz speed grade frangipani_pmu_1ghz and frangipani_pmu_1ghz_eco, and the
-# compact derivative frangipani_pmu_compact and frangipani_pmu_compact_eco at 850 MHz. The
-# record goes to runs/release-$RELEASE.rst.
+# Release build of eight levels from a clean clone: frangipani_pmu and frangipani_pmu_eco at
+# 850 MHz, the 1 GHz speed grade frangipani_pmu_1ghz and frangipani_pmu_1ghz_eco, the compact
+# derivative frangipani_pmu_compact and frangipani_pmu_compact_eco at 850 MHz, and the
+# derivative with 32-bit counter memories frangipani_pmu_sram32 and frangipani_pmu_sram32_eco
+# at 850 MHz. The record goes to runs/release-$RELEASE.rst.
 # Every step runs even after a failure, so that the record shows all of them.
 
 set -u
@@ -20,7 +21,8 @@ if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
   echo "release: the work tree has uncommitted changes"
   exit 1
 fi
-if [ -e "$build/layout" ] || [ -e "$build/synth" ] || [ -e "$build/eco" ] || [ -e "$build/compact" ]; then
+if [ -e "$build/layout" ] || [ -e "$build/synth" ] || [ -e "$build/eco" ] || [ -e "$build/compact" ] \
+  || [ -e "$build/sram32" ]; then
   echo "release: $build already holds a build; a release starts from an empty build folder"
   exit 1
 fi
@@ -45,8 +47,8 @@ step() {
 # Layouts
 # The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
 # repair, and as release 1.2's after it. Release 1.2's speed grade was replaced in release
-# 1.4, so both speed grade revisions are held to release 1.4's sums instead. The sums name the
-# files from the build folder.
+# 1.4, so both speed grade revisions are held to release 1.4's sums instead, and both compact
+# revisions are held to release 1.5's. The sums name the files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
@@ -57,13 +59,17 @@ step speed-grade-eco-layout make --no-print-directory speed-grade-eco-gds
 step layouts-1.4 bash -c "sed 's|  |  $build/|' runs/release-1.4_layouts.sha256 | sha256sum -c -"
 step compact-layout make --no-print-directory compact-gds compact-check-power-sources
 step compact-eco-layout make --no-print-directory compact-eco-gds
+step layouts-1.5 bash -c "sed 's|  |  $build/|' runs/release-1.5_layouts.sha256 | sha256sum -c -"
+step sram32-layout make --no-print-directory sram32-gds sram32-check-power-sources
+step sram32-eco-layout make --no-print-directory sram32-eco-gds
 step unpack-cases make --no-print-directory unpack-cases
 
 # Sign-off
-# Each run has its own folder and log and takes about 30 minutes and up to about 20 GB. They
-# go two at a time, the 850 MHz pair, the 1 GHz pair and then the compact pair, or three at a
-# time with RELEASE_SIGNOFF_PARALLEL=3, the base revisions and then the ECO revisions. Three
-# at a time needs about 60 GB of memory.
+# Each run has its own folder and log, and takes about 35 to 45 minutes when two go side by
+# side and up to about 20 GB. They go two at a time, the 850 MHz pair, the 1 GHz pair, the
+# compact pair and then the 32-bit memory pair, or three at a time with
+# RELEASE_SIGNOFF_PARALLEL=3, the four base revisions and then the four ECO revisions. Three at
+# a time needs about 60 GB of memory.
 signoff_step() {
   case $1 in
     signoff)
@@ -84,13 +90,21 @@ signoff_step() {
     compact-eco-signoff)
       step compact-eco-signoff signoff run signoff/frangipani_pmu_compact_eco.toml --release -D build="$build/compact" \
         -j "$jobs" --out "$build/compact/signoff/frangipani_pmu_compact_eco" ;;
+    sram32-signoff)
+      step sram32-signoff signoff run signoff/frangipani_pmu_sram32.toml --release -D build="$build/sram32" \
+        -j "$jobs" --out "$build/sram32/signoff/frangipani_pmu_sram32" ;;
+    sram32-eco-signoff)
+      step sram32-eco-signoff signoff run signoff/frangipani_pmu_sram32_eco.toml --release -D build="$build/sram32" \
+        -j "$jobs" --out "$build/sram32/signoff/frangipani_pmu_sram32_eco" ;;
   esac
 }
 
 if [ "$parallel" = 2 ]; then
-  signoff_order=(signoff eco-signoff speed-grade-signoff speed-grade-eco-signoff compact-signoff compact-eco-signoff)
+  signoff_order=(signoff eco-signoff speed-grade-signoff speed-grade-eco-signoff compact-signoff compact-eco-signoff
+    sram32-signoff sram32-eco-signoff)
 else
-  signoff_order=(signoff speed-grade-signoff compact-signoff eco-signoff speed-grade-eco-signoff compact-eco-signoff)
+  signoff_order=(signoff speed-grade-signoff compact-signoff sram32-signoff
+    eco-signoff speed-grade-eco-signoff compact-eco-signoff sram32-eco-signoff)
 fi
 started=0
 for name in "${signoff_order[@]}"; do
@@ -142,12 +156,26 @@ step compact-eco-own-checks make --no-print-directory compact-eco-own-checks
 step compact-eco-handoff make --no-print-directory compact-eco-handoff
 step compact-eco-paths bash -c "make --no-print-directory compact-eco-paths && cmp $build/compact/eco/layout/reports/worst_paths.txt runs/compact_eco_paths.txt"
 
+# Derivative with 32-bit counter memories
+step sram32-own-checks make --no-print-directory sram32-own-checks
+step sram32-equivalence-routed make --no-print-directory sram32-equivalence-routed
+step sram32-handoff make --no-print-directory sram32-handoff
+step sram32-paths bash -c "make --no-print-directory sram32-paths && cmp $build/sram32/layout/reports/worst_paths.txt runs/sram32_paths.txt"
+
+# Derivative with 32-bit counter memories, ECO revision
+step sram32-eco-equivalence make --no-print-directory sram32-eco-equivalence
+step sram32-eco-own-checks make --no-print-directory sram32-eco-own-checks
+step sram32-eco-handoff make --no-print-directory sram32-eco-handoff
+step sram32-eco-paths bash -c "make --no-print-directory sram32-eco-paths && cmp $build/sram32/eco/layout/reports/worst_paths.txt runs/sram32_eco_paths.txt"
+
 # Committed views of the layouts, which must come out the same
-# git diff passes on a file that git does not track, so every picture must be tracked first.
-pictures="doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_speed_grade.png doc/layout_speed_grade_eco.png doc/layout_compact.png doc/layout_compact_eco.png doc/layout_compact_placed.png"
-step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing speed-grade-eco-interface-timing compact-interface-timing && git diff --exit-code doc/integration.rst"
-step pictures bash -c "git ls-files --error-unmatch $pictures > /dev/null && touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_compact.png doc/layout_compact_eco.png && make --no-print-directory picture eco-picture speed-grade-picture speed-grade-eco-picture compact-picture compact-eco-picture compact-placed-picture && git diff --exit-code $pictures"
-step compact-floorplan-table bash -c "make --no-print-directory compact-floorplan-table && git diff --exit-code doc/compact_floorplan_table.rst"
+# git diff passes on a file that git does not track, so the pictures and tables must be
+# tracked first.
+pictures="doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_speed_grade.png doc/layout_speed_grade_eco.png doc/layout_compact.png doc/layout_compact_eco.png doc/layout_compact_placed.png doc/layout_sram32.png doc/layout_sram32_eco.png doc/layout_sram32_placed.png"
+step interface-timing bash -c "make --no-print-directory interface-timing speed-grade-interface-timing speed-grade-eco-interface-timing compact-interface-timing sram32-interface-timing && git diff --exit-code doc/integration.rst"
+step pictures bash -c "git ls-files --error-unmatch $pictures > /dev/null && touch -d 2000-01-01 doc/layout.png doc/layout_clock.png doc/layout_grid.png doc/layout_eco.png doc/layout_compact.png doc/layout_compact_eco.png doc/layout_sram32.png doc/layout_sram32_eco.png && make --no-print-directory picture eco-picture speed-grade-picture speed-grade-eco-picture compact-picture compact-eco-picture compact-placed-picture sram32-picture sram32-eco-picture sram32-placed-picture && git diff --exit-code $pictures"
+step compact-floorplan-table bash -c "git ls-files --error-unmatch doc/compact_floorplan_table.rst > /dev/null && make --no-print-directory compact-floorplan-table && git diff --exit-code doc/compact_floorplan_table.rst"
+step sram32-floorplan-table bash -c "git ls-files --error-unmatch doc/sram32_floorplan_table.rst > /dev/null && make --no-print-directory sram32-floorplan-table && git diff --exit-code doc/sram32_floorplan_table.rst"
 
 python3 tests/release_record.py --release "$release" --commit "$commit" --logs "$log_dir" \
   --report "$build/signoff/frangipani_pmu/report.json" --eco-report "$build/signoff/frangipani_pmu_eco/report.json" \
@@ -155,4 +183,6 @@ python3 tests/release_record.py --release "$release" --commit "$commit" --logs "
   --speed-grade-eco-report "$build/speed_grade/signoff/frangipani_pmu_1ghz_eco/report.json" \
   --compact-report "$build/compact/signoff/frangipani_pmu_compact/report.json" \
   --compact-eco-report "$build/compact/signoff/frangipani_pmu_compact_eco/report.json" \
+  --sram32-report "$build/sram32/signoff/frangipani_pmu_sram32/report.json" \
+  --sram32-eco-report "$build/sram32/signoff/frangipani_pmu_sram32_eco/report.json" \
   --signoff-parallel "$parallel" --output "runs/release-$release.rst"

@@ -39,7 +39,8 @@ FIGURES = [
 VERDICT = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s+\w+\s")
 
 LEVELS = (("base", "Base"), ("eco", "ECO revision"), ("speed grade", "Speed grade"),
-          ("speed grade ECO", "Speed grade ECO"), ("compact", "Compact"), ("compact ECO", "Compact ECO"))
+          ("speed grade ECO", "Speed grade ECO"), ("compact", "Compact"), ("compact ECO", "Compact ECO"),
+          ("32-bit memory", "32-bit memories"), ("32-bit memory ECO", "32-bit memories ECO"))
 
 # Spares taken up, from the spare-use check of the speed grade's ECO revision
 SPARES = [
@@ -131,6 +132,8 @@ def main():
     parser.add_argument("--speed-grade-eco-report", required=True, type=pathlib.Path)
     parser.add_argument("--compact-report", required=True, type=pathlib.Path)
     parser.add_argument("--compact-eco-report", required=True, type=pathlib.Path)
+    parser.add_argument("--sram32-report", required=True, type=pathlib.Path)
+    parser.add_argument("--sram32-eco-report", required=True, type=pathlib.Path)
     parser.add_argument("--signoff-parallel", type=int, choices=(2, 3), default=2,
                         help="sign-off runs that went side by side")
     parser.add_argument("--output", required=True, type=pathlib.Path)
@@ -139,7 +142,7 @@ def main():
     steps = read_steps(args.logs / "steps.txt")
     reports = {}
     paths = (args.report, args.eco_report, args.speed_grade_report, args.speed_grade_eco_report, args.compact_report,
-             args.compact_eco_report)
+             args.compact_eco_report, args.sram32_report, args.sram32_eco_report)
     for (name, _), path in zip(LEVELS, paths):
         reports[name] = json.loads(path.read_text()) if path.exists() else {}
     failures = [name for name, status, _, _ in steps if status != 0]
@@ -155,11 +158,12 @@ def main():
     title = f"Release {args.release}"
     text = [f".. Written by tests/release_record.py from the logs of make release. Regenerate it; do not edit.", "",
             title, "=" * len(title), ""]
-    outcome = ("Every step ended with exit status 0, and all six sign-off runs ended SIGNOFF PASS with the release bars."
+    outcome = ("Every step ended with exit status 0, and all eight sign-off runs ended SIGNOFF PASS with the release bars."
                if not failures else f"Not released: {', '.join(failures)}.")
     side_by_side = ("the sign-off runs three at a time, the base revisions and then the ECO revisions"
                     if args.signoff_parallel == 3 else
-                    "the sign-off runs two at a time, the 850 MHz revisions, the 1 GHz ones and then the compact ones")
+                    "the sign-off runs two at a time, the 850 MHz revisions, the 1 GHz ones, the compact ones and "
+                    "then those with 32-bit counter memories")
     text += [f"Release {args.release} is commit ``{args.commit[:7]}`` ({args.commit}), built by ``make release`` "
              f"from a clean clone with an empty build folder, finished on {date:%Y-%m-%d} after {minutes:.0f} "
              f"minutes, {side_by_side}. {outcome}", ""]
@@ -171,7 +175,7 @@ def main():
     text += list_table(["Step", "Command", "Exit", "Time"], rows, [14, 60, 6, 8]) + [""]
 
     text += ["Figures", "-------", "",
-             "From the six sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named. "
+             "From the eight sign-off runs' reports (``report.json``). Setup is at SS and hold at FF unless named. "
              "Sign-off sees a spare that the speed grade's ECO only reconnects as an unchanged cell, so the spares "
              "taken up come from the spare-use check of ``make speed-grade-eco-own-checks``.", ""]
     rows = [[label] + [figure_text(reports[name], key, unit, scale) for name, _ in LEVELS]
@@ -189,7 +193,11 @@ def main():
                                 "Sign-off of the speed grade's ECO revision"),
                                ("compact-signoff", "compact-signoff.log", "Sign-off of the compact derivative"),
                                ("compact-eco-signoff", "compact-eco-signoff.log",
-                                "Sign-off of the compact derivative's ECO revision")):
+                                "Sign-off of the compact derivative's ECO revision"),
+                               ("sram32-signoff", "sram32-signoff.log",
+                                "Sign-off of the derivative with 32-bit counter memories"),
+                               ("sram32-eco-signoff", "sram32-eco-signoff.log",
+                                "Sign-off of the 32-bit memory derivative's ECO revision")):
         lines = log_lines(args.logs / log, re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s|^SIGNOFF |^figures: "))
         text += [heading, "-" * len(heading), ""] + code_block(lines)
 
@@ -198,8 +206,9 @@ def main():
              "Each own check also runs on a spoiled copy, and make fails unless that run fails. The lines of "
              "those runs are marked.", ""]
     for name in ("own-checks", "eco-own-checks", "speed-grade-own-checks", "speed-grade-eco-own-checks",
-                 "compact-own-checks", "compact-eco-own-checks", "handoff", "eco-handoff", "speed-grade-handoff",
-                 "speed-grade-eco-handoff", "compact-handoff", "compact-eco-handoff"):
+                 "compact-own-checks", "compact-eco-own-checks", "sram32-own-checks", "sram32-eco-own-checks",
+                 "handoff", "eco-handoff", "speed-grade-handoff", "speed-grade-eco-handoff", "compact-handoff",
+                 "compact-eco-handoff", "sram32-handoff", "sram32-eco-handoff"):
         lines = check_lines(args.logs / f"{name}.log")
         text += [f"``make {name}``:", ""] + code_block(lines or ["(no CHECK line)"])
     equal = {name: status for name, status, _, _ in steps}
@@ -209,13 +218,19 @@ def main():
              f"exit {equal.get('speed-grade-equivalence-routed', 'not run')}), ``make speed-grade-eco-equivalence`` "
              f"(the speed grade's ECO revision, exit {equal.get('speed-grade-eco-equivalence', 'not run')}), "
              f"``make compact-equivalence-routed`` (compact derivative, exit "
-             f"{equal.get('compact-equivalence-routed', 'not run')}) and ``make compact-eco-equivalence`` (the "
-             f"compact derivative's ECO revision, exit {equal.get('compact-eco-equivalence', 'not run')}), the base, "
-             "the speed grade and the compact derivative against ``rtl/`` and the ECO revisions against ``rtl/`` "
-             "with the patches of ``eco/``. Only exit status 0 counts as equal. Steps ``layouts-1.0`` and "
+             f"{equal.get('compact-equivalence-routed', 'not run')}), ``make compact-eco-equivalence`` (the "
+             f"compact derivative's ECO revision, exit {equal.get('compact-eco-equivalence', 'not run')}), "
+             f"``make sram32-equivalence-routed`` (derivative with 32-bit counter memories, exit "
+             f"{equal.get('sram32-equivalence-routed', 'not run')}) and ``make sram32-eco-equivalence`` (the "
+             f"32-bit memory derivative's ECO revision, exit {equal.get('sram32-eco-equivalence', 'not run')}). "
+             "The base, the speed grade and the compact derivative are compared against ``rtl/``, the derivative "
+             "with 32-bit counter memories against the files of ``sram32/design.json``, which take "
+             "``rtl/pmu_counter_ram_split.sv`` for the counter memory, and each ECO revision against its base's "
+             "sources with the patches of ``eco/``. Only exit status 0 counts as equal. Steps ``layouts-1.0`` and "
              "``layouts-1.2`` compare the 850 MHz DEF files with release 1.0's routed layouts and release 1.2's "
-             "repaired ones by their SHA-256 sums, and step ``layouts-1.4`` compares both speed grade revisions' "
-             "DEF files with release 1.4's.", ""]
+             "repaired ones by their SHA-256 sums, step ``layouts-1.4`` compares both speed grade revisions' "
+             "DEF files with release 1.4's, and step ``layouts-1.5`` compares both compact revisions' DEF files "
+             "with release 1.5's.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
