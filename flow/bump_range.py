@@ -64,6 +64,30 @@ def bare_sources(folder, net, text, scale):
             if not any(on == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3] for on, x, y in nodes)]
 
 
+def grid_nodes(folder, net, scale):
+    """Nodes of the solved grid by layer, in DEF units."""
+    nodes = set()
+    with open(folder / f"{net}.current.csv") as stream:
+        for row in csv.reader(stream):
+            for layer, x, y in (row[:3], row[3:6]):
+                try:
+                    nodes.add((layer, round(float(x) * scale), round(float(y) * scale)))
+                except ValueError:
+                    continue
+    return nodes
+
+
+def stretched(box, nodes, reach, layer):
+    """The source box grown along its strap to the nearest node within reach of its centre, or None."""
+    x0, y0, x1, y1 = box
+    centre = (y0 + y1) / 2
+    found = [y for on, x, y in nodes if on == layer and x0 <= x <= x1 and abs(y - centre) <= reach]
+    if not found:
+        return None
+    nearest = min(found, key=lambda y: abs(y - centre))
+    return [x0, min(y0, nearest), x1, max(y1, nearest)]
+
+
 def worst_drop(folder, net, text):
     """Worst drop of the net's loads as (volts, row of the voltage file), the way sign-off judges it."""
     volts = float(tcl_words(setting(text, "volts").group(1))[0])
@@ -120,8 +144,7 @@ def main():
         print("feed points of sign-off kept")
 
     # Solver runs, both nets side by side
-    runs = {}
-    for net in NETS:
+    def start(net):
         text = texts[net].replace(setting(texts[net], "here").group(0), f'set ::so::here "{work}"')
         (work / f"{net}.tcl").write_text(text)
         command = commands[net].replace(str(ir), str(work))
@@ -131,10 +154,11 @@ def main():
         for stale in ("voltage", "current"):
             (work / f"{net}.{stale}.csv").unlink(missing_ok=True)
         log = open(work / f"{net}.log", "w")
-        runs[net] = (subprocess.Popen(["bash", "-c", command], stdout=log, stderr=subprocess.STDOUT,
-                                         start_new_session=True), log)
-    faults = []
-    for net, (process, log) in runs.items():
+        return subprocess.Popen(["bash", "-c", command], stdout=log, stderr=subprocess.STDOUT,
+                                start_new_session=True), log
+
+    def finish(net, process, log):
+        """A fault, or None and the sources that cover no node of the grid."""
         try:
             status = process.wait(timeout=TIMEOUT)
         except subprocess.TimeoutExpired:
@@ -144,15 +168,45 @@ def main():
         log.close()
         text = (work / f"{net}.log").read_text()
         if status != 0 or "SCRIPT FINISHED" not in text:
-            faults.append(f"{net}: the solver ended with {status}; see {work / net}.log")
-        elif re.search(r"PSM-007[123]\]", text):
+            return f"{net}: the solver ended with {status}; see {work / net}.log", []
+        if re.search(r"PSM-007[123]\]", text):
             # The solver makes up its own sources where none covers a node of the grid.
-            faults.append(f"{net}: the solver found no node under the sources; see {work / net}.log")
-        elif not (work / f"{net}.current.csv").is_file():
-            faults.append(f"{net}: the solver left no {net}.current.csv")
-        elif bare := bare_sources(work, net, texts[net], scale):
-            # Sign-off stretches such a source along its strap and solves again; we stop instead.
-            faults.append(f"{net}: {len(bare)} sources cover no node of the grid, such as {bare[0]}")
+            return f"{net}: the solver found no node under the sources; see {work / net}.log", []
+        if not (work / f"{net}.current.csv").is_file():
+            return f"{net}: the solver left no {net}.current.csv", []
+        return None, bare_sources(work, net, texts[net], scale)
+
+    runs = {net: start(net) for net in NETS}
+    faults = []
+    stretch = {}
+    for net, (process, log) in runs.items():
+        fault, bare = finish(net, process, log)
+        if fault:
+            faults.append(fault)
+        elif bare:
+            # As sign-off does, a source that covers no node is stretched along its strap, here to
+            # the nearest node within the third of its pad that the point stands for, and the net
+            # is solved again.
+            flow_settings = power_sources.read_settings(args.settings)
+            pad = float(flow_settings["BUMP_PAD"]) * scale
+            nodes = grid_nodes(work, net, scale)
+            line = setting(texts[net], "sources").group(0)
+            for box in bare:
+                grown = stretched(box, nodes, pad / 6, flow_settings["BUMP_LAYER"])
+                if grown is None:
+                    faults.append(f"{net}: the source {box} reaches no node of the grid within a third of its pad")
+                    continue
+                old = " ".join(f'"{value}"' for value in box)
+                line = line.replace(old, " ".join(f'"{value}"' for value in grown), 1)
+            texts[net] = texts[net].replace(setting(texts[net], "sources").group(0), line)
+            stretch[net] = len(bare)
+    for net, count in stretch.items():
+        if faults:
+            break
+        print(f"{net}: {count} sources stretched along their straps to a node of the grid, solved again")
+        fault, bare = finish(net, *start(net))
+        if fault or bare:
+            faults.append(fault or f"{net}: {len(bare)} sources still cover no node of the grid, such as {bare[0]}")
     if faults:
         raise SystemExit("\n".join(faults))
 

@@ -61,8 +61,8 @@ SRAM32_DRC_DRAW = signoff run signoff/$(DESIGN)_$(1).toml --only drc --seed $(2)
     --out $(BUILD_DIR)/signoff/drc_$(1)_seed$(2) > /dev/null
 
 sram32-drc-draws:
-	status=0; $(foreach seed,$(SRAM32_DRC_SEEDS),$(call SRAM32_DRC_DRAW,compact,$(seed)) || status=1;) \
-	    $(foreach seed,$(SRAM32_DRC_SEEDS),$(call SRAM32_DRC_DRAW,compact_eco,$(seed)) || status=1;) exit $$status
+	status=0; $(foreach seed,$(SRAM32_DRC_SEEDS),$(call SRAM32_DRC_DRAW,sram32,$(seed)) || status=1;) \
+	    $(foreach seed,$(SRAM32_DRC_SEEDS),$(call SRAM32_DRC_DRAW,sram32_eco,$(seed)) || status=1;) exit $$status
 
 sram32-drc-windows:
 	python3 flow/drc_windows.py --runs default=$(SRAM32_BUILD)/signoff/$(DESIGN)_sram32 \
