@@ -56,7 +56,8 @@ own-check-release-pins: | $(CHECKS_DIR)
 
 # Clocks of the two halves of each bank
 # A level whose counter memory is two SRAMs clocks both halves from one leaf buffer. The spoiled
-# copy has bank 0's high half moved to bank 1's clock net.
+# copy has bank 0's high half moved to the leaf that clocks ev_valid, on another branch of the
+# tree. Bank 1's SRAM buffer would not do, because it hangs on the same net as bank 0's.
 ifneq ($(SRAM_CLOCK_BY_WRAPPER),)
 own-checks: own-check-bank-clocks
 endif
@@ -65,7 +66,7 @@ endif
 own-check-bank-clocks: | $(CHECKS_DIR)
 	python3 tests/checks/bank_clocks.py $(CHECK_NETLIST)
 	netlist=$(CHECK_NETLIST); \
-	    other=$$(sed -n '/g_bank\[1\]\.u_bank\.u_ram\.u_ram_low /,/;/s/.*\.clk(\([^)]*\)).*/\1/p' $$netlist); \
+	    other=$$(sed -n '/u_event_queue\.ev_valid\$$_DFFE_PP_ /,/;/s/.*\.CLK(\([^)]*\)).*/\1/p' $$netlist | head -1); \
 	    sed '/g_bank\[0\]\.u_bank\.u_ram\.u_ram_high /,/;/s/\.clk([^)]*)/.clk('"$$other"')/' $$netlist \
 	        > $(CHECKS_DIR)/bank_half_moved.v
 	! python3 tests/checks/bank_clocks.py $(CHECKS_DIR)/bank_half_moved.v
