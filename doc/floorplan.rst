@@ -456,6 +456,75 @@ to its own targets (die cap, aspect within 6% of 2.5:1, the plan's columns and
 orientations, pins, keep-outs, chains and layers) and reports the utilization,
 and the released levels to theirs.
 
+Derivative with 32-bit counter memories
+=======================================
+
+The derivative with 32-bit counter memories (levels ``frangipani_pmu_sram32``
+and ``frangipani_pmu_sram32_eco``) keeps the released part's outline, pins,
+bump landing, constraints, scan and clocks, and builds each bank's counter
+memory from two ``fakeram7_256x32`` (bits 31:0 in the low half, 63:32 in the
+high half). ``flow/sram32_floorplan.py`` places the 36 macros by name.
+
+Two narrow macros are exactly as wide as one wide macro, but a narrow macro has
+its 75 signal pins on one long edge, so of two halves side by side only one can
+face a channel. We put the two halves of a bank on both sides of a channel of
+their own instead, pins facing it: channel k holds the engines of banks k
+(lower tier) and k + 8 (upper tier), the low halves to the west (``MY``) and
+the high halves to the east (``R0``). No wire then has to cross a macro to
+reach a pin, and the read-modify-write loop and the loop from one half into the
+other stay inside the channel. The histogram columns stand at both ends with
+their pins toward the die's edges, in pin channels of at least 4.32 um that
+hold the hold buffers of their inputs, as on the compact derivative. Every
+other column then stands back to back with a neighbour, in nine groups of two,
+and eight bank channels of about 19.4 um share the width. The other
+arrangement we laid out, each high half behind its low half with its pins
+toward the low half's back across a 2.16 um pin gap, keeps the released four
+channels of about 35 um and carries the high half's wires over the low half on
+M6. It routed to the same slack and is recorded in the run record *Derivative
+with 32-bit counter memories*.
+
+A narrow macro has room for only one M9 strap of each net wholly over its
+supply pins, and at some bump offsets no pad covers it. At most 16 narrow
+columns would fit on this die with every macro fed directly, against 18. The
+grid therefore joins the two macros of each back-to-back group with M8 straps
+of 0.24 um across the whole group, above every second M4 supply pin of their
+net (``flow/tier_straps.tcl``, at the floorplan stage). Each strap takes in the
+M8 pads of the via stacks that pdngen puts into the macros under their own M9
+straps, and gets a cut to every M9 strap of its net that crosses the group, so
+a macro draws its current through M8 from any fed strap over its group. A group
+is about 17 um wide, and the generator puts each group at the site nearest an
+even split at which each net has a fed strap over the group at every bump
+offset from 10.368 to 19.818 um, with the group moved up to 0.27 um either way.
+The floorplan stage then counts the feed points on the straps that reach each
+macro directly or through the M8 over its group (``flow/power_sources.py
+--range --through-m8``) and stops on a gap. ``make sram32-check-feed-points``
+runs the check again and on a copy without the M8 over the tiers, which must
+fail.
+
+Both halves of a bank take their clock from one buffer placed between their
+clock pins (``SRAM_CLOCK_BY_WRAPPER`` in ``flow/cts.tcl``), so the loop between
+the halves starts and ends on one leaf net, and ``own-check-bank-clocks``
+checks it on the final netlist.
+
+The ECO revision adds its cells beside the event arbiter, so the floorplan keeps
+a room across the middle bank channel at the middle of the lower tier, next to
+the event queue's output registers. The event queue's FIFOs spread over several
+narrow channels, so the FIFO state that the critical test reads is gathered
+near the arbiter after global placement (``flow/cone_gather.tcl``), and the
+patch's end registers get 150 ps of extra setup margin in the flow's
+constraints only, as on the speed grade.
+
+.. include:: sram32_floorplan_table.rst
+
+``flow/check_floorplan.py`` holds the derivative to the plan's place and
+orientation of every macro, the halves of each bank facing each other across a
+channel of at least 16 um, the tiers against the north edge, the end columns
+with their pins outward, and to the pin order and sides, keep-outs, chains and
+layers. ``own-check-utilization`` holds it to 45 to 60% at placement (52.5%),
+and ``own-check-release-pins`` to release 1.0's pin places.
+
+.. image:: layout_sram32_placed.png
+
 Layout picture
 ==============
 

@@ -327,7 +327,7 @@ def main():
         rows.append(("Rows in a bank channel", f"{min(channels[:-2]) - 2 * halo_x:.2f} um",
                      f"the channel less the keep-out of {halo_x} um each side"))
         rows.append(("Histogram pin channels", f"{channels[-2]:.2f} um west, {channels[-1]:.2f} um east",
-                     f"at least {edge_least} um, widened in whole sites until the end groups are fed"))
+                     f"at least {edge_least} um; the east one takes what the groups' places leave"))
         rows.append(("Feed margin", f"{moved[0]:.3f} um west, {moved[1]:.3f} um east",
                      "the whole row of columns moved until a group loses its last fed strap of a net"))
         rows.append(("ECO room", f"{room[2] - room[0]:.2f} x {room[3] - room[1]:.2f} um at ({room[0]}, {room[1]})",
