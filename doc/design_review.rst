@@ -469,3 +469,66 @@ answers each. The runs named are in the run record *Compact derivative at 850 MH
        global route.
      - the loops of ``cpb-c3`` (port head to port pop +122.2 ps and bank ready to port pop
        +135.5 ps at global route) and of ``cpb-1`` after sign-off
+
+Review of the 32-bit memory derivative plan
+===========================================
+
+Five findings on the plan's section on the derivative with 32-bit counter memories, worked from
+the RTL, the kit's views, the loop, the grid, the feed window, the CI time and pin access, with
+the fix and the run or test that answers each. The runs named are in the run record
+*Derivative with 32-bit counter memories*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Answered by
+   * - MD-1
+     - The stall half's carry decides the write enable of both halves and the arm bit written
+       into the high half, so the read-modify-write loop now runs between two SRAM clock pins.
+       On leaf nets that split near the root it would pay up to 58 ps of skew and derate
+       against its +58.4 ps.
+     - high
+     - Both halves of a bank hang on one clock buffer placed between their clock pins, the
+       flow checks it, and the paths from one half into the other are a loop group of their
+       own.
+     - ``own-check-bank-clocks`` on ``s32b-1`` (16 of 16 banks), failing on a copy with bank
+       0's high half on the leaf of ``ev_valid``; the group at global route (+97.9 ps) and
+       with sign-off's parasitics (+135.0 ps)
+   * - MD-2
+     - A check that only asks for a via stack into each supply net passes a layout known to
+       fail the drop, as compact candidate ``cpb-c3`` did.
+     - medium
+     - The floorplan stage counts, at every origin step of the range, the feed points on the
+       M9 straps that reach each macro directly or through continuous M8 over its group, and
+       stops on a gap.
+     - ``make sram32-check-feed-points`` (176 offsets pass; the copy without the M8 over the
+       tiers has 5,042 gaps), and the drop at the five offsets on ``s32b-1`` (2.23% worst)
+   * - MD-3
+     - The feed window was worked for one net; for both it is about 5.3 um, so at most 16
+       narrow columns fit with direct feeds, against 18.
+     - low
+     - No macro relies on a direct feed: each back-to-back pair shares M8 straps over its
+       supply pins, and the generator places each pair where a strap of each net over it is
+       fed at every offset with 0.27 um to spare.
+     - the generator's table in Floorplan, *Derivative with 32-bit counter memories*, and the
+       feed check as in MD-2
+   * - MD-4
+     - Two more levels push CI further over its 20 minutes.
+     - medium
+     - CI runs in four lanes side by side, by build folder, with the derivative's two early
+       checks in a lane of their own and early checks of all eight levels.
+     - ``.ci/run`` on a clean clone with an empty HOME (run ``ci-1.6`` in the run table)
+   * - MD-5
+     - Only M6 can carry a far half's wires over the near half, and the grid's stacks put pads
+       on M6 at the supply pins' rows.
+     - low
+     - The chosen floorplan puts the halves on both sides of their channel, so no pin wire
+       crosses a macro. The arrangement with the far half behind was laid out too, and its M6
+       use over the tiers counted at global route.
+     - M6 over the SRAMs at global route: 46.6% (``s32-c1``), 47.1% (``s32-c2``), 44.6%
+       (``s32b-1``), against 36.0% in the released base

@@ -434,6 +434,54 @@ estimate.
      - no new route
      - 0 beyond stock rules in each draw; 163 and 164 of 360 windows drawn, the 3 over the ECO's cells among them
      - 
+   * - verify-1.6
+     - The six released levels rebuilt at ``b86971c`` in a worktree with an empty build folder (``make gds eco-gds``, ``speed-grade-gds speed-grade-eco-gds``, ``compact-gds compact-eco-gds``, 4 threads)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - DEF sums of releases 1.0, 1.2, 1.4 and 1.5 and all six synthesized netlists equal to release 1.5's build
+   * - s32-c1, s32-c2
+     - sram32 candidates at ``3befd90``: halves across their channel, and high halves behind the low ones; both routed (``sram32.rst``)
+     - +27.5 and +39.6 ps (global route), +43.25 ps both routed (flow)
+     - 0
+     - +16.2 and +14.3 ps (flow)
+     - router's total congestion 1,824 and 1,675, none over the real capacity
+     - 0 (router)
+     - 59,042 and 59,634 cells
+   * - s32-cs1
+     - s32-c1 with a full sign-off; ``SIGNOFF FAIL`` on ``sdc`` only (the SRAM derate named a macro the memory set lacks); its ECO missed by 165 ps in the flow
+     - +49.2 ps (sign-off, SS)
+     - 0
+     - +16.4 ps (sign-off, FF)
+     - 
+     - 0 beyond stock rules in the default draw; drop 2.26% worst of four offsets
+     - 
+   * - s32-r1, s32-r2, s32-r3
+     - sram32 base and ECO in ``build/sram32_room`` with the ECO room and the arbiter's cone as overlays: room in the strip; with the FIFO state gathered and 135 ps on the patch's end registers; room in channel 4 at the lower tier's middle with 185 ps
+     - ECO -165.7, -65 and +33.7 ps (flow, with the SDC's 35 ps)
+     - 
+     - 
+     - 
+     - 0 (router)
+     - s32-r3 equal to s32b-1 by DEF sum
+   * - s32b-1
+     - sram32 base, the layout of ``b86971c``; ``make sram32-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``, own checks and equivalence passed
+     - +61.3 ps (sign-off, SS)
+     - 0
+     - +17.6 ps (sign-off, FF)
+     - 1,359 entries of the router's congestion report, 1,536 tracks over the adjusted capacity, none over the real one
+     - 0 (router), 0 beyond stock rules in the default draw; drop 2.23% worst over five offsets
+     - 59,638 cells, 53.9% routed
+   * - s32e-1
+     - sram32 ECO revision on s32b-1; ``make sram32-eco-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS``; equivalence and own checks passed
+     - +47.8 ps (sign-off, SS)
+     - 0
+     - +17.6 ps (sign-off, FF)
+     - 
+     - 0 (router), 0 beyond stock rules in the default draw
+     - 190 cells added (182 gates, 4 inverters, 4 flops), none moved
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
@@ -551,3 +599,7 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``compact_drc_windows.txt``: the DRC draws of both compact levels and the windows they covered.
 - ``compact_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs cpb-1 and cpe-1.
 - ``release-1.5.rst``: the record of release 1.5, all six levels.
+- ``sram32.rst``: the derivative with 32-bit counter memories, its floorplan candidates, base and ECO revision against the released base.
+- ``sram32_paths.txt``, ``sram32_eco_paths.txt``: its two levels' worst paths of each group (``make sram32-paths``, ``make sram32-eco-paths``).
+- ``sram32_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs s32b-1 and s32e-1.
+- ``sram32_drc_windows.txt``: the DRC draws of both sram32 levels and the windows they covered.

@@ -101,3 +101,37 @@ frangipani_pmu_eco,setup_slack_ns,0.058414
 frangipani_pmu_eco,synth_cells,48904
 frangipani_pmu_eco,timed_endpoints,50971
 frangipani_pmu_eco,wire_length_um,572781
+frangipani_pmu_sram32,bench_dump_dropped_records,80
+frangipani_pmu_sram32,bench_event_latency_cycles,9
+frangipani_pmu_sram32,bench_records_per_kcycle,8000
+frangipani_pmu_sram32,cell_area_um2,8987.02
+frangipani_pmu_sram32,core_area_um2,40519.8
+frangipani_pmu_sram32,die_area_um2,42462.6
+frangipani_pmu_sram32,excepted_endpoints,26154
+frangipani_pmu_sram32,exceptions,10
+frangipani_pmu_sram32,hold_slack_ns,0.017607
+frangipani_pmu_sram32,max_delays_ns,11.176
+frangipani_pmu_sram32,period_ns,1.176
+frangipani_pmu_sram32,power_mw,176.129
+frangipani_pmu_sram32,setup_slack_ns,0.061345
+frangipani_pmu_sram32,synth_cells,48453
+frangipani_pmu_sram32,timed_endpoints,51259
+frangipani_pmu_sram32,wire_length_um,673572
+frangipani_pmu_sram32_eco,bench_dump_dropped_records,80
+frangipani_pmu_sram32_eco,bench_event_latency_cycles,9
+frangipani_pmu_sram32_eco,bench_records_per_kcycle,8000
+frangipani_pmu_sram32_eco,cell_area_um2,9005.69
+frangipani_pmu_sram32_eco,core_area_um2,40519.8
+frangipani_pmu_sram32_eco,die_area_um2,42462.6
+frangipani_pmu_sram32_eco,eco_cells_changed,190
+frangipani_pmu_sram32_eco,eco_registers_added,4
+frangipani_pmu_sram32_eco,excepted_endpoints,26162
+frangipani_pmu_sram32_eco,exceptions,10
+frangipani_pmu_sram32_eco,hold_slack_ns,0.017607
+frangipani_pmu_sram32_eco,max_delays_ns,11.176
+frangipani_pmu_sram32_eco,period_ns,1.176
+frangipani_pmu_sram32_eco,power_mw,176.142
+frangipani_pmu_sram32_eco,setup_slack_ns,0.047846
+frangipani_pmu_sram32_eco,synth_cells,48888
+frangipani_pmu_sram32_eco,timed_endpoints,51275
+frangipani_pmu_sram32_eco,wire_length_um,679086
