@@ -575,6 +575,12 @@ LOOPS_STAGE=$(1) TIMING_LAYOUT=$(2) TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMI
     || { grep Error $(6)/loop_paths_$(1).log; false; }
 endef
 
+# Use of the routing layers over the SRAMs, from the global route's guides
+.PHONY: tier-layers
+tier-layers:
+	$(call run_layout,flow/tier_layer_use.tcl,tier_layer_use)
+	cat $(REPORTS_DIR)/5_1_tier_layers.txt
+
 # The global route stage exists only as the router's database, so the router times it.
 loops:
 	mkdir -p $(PATHS_DIR)
@@ -624,8 +630,8 @@ drc-windows:
 	    $(foreach seed,$(DRC_ECO_SEEDS),seed$(seed)=$(BUILD_DIR)/signoff/drc_eco_seed$(seed))
 
 # Release
-# From a clean clone with an empty build folder: both layouts, both sign-off runs with the
-# release bars, the own checks, both equivalence checks, the hand-off views and the path
+# From a clean clone with an empty build folder: every level's layout and sign-off run with the
+# release bars, the own checks, the equivalence checks, the hand-off views and the path
 # excerpts. tests/release.sh writes the record runs/release-$(RELEASE).rst.
 RELEASE ?= 1.6
 

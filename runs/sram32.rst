@@ -21,7 +21,7 @@ Candidates
 ==========
 
 Each candidate was judged at placement and global route by its slack, the router's overflow,
-the use of M6 over the SRAM tiers (``flow/tier_layer_use.tcl``, the global route's guides
+the use of M6 over the SRAM tiers (``make sram32-tier-layers``, the global route's guides
 clipped to the macros), the picture and the worst path of each loop (``make
 sram32-candidate-loops``), and then routed. Slacks are the flow's own at SS, with ideal clocks
 at placement.
@@ -280,4 +280,7 @@ the default draw of each full sign-off, three further draws of each level (seeds
 ``make sram32-drc-draws``) are listed with the windows they covered in
 ``sram32_drc_windows.txt``. The drop of the ECO revision was solved at all five offsets too, as
 the base's. ``s32-c2`` was not signed off, and ``s32-cs1``'s ECO revision and the room runs were
-not signed off and are not kept.
+not signed off and are not kept. ``s32-r1`` and ``s32-r2`` ran from settings given as an
+uncommitted overlay of ``flow/sram32.mk``; the generator reads the room's place from the
+settings files, so they can't be rebuilt from the committed files, and only their figures above
+remain. ``s32-c1`` and ``s32-c2`` rebuild at ``3befd90``, ``s32-r3`` is ``s32b-1``.
