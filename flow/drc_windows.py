@@ -14,9 +14,9 @@ import sys
 
 import klayout.db as db
 
-def window_cell(path, width, height):
-    """The grid cell that holds most of the window's shapes. Shapes that only touch the window
-    are kept whole, so a box around all of them would reach far past it."""
+def window_counts(path, width, height):
+    """Shapes of the window by the grid cell that holds their middle. Shapes that only touch the
+    window are kept whole, so a box around all of them would reach far past it."""
     layout = layout_of(path)
     top = layout.top_cells()[0]
     counts = collections.Counter()
@@ -28,7 +28,23 @@ def window_cell(path, width, height):
             counts[(int(box.center().x // width), int(box.center().y // height))] += 1
     if not counts:
         raise ValueError(f"{path}: no shapes")
-    return counts.most_common(1)[0][0]
+    return counts
+
+
+def window_cells(counts):
+    """Each window's grid cell: the one that holds most of its shapes, taken by the surest
+    window first. A window over SRAMs, which have no shapes of their own, can hold more of a
+    neighbour's edge cells than of its own, so it takes its next cell when a window that holds
+    far more of that neighbour has taken it; a run never draws one window twice."""
+    taken = set()
+    cells = {}
+    for name in sorted(counts, key=lambda name: -counts[name].most_common(1)[0][1]):
+        for cell, _ in counts[name].most_common():
+            if cell not in taken:
+                cells[name] = cell
+                taken.add(cell)
+                break
+    return cells
 
 
 def layout_of(path):
@@ -50,9 +66,8 @@ def read_run(folder, columns, rows, die):
     if total != columns * rows:
         raise ValueError(f"{folder}: {total} windows, the grid gives {columns * rows}")
     width, height = die[0] / columns, die[1] / rows
-    windows = set()
-    for path in sorted((folder / "drc").glob("window*.gds")):
-        windows.add(window_cell(path, width, height))
+    counts = {path.name: window_counts(path, width, height) for path in sorted((folder / "drc").glob("window*.gds"))}
+    windows = set(window_cells(counts).values())
     if len(windows) != drawn:
         raise ValueError(f"{folder}: {len(windows)} distinct windows found, the report says {drawn}")
     markers = collections.Counter(line.split()[0] for line in (folder / "drc" / "violations.txt").read_text().splitlines()

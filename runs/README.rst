@@ -482,6 +482,14 @@ estimate.
      - 
      - 0 (router), 0 beyond stock rules in the default draw
      - 190 cells added (182 gates, 4 inverters, 4 flops), none moved
+   * - s32b-1-drc, s32e-1-drc
+     - ``make sram32-drc-draws`` (seeds 13, 17 and 19) on s32b-1's and s32e-1's GDS, with the windows (``sram32_drc_windows.txt``)
+     - not timed
+     - not timed
+     - not timed
+     - no new route
+     - 0 beyond stock rules in each draw; 211 and 212 of 462 windows drawn, 4 of the 5 over the ECO's cells among them
+     - 
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)

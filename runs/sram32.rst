@@ -278,7 +278,12 @@ Not run or not drawn
 DRC is sampled: each sign-off run and each further draw checks a random set of windows. Beside
 the default draw of each full sign-off, three further draws of each level (seeds 13, 17 and 19,
 ``make sram32-drc-draws``) are listed with the windows they covered in
-``sram32_drc_windows.txt``. The drop of the ECO revision was solved at all five offsets too, as
+``sram32_drc_windows.txt``. Every draw found no marker beyond the rules that stock blocks break.
+Together they drew 211 of the base's 462 windows and 212 of the ECO revision's, so 251 and 250
+were never drawn, and 4 of the 5 windows that hold the ECO's cells. ``flow/drc_windows.py``
+first put two windows of one draw in the same cell here: a window over the SRAMs, which have no
+shapes of their own, can hold more of a neighbour's edge cells than of its own. It now lets the
+surest window take its cell first, and gives the compact levels' record unchanged. The drop of the ECO revision was solved at all five offsets too, as
 the base's. ``s32-c2`` was not signed off, and ``s32-cs1``'s ECO revision and the room runs were
 not signed off and are not kept. ``s32-r1`` and ``s32-r2`` ran from settings given as an
 uncommitted overlay of ``flow/sram32.mk``; the generator reads the room's place from the

@@ -72,8 +72,8 @@ Open:
   and 1,359 gcell edges, none beyond the real capacity.
 - Two of 30 mutants survive on each level, and a third (21, an entry write address in bank 15)
   on sram32; the testbench is locked, so no test was added.
-- DRC is sampled: about 265 of the 462 windows of each released level and 196 of the
-  compact levels' 360 were never drawn (sram32: `sram32_drc_windows.txt`).
+- DRC is sampled: about 265 of the 462 windows of each released level, 196 of the
+  compact levels' 360 and about 250 of sram32's 462 were never drawn.
 - sram32's leakage is 80% and its power 29% above the base's, most of it the 16 more macros.
 - The speed grade's leakage is 2.7% above release 1.3's. Its placed-copy spare trial read 58 ps
   short where the routed base closed, and sign-off cannot count spares taken up, so the own
