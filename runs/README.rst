@@ -490,6 +490,14 @@ estimate.
      - no new route
      - 0 beyond stock rules in each draw; 211 and 212 of 462 windows drawn, 4 of the 5 over the ECO's cells among them
      - 
+   * - ci-1.6
+     - ``.ci/run`` on a clean clone of ``3fe56cc`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, early sign-off of all eight levels among them
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 707 s in all (lanes 703, 685, 658 and 404 s)
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
