@@ -22,19 +22,33 @@ sram32-picture:
 	cat $(SRAM32_BUILD)/layout/unit_picture.log
 	test -s doc/layout_sram32.png
 
+# The cells that the ECO added: the ECO revision's components that the routed base lacks
+define sram32_cells_added
+sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(SRAM32_ECO_LAYOUT)/$(FINAL_STAGE).def | sort \
+    > $(SRAM32_ECO_LAYOUT)/cells.txt
+sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(SRAM32_BUILD)/layout/6_final.def | sort \
+    > $(SRAM32_BUILD)/layout/cells.txt
+comm -23 $(SRAM32_ECO_LAYOUT)/cells.txt $(SRAM32_BUILD)/layout/cells.txt | grep -v '^FILLER\|^DECAP' | sed 's/\\//g' \
+    > $(SRAM32_ECO_LAYOUT)/cells_added.txt
+endef
+
 sram32-eco-picture:
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(SRAM32_ECO_LAYOUT)/$(FINAL_STAGE).def | sort \
-	    > $(SRAM32_ECO_LAYOUT)/cells.txt
-	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(SRAM32_BUILD)/layout/6_final.def | sort \
-	    > $(SRAM32_BUILD)/layout/cells.txt
-	comm -23 $(SRAM32_ECO_LAYOUT)/cells.txt $(SRAM32_BUILD)/layout/cells.txt | grep -v '^FILLER\|^DECAP' | sed 's/\\//g' \
-	    > $(SRAM32_ECO_LAYOUT)/cells_added.txt
+	$(sram32_cells_added)
 	python3 flow/unit_picture.py --def $(SRAM32_ECO_LAYOUT)/$(FINAL_STAGE).def --lef $(PLATFORM_LEFS) --follow-nets \
 	    --mark-names $(SRAM32_ECO_LAYOUT)/cells_added.txt --mark-label "cells added by the ECO" \
 	    --title "frangipani_pmu with 32-bit counter memories, ECO revision, placed cells by unit" \
 	    --output doc/layout_sram32_eco.png > $(SRAM32_ECO_LAYOUT)/unit_picture.log
 	cat $(SRAM32_ECO_LAYOUT)/unit_picture.log
 	test -s doc/layout_sram32_eco.png
+
+# Worst paths of the ECO revision with its sign-off's parasitics, with a group through the
+# patch's own gates (the added cells but its flops, whose names the timer would read as patterns)
+.PHONY: sram32-eco-paths
+sram32-eco-paths:
+	$(sram32_cells_added)
+	grep '^eco__' $(SRAM32_ECO_LAYOUT)/cells_added.txt > $(SRAM32_ECO_LAYOUT)/patch_gates.txt
+	PATHS_PATCH_CELLS=$(abspath $(SRAM32_ECO_LAYOUT)/patch_gates.txt) $(MAKE) --no-print-directory LEVEL=sram32 \
+	    BUILD_DIR=$(SRAM32_BUILD) eco-paths
 
 # Interface timing in the integration notes, from both revisions' hand-off views
 sram32-interface-timing:

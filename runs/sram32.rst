@@ -261,7 +261,8 @@ stayed there. 94 fill cells gave way, and 535 nets were routed again.
 The ECO revision's worst setup path is the patch's, from ``ev_ready`` into ``pointer[2]`` at
 +47.8 ps, and from the FIFO state into ``ev_data[8]`` at +56.2 ps (``runs/sram32_eco_paths.txt``).
 By group at SS: register to register +56.2, input to register +47.8, register to output +202.2,
-into and out of the SRAMs +61.3 ps; at FF: +17.6, +21.3, +63.3, +23.4 and +161.3 ps.
+into and out of the SRAMs +61.3 ps, and through the patch's 182 gates +47.8 ps; at FF: +17.6,
++21.3, +63.3, +23.4, +161.3 and +52.1 ps (``make sram32-eco-paths``).
 
 Mutants
 =======
