@@ -490,6 +490,14 @@ estimate.
      - no new route
      - 0 beyond stock rules in each draw; 211 and 212 of 462 windows drawn, 4 of the 5 over the ECO's cells among them
      - 
+   * - sums-s32
+     - Both sram32 levels rebuilt in the clean clone of ci-1.6, pulled to ``b53577d`` (``make sram32-gds sram32-eco-gds``, 4 threads)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - routed DEF files equal s32b-1's and s32e-1's by SHA-256 sum (``49cd3e2b...`` and ``202ee858...``)
    * - ci-1.6
      - ``.ci/run`` on a clean clone of ``3fe56cc`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, early sign-off of all eight levels among them
      - not timed

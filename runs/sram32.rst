@@ -96,7 +96,8 @@ overlay (``build/sram32_room``), to see where the arbiter and the FIFO state lan
      - +33.7 ps with the SDC's 35 ps (-116.3 ps against 185 ps)
 
 ``s32-r3``'s settings went into ``flow/sram32.mk``, and the build in ``build/sram32`` came out
-as ``s32-r3`` to the byte (the same DEF sum).
+as ``s32-r3`` to the byte (the same DEF sum). A clean clone at ``b53577d`` builds both levels to
+the same DEF sums again (run ``sums-s32``).
 
 Base revision
 =============
