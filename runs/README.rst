@@ -506,6 +506,14 @@ estimate.
      - 
      - 
      - 707 s in all (lanes 703, 685, 658 and 404 s)
+   * - release-1.6
+     - ``make release`` from a clean clone at ``b89b435`` with an empty build folder, 256 minutes, the sign-off runs two at a time: all eight levels ``SIGNOFF PASS`` with ``--release``, every other step exit 0 (``release-1.6.rst``)
+     - +58.4, +58.4, +44.5, +44.5, +83.5, +30.8, +61.3, +47.8 ps
+     - 0
+     - +15.5, +15.5, +2.9, +2.8, +10.0, +10.0, +17.6, +17.6 ps
+     - 
+     - 0 beyond stock rules in each default draw
+     - layouts equal releases 1.0, 1.2, 1.4 and 1.5 and runs s32b-1 and s32e-1 (``release-1.6_layouts.sha256`` holds the sram32 sums)
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
@@ -627,3 +635,5 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``sram32_paths.txt``, ``sram32_eco_paths.txt``: its two levels' worst paths of each group (``make sram32-paths``, ``make sram32-eco-paths``).
 - ``sram32_signoff.txt``: the verdict lines, own checks and equivalence verdicts of runs s32b-1 and s32e-1.
 - ``sram32_drc_windows.txt``: the DRC draws of both sram32 levels and the windows they covered.
+- ``release-1.6.rst``: the record of release 1.6, all eight levels.
+- ``release-1.6_layouts.sha256``: SHA-256 sums of release 1.6's routed DEF files of both sram32 levels, taken from the build folder of the ``make release`` run at ``b89b435`` (clean clone, empty build folder); the next release checks them in step ``layouts-1.6``.

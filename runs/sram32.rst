@@ -291,3 +291,12 @@ not signed off and are not kept. ``s32-r1`` and ``s32-r2`` ran from settings giv
 uncommitted overlay of ``flow/sram32.mk``; the generator reads the room's place from the
 settings files, so they can't be rebuilt from the committed files, and only their figures above
 remain. ``s32-c1`` and ``s32-c2`` rebuild at ``3befd90``, ``s32-r3`` is ``s32b-1``.
+
+Release
+=======
+
+Release 1.6 (``make release`` from a clean clone of ``b89b435`` with an empty build folder, run
+``release-1.6``) rebuilt both levels to s32b-1's and s32e-1's DEF sums, and both ended
+``SIGNOFF PASS`` with ``--release`` at the figures above; their own checks, routed equivalence,
+hand-off views, path excerpts, pictures, floorplan table and interface tables passed or came out
+equal to the committed ones (*Release 1.6*).

@@ -43,7 +43,7 @@ commit in its last row.
 | ECO flops added | at most 6 | – | 4 | – | 4 | – | 4 | – | 4 |
 | Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 |
 | Record to event latency | at most 10 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
-| Run, commit | | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `release-1.5`, `c290467` | `s32b-1`, `b86971c` | `s32e-1`, `b86971c` |
+| Run, commit | | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` |
 
 Drop and power rest on the SRAMs' Liberty power and the locked macro power, so they are
 estimates; *Integration notes*, section "Placement and supply", gives the bumps assumed.
@@ -52,17 +52,17 @@ estimates; *Integration notes*, section "Placement and supply", gives the bumps 
 
 Closed:
 
-- All six levels of release 1.5 (`c290467`) ended `SIGNOFF PASS` with `--release`, and every
-  other release step passed. At the head they still build to their DEF sums and synthesized
-  netlists (run `verify-1.6`).
-- The sram32 derivative's base and ECO revision (runs `s32b-1` and `s32e-1`) closed at their
-  targets with full sign-off, own checks and routed equivalence to their RTL, with every SRAM
-  fed at every bump offset from 10.368 to 19.818 um and at most 2.23% drop there
-  (*Derivative with 32-bit counter memories*).
+- All eight levels of release 1.6 (`b89b435`, run `release-1.6`, 256 minutes from a clean
+  clone with an empty build folder) ended `SIGNOFF PASS` with `--release`, and every other
+  release step passed: own checks, routed equivalence, hand-off views, path excerpts, pictures
+  and tables. The six earlier levels came out with the DEF sums of releases 1.0 to 1.5, and the
+  sram32 levels with those of runs `s32b-1` and `s32e-1`.
+- The sram32 derivative's base and ECO revision closed at their targets with every SRAM fed at
+  every bump offset from 10.368 to 19.818 um and at most 2.23% drop there (runs `s32b-1` and
+  `s32e-1`, *Derivative with 32-bit counter memories*).
 
 Open:
 
-- Release 1.6 has not been run, so the sram32 levels are signed off without `--release`.
 - Hold is +2.9 ps on the speed grade and +2.8 ps on its ECO revision (scan inputs to SI), and
   +10.0 ps on both compact levels (a record input).
 - The ECO patches are 182 gates at 850 MHz and on sram32, 185 on the compact derivative and
