@@ -633,7 +633,7 @@ drc-windows:
 # From a clean clone with an empty build folder: every level's layout and sign-off run with the
 # release bars, the own checks, the equivalence checks, the hand-off views and the path
 # excerpts. tests/release.sh writes the record runs/release-$(RELEASE).rst.
-RELEASE ?= 1.6
+RELEASE ?= 1.7
 
 .PHONY: release
 release:

@@ -47,8 +47,9 @@ step() {
 # Layouts
 # The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
 # repair, and as release 1.2's after it. Release 1.2's speed grade was replaced in release
-# 1.4, so both speed grade revisions are held to release 1.4's sums instead, and both compact
-# revisions are held to release 1.5's. The sums name the files from the build folder.
+# 1.4, so both speed grade revisions are held to release 1.4's sums instead, both compact
+# revisions to release 1.5's and both revisions with 32-bit counter memories to release 1.6's.
+# The sums name the files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
 step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
@@ -62,6 +63,7 @@ step compact-eco-layout make --no-print-directory compact-eco-gds
 step layouts-1.5 bash -c "sed 's|  |  $build/|' runs/release-1.5_layouts.sha256 | sha256sum -c -"
 step sram32-layout make --no-print-directory sram32-gds sram32-check-power-sources
 step sram32-eco-layout make --no-print-directory sram32-eco-gds
+step layouts-1.6 bash -c "sed 's|  |  $build/|' runs/release-1.6_layouts.sha256 | sha256sum -c -"
 step unpack-cases make --no-print-directory unpack-cases
 
 # Sign-off

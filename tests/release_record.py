@@ -229,8 +229,9 @@ def main():
              "sources with the patches of ``eco/``. Only exit status 0 counts as equal. Steps ``layouts-1.0`` and "
              "``layouts-1.2`` compare the 850 MHz DEF files with release 1.0's routed layouts and release 1.2's "
              "repaired ones by their SHA-256 sums, step ``layouts-1.4`` compares both speed grade revisions' "
-             "DEF files with release 1.4's, and step ``layouts-1.5`` compares both compact revisions' DEF files "
-             "with release 1.5's.", ""]
+             "DEF files with release 1.4's, step ``layouts-1.5`` compares both compact revisions' DEF files "
+             "with release 1.5's, and step ``layouts-1.6`` compares both revisions with 32-bit counter memories "
+             "with release 1.6's.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
