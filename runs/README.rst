@@ -506,6 +506,14 @@ estimate.
      - 
      - 
      - 707 s in all (lanes 703, 685, 658 and 404 s)
+   * - ci-1.6b
+     - ``.ci/run`` on a clean clone of ``c0a2feb`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, 0 failed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 659 s in all (lanes 657, 647, 641 and 385 s)
    * - release-1.6
      - ``make release`` from a clean clone at ``b89b435`` with an empty build folder, 256 minutes, the sign-off runs two at a time: all eight levels ``SIGNOFF PASS`` with ``--release``, every other step exit 0 (``release-1.6.rst``)
      - +58.4, +58.4, +44.5, +44.5, +83.5, +30.8, +61.3, +47.8 ps

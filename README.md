@@ -95,8 +95,8 @@ The test command is
 It checks the generated test cases and the reference model, runs sign-off's function checks
 on the base and the speed grade, tests the stage records, runs the flow through placement with
 the floorplan check, early sign-off and equivalence, and runs early sign-off of the other seven
-levels on their placed bases, in four lanes side by side: 707 s on a clean clone with an
-empty HOME (run `ci-1.6`, `3fe56cc`, 15 cores).
+levels on their placed bases, in four lanes side by side: 659 s on a clean clone with an
+empty HOME (run `ci-1.6b`, `c0a2feb`, 15 cores).
 
 | Target | Does |
 |---|---|
