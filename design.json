@@ -63,7 +63,8 @@
       "+test=reset_link",
       "+test=mix4",
       "+test=dump",
-      "+test=hist_drops_carry"
+      "+test=hist_drops_carry",
+      "+test=entries"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,7 @@
       "+test=reset_link +cases=tests/cases/eco",
       "+test=mix4 +cases=tests/cases/eco",
       "+test=dump +cases=tests/cases/eco",
-      "+test=critical +cases=tests/cases/eco",
+      "+test=critical_entries +cases=tests/cases/eco",
       "+test=hist_drops_carry"
     ]
   },

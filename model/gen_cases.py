@@ -15,6 +15,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import bank_sections
+import entry_states
 import pmu_model as pm
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1054,6 +1056,177 @@ def case_hist_drops_carry(carry_accesses=1 << 16):
     return case
 
 
+# Shapes of the entries case, one token a cycle on one port: "." idle, "a" a new armed index,
+# "p" a new plain index, "x" the scene's run index. The scene's ev_ready pulses are given in
+# cycles from its first token. The model reaches no more records in one entry than the long run's
+# seven, so its merged sum stays at 14,329, short of 2^14.
+SHORT_RUNS = ("xx", "pxx", "ppxx")
+LONG_RUN = (".apapxxxxxxx", (7, 13))
+TOP_RUN = ("aaaxxxxaaaapxx", (5, 7, 12, 22, 24))
+ENTRY_SCENE_CYCLES = 170
+
+
+def entry_scenes(case, start):
+    """Bring every bank's coalescing entries into the states that light traffic never reaches.
+
+    The banks take turns, so the event path is this bank's own. Short runs on the idle bank
+    merge into entries 0 to 2. Then four armed records fill the event path with ev_ready low,
+    and the long run merges seven records into one entry while two older armed entries block
+    and are picked again between two pulses of ev_ready. The top run blocks entries 0 to 3 and
+    fills all six, so that entry 5 takes a merge. ev_ready then returns high until the next
+    bank. Returns the keys touched, the armed keys and the cycle after the last scene."""
+    touched = []
+    armed = []
+    for bank in range(pm.NUM_BANKS):
+        port = bank % pm.NUM_PORTS
+        origin = start + ENTRY_SCENE_CYCLES * bank
+        fresh = iter(range(0x20, 0x100))
+
+        def new_key():
+            key = pm.index_key(bank, next(fresh))
+            touched.append(key)
+            return key
+
+        def play(tokens, cycle, ends):
+            run_key = new_key()
+            for token in tokens:
+                if token in "ap":
+                    key = new_key()
+                    if token == "a":
+                        armed.append(key)
+                    case.record(cycle, port, key, 2047)
+                elif token == "x":
+                    case.record(cycle, port, run_key, 2047, ends, 1000 + cycle - origin if ends else 0)
+                cycle += 1
+            return cycle
+
+        cycle = origin
+        for tokens in SHORT_RUNS:
+            cycle = play(tokens, cycle, False) + 8
+
+        # fill the event path
+        case.level("evready", origin + 30, 0)
+        for number in range(4):
+            key = new_key()
+            armed.append(key)
+            case.record(origin + 40 + 4 * number, port, key, 2047)
+
+        scene = origin + 70
+        tokens, pulses = LONG_RUN
+        for offset in pulses:
+            case.level("evready", scene + offset, 1)
+            case.level("evready", scene + offset + 1, 0)
+        scene = play(tokens, scene, True) + 3
+        tokens, pulses = TOP_RUN
+        for offset in pulses:
+            case.level("evready", scene + offset, 1)
+            case.level("evready", scene + offset + 1, 0)
+        scene = play(tokens, scene, False)
+        case.level("evready", scene + 40, 1)
+    return touched, armed, start + ENTRY_SCENE_CYCLES * pm.NUM_BANKS
+
+
+def entry_shortfalls(stimulus, revision):
+    banks = entry_states.watch(stimulus, revision)
+    return entry_states.shortfalls(banks, ENTRY_ENDS, ENTRY_SUM)
+
+
+# states that every bank must reach, see LONG_RUN
+ENTRY_ENDS = entry_states.ENDS_TARGET
+ENTRY_SUM = entry_states.SUM_TARGET
+ENTRY_SEED = 113
+
+
+def add_entries(case, start):
+    """The entries stimulus with its preloads in cycle start. Its requests take tags from 0 and
+    its preloads have their own random numbers, so it is the same wherever it starts. Returns the
+    first scene cycle and the cycle after the last."""
+    rng = random.Random(ENTRY_SEED)
+    _, armed, _ = entry_scenes(Case(case.name, case.mode, case.seed), 0)
+    first = start + 12 * len(armed) + 200
+    case.tag = 0
+    for key in armed:
+        case.write(start, key, pm.make_entry(pm.MASK32 - rng.randrange(100), rng.randrange(1 << 24),
+                                             arm=True, critical=rng.random() < 0.4))
+    touched, _, stop = entry_scenes(case, first)
+
+    when = stop + 100
+    for index in range(16):
+        case.status_read(when, index)
+    for key in touched:
+        case.read(when, key)
+
+    # Blocked rounds and scenes per entry number follow once the reads have left the link.
+    sections = when + 12 * (16 + len(touched)) + 200
+    stop = bank_sections.bank_sections(case, sections)
+    return first, stop
+
+
+def entries_notes(case, first):
+    case.note("From cycle %d the banks take turns, %d cycles each, with records on one port." % (first, ENTRY_SCENE_CYCLES))
+    case.note("Short runs merge into entries 0 to 2. Four armed records fill the event path behind ev_ready")
+    case.note("low. Seven records of stall 2047 with end set then merge into one entry while two older")
+    case.note("armed entries block and are picked again between two pulses of ev_ready (sum 14,329, 7 ends).")
+    case.note("Last, entries 0 to 3 block and all six entries are valid while entry 5 takes a merge.")
+    case.note("Every key touched is read after the last scene.")
+
+
+def check_entries(case, result):
+    assert result.status[pm.STATUS_DROPPED:pm.STATUS_DROPPED + pm.NUM_PORTS] == [0] * pm.NUM_PORTS
+    problems = entry_shortfalls(case.stimulus, case.revision)
+    assert not problems, "; ".join(problems[:4])
+
+
+def case_entries():
+    case = Case("entries", "exact", ENTRY_SEED)
+    case.power_up()
+    first, _ = add_entries(case, 40)
+    case.checks.append(lambda result: check_entries(case, result))
+    entries_notes(case, first)
+    return case
+
+
+def trace_lines(text, kind):
+    return [line for line in text.splitlines() if line.split(" ", 1)[0] == kind]
+
+
+def prefix_problems(expected, trace):
+    """The ev and rsp lines of an expected trace that a longer trace does not begin with."""
+    problems = []
+    for kind in ("ev", "rsp"):
+        old, new = trace_lines(expected, kind), trace_lines(trace, kind)
+        if not old:
+            problems.append("no %s lines to compare" % kind)
+        for number, line in enumerate(old):
+            if number >= len(new) or new[number] != line:
+                problems.append("%s line %d is %r, expected %r" % (kind, number + 1, new[number] if number < len(new) else None, line))
+                break
+    return problems
+
+
+def case_critical_entries():
+    case = case_critical()
+    case.name = "critical_entries"
+    case.checks = []
+    place_end(case)
+    start = case.stimulus.end + 100
+    first, _ = add_entries(case, start)
+
+    def check(result):
+        check_entries(case, result)
+        folder = os.path.join(CASE_DIR, REVISION_FOLDERS[case.revision])
+        with open(os.path.join(folder, "critical.exp")) as handle:
+            expected = handle.read()
+        _, trace = render(case, result)
+        problems = prefix_problems(expected, trace)
+        assert not problems, "critical's trace changes: " + "; ".join(problems)
+    case.checks.append(check)
+    case.note("The stimulus of critical, then from cycle %d that of entries, shifted by %d cycles." % (start, start - 40))
+    case.note("The expected trace begins with every ev and rsp line of critical.")
+    entries_notes(case, first)
+    return case
+
+
 def reset_preface(case):
     case.power_up()
     armed = []
@@ -1216,6 +1389,8 @@ CASES = [
     case_dump,
     case_critical,
     case_hist_drops_carry,
+    case_entries,
+    case_critical_entries,
 ]
 
 

@@ -65,6 +65,9 @@ step sram32-layout make --no-print-directory sram32-gds sram32-check-power-sourc
 step sram32-eco-layout make --no-print-directory sram32-eco-gds
 step layouts-1.6 bash -c "sed 's|  |  $build/|' runs/release-1.6_layouts.sha256 | sha256sum -c -"
 step unpack-cases make --no-print-directory unpack-cases
+step entry-probe make --no-print-directory entry-probe
+step eco-entry-probe make --no-print-directory entry-probe DESIGN_JSON=eco/design.json PROBE_CASES=tests/cases/eco \
+  PROBE_TESTS=critical_entries
 
 # Sign-off
 # Each run has its own folder and log, and takes about 35 to 45 minutes when two go side by

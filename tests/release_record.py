@@ -201,6 +201,17 @@ def main():
         lines = log_lines(args.logs / log, re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR)\s|^SIGNOFF |^figures: "))
         text += [heading, "-" * len(heading), ""] + code_block(lines)
 
+    heading = "Coalescing entry states"
+    text += [heading, "-" * len(heading), "",
+             "``make entry-probe`` binds ``tests/probe/entry_probe.sv`` into every bank and runs ``entries`` on "
+             "the base RTL (step ``entry-probe``) and ``critical_entries`` on the ECO RTL (step "
+             "``eco-entry-probe``). Its summary fails when a bank misses a state, and must fail on ``workload``. "
+             "The header, bank 15's row and the verdicts:", ""]
+    for name in ("entry-probe", "eco-entry-probe"):
+        lines = log_lines(args.logs / f"{name}.log",
+                          re.compile(r"^== |^bank |^  15 |^ENTRY STATES |^entry_summary: bank 15"))
+        text += [f"``{name}``:", ""] + code_block(lines or ["(no summary line)"])
+
     heading = "Own checks"
     text += [heading, "-" * len(heading), "",
              "Each own check also runs on a spoiled copy, and make fails unless that run fails. The lines of "
