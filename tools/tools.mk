@@ -82,6 +82,34 @@ sim:
 	poppy sim --threads $(SIMULATOR_THREADS) --top tb_frangipani_pmu -Irtl $(RTL_FILES) tb/models/*.sv \
 	    tb/tb_frangipani_pmu.sv +test=$(TEST)
 
+# Coalescing entry states of bench runs in the simulator (Poppy), with tests/probe/entry_probe.sv
+# bound into every bank: make entry-probe, and for an ECO level DESIGN_JSON=eco/design.json
+# PROBE_CASES=tests/cases/eco PROBE_TESTS=critical_entries after make eco-rtl. Each log is summed
+# up by tests/probe/entry_summary.py, which must pass for PROBE_TESTS and must fail for
+# PROBE_MISS_TESTS, old cases that reach none of the states.
+PROBE_TESTS ?= entries
+PROBE_MISS_TESTS ?= workload
+PROBE_CASES ?= tests/cases
+PROBE_DIR = $(BUILD_DIR)/entry_probe/$(notdir $(PROBE_CASES))
+.PHONY: entry-probe
+entry-probe: unpack-cases
+	mkdir -p $(PROBE_DIR)
+	for test in $(PROBE_TESTS) $(PROBE_MISS_TESTS); do \
+	    poppy sim --threads $(SIMULATOR_THREADS) --top tb_frangipani_pmu -Irtl $(RTL_FILES) tb/models/*.sv \
+	        tb/tb_frangipani_pmu.sv tests/probe/entry_probe.sv +test=$$test +cases=$(PROBE_CASES) \
+	        > $(PROBE_DIR)/$$test.log 2>&1; \
+	done
+	for test in $(PROBE_TESTS); do \
+	    echo "== $$test, log $(PROBE_DIR)/$$test.log"; \
+	    python3 tests/probe/entry_summary.py $(PROBE_DIR)/$$test.log || exit 1; \
+	done
+	for test in $(PROBE_MISS_TESTS); do \
+	    echo "== $$test, log $(PROBE_DIR)/$$test.log, must miss"; \
+	    ! python3 tests/probe/entry_summary.py $(PROBE_DIR)/$$test.log > $(PROBE_DIR)/$$test.summary \
+	        || { cat $(PROBE_DIR)/$$test.summary; exit 1; }; \
+	    tail -n 1 $(PROBE_DIR)/$$test.summary; \
+	done
+
 # The area report by module (gatesyn): the same synthesis with every module kept as a group
 # of cells, for the compact floorplan's regions
 define run_unit_synthesis
