@@ -281,10 +281,12 @@ youngest. The result is in the entries at the end of the cycle, so the next arri
 At most one open entry has a given index. The compare, select, 16-bit add and entry update
 finish in one cycle.
 
-Note that an open entry is drained within about 2N cycles of its allocation, so with N = 6 it
-gathers too few records from the ports to overflow its sum (33 records of maximum stall) or its
-end count (16 ends). The close rule keeps the buffer correct for every N and is tested in the
-reference model's unit tests.
+Note that with records alone an open entry is drained within about 2N cycles of its
+allocation, and with N = 6 it gathers at most 7 records. Counter accesses to the bank, each
+holding the drains for a cycle or more, can keep it open longer, up to 13 records with
+accesses 4 cycles apart and 15 with accesses 3 cycles apart. That is still too few to overflow
+its sum (33 records of maximum stall) or its end count (16 ends). The close rule keeps the
+buffer correct for every N and is tested in the reference model's unit tests.
 
 The bank keeps a free entry for every arrival it may receive. At the end of cycle m-1 it
 computes ``ready`` for cycle m:
