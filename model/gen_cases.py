@@ -1058,8 +1058,8 @@ def case_hist_drops_carry(carry_accesses=1 << 16):
 
 # Shapes of the entries case, one token a cycle on one port: "." idle, "a" a new armed index,
 # "p" a new plain index, "x" the scene's run index. The scene's ev_ready pulses are given in
-# cycles from its first token. The model reaches no more records in one entry than the long run's
-# seven, so its merged sum stays at 14,329, short of 2^14.
+# cycles from its first token. With records alone no entry takes more than the long run's seven
+# records (model/merge_bound.py), so its merged sum stays at 14,329, short of 2^14.
 SHORT_RUNS = ("xx", "pxx", "ppxx")
 LONG_RUN = (".apapxxxxxxx", (7, 13))
 TOP_RUN = ("aaaxxxxaaaapxx", (5, 7, 12, 22, 24))

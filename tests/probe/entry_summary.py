@@ -3,8 +3,8 @@
 
 Prints a table by bank and fails when a bank misses a state: all entries valid at once, a merge
 into every entry, an entry with at least --ends episode ends by merging, and a merged sum of at
-least --sum. The defaults are the most that one entry can gather from the ports, seven records
-of stall 2047 with end set (runs/entry_states.rst)."""
+least --sum. The defaults are the most that one entry can gather from records alone, seven
+records of stall 2047 with end set (runs/entry_states.rst)."""
 
 import argparse
 import re
