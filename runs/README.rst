@@ -514,6 +514,14 @@ estimate.
      - 
      - 
      - 659 s in all (lanes 657, 647, 641 and 385 s)
+   * - release-1.7
+     - ``make release`` from a clean clone at ``54a7bea`` with an empty build folder, 246 minutes, the sign-off runs two at a time: all eight levels ``SIGNOFF PASS`` with ``--release``, every other step exit 0, the entry probe on the base and ECO RTL among them (``release-1.7.rst``)
+     - +58.4, +58.4, +44.5, +44.5, +83.5, +30.8, +61.3, +47.8 ps
+     - 0
+     - +15.5, +15.5, +2.9, +2.8, +10.0, +10.0, +17.6, +17.6 ps
+     - 
+     - 0 beyond stock rules in each default draw
+     - layouts equal releases 1.0, 1.2, 1.4, 1.5 and 1.6 by SHA-256 sum
    * - release-1.6
      - ``make release`` from a clean clone at ``b89b435`` with an empty build folder, 256 minutes, the sign-off runs two at a time: all eight levels ``SIGNOFF PASS`` with ``--release``, every other step exit 0 (``release-1.6.rst``)
      - +58.4, +58.4, +44.5, +44.5, +83.5, +30.8, +61.3, +47.8 ps
@@ -522,6 +530,30 @@ estimate.
      - 
      - 0 beyond stock rules in each default draw
      - layouts equal releases 1.0, 1.2, 1.4 and 1.5 and runs s32b-1 and s32e-1 (``release-1.6_layouts.sha256`` holds the sram32 sums)
+   * - mut-pre-base-s1, mut-pre-base-s2, mut-pre-s32-s1, mut-pre-s32-s2
+     - ``signoff run --only mutants --seed 1`` and ``--seed 2`` on the base and sram32 at ``481af23``, the bench of release 1.6 (*Coalescing entry states*)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 25/30 and 16/20 (seed 1, fails), 27/30 and 18/20 (base, seed 2), 28/30 and 18/20 (sram32, seed 2)
+   * - mut-post-base-s0, mut-post-base-s1, mut-post-base-s2, mut-post-s32-s1, mut-post-s32-s2
+     - ``signoff run --only design,bench,coverage,mutants``, the default draw and ``--seed 1`` and ``--seed 2``, with the bench of ``1cb5e24`` (the ``entries`` run)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 28/30 and 20/20 (base, default draw), 27/30 and 18/20 (seed 1) and 29/30 and 20/20 (seed 2) on both levels
+   * - ci-1.7
+     - ``.ci/run`` on a clean clone of ``54a7bea`` with an empty HOME, ``tests/ci.sh`` in four lanes beside release 1.7's layout and sign-off runs: 14 steps passed, 0 failed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 728 s in all (lanes 727, 724, 714 and 418 s)
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)
@@ -645,3 +677,6 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``sram32_drc_windows.txt``: the DRC draws of both sram32 levels and the windows they covered.
 - ``release-1.6.rst``: the record of release 1.6, all eight levels.
 - ``release-1.6_layouts.sha256``: SHA-256 sums of release 1.6's routed DEF files of both sram32 levels, taken from the build folder of the ``make release`` run at ``b89b435`` (clean clone, empty build folder); the next release checks them in step ``layouts-1.6``.
+- ``entry_states.rst``: the coalescing entry states that the ``entries`` run reaches, the bound on records per entry, and the mutant draws and coverage before and after it.
+- ``entry_states_mutants.txt``: the mutant check lines of runs mut-pre-* and mut-post-*.
+- ``release-1.7.rst``: the record of release 1.7, all eight levels.

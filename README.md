@@ -43,7 +43,7 @@ commit in its last row.
 | ECO flops added | at most 6 | – | 4 | – | 4 | – | 4 | – | 4 |
 | Throughput, bench `workload` | at least 8,000 records per 1,000 cycles | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 | 8,000 |
 | Record to event latency | at most 10 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
-| Run, commit | | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` | `release-1.6`, `b89b435` |
+| Run, commit | | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` | `release-1.7`, `54a7bea` |
 
 Drop and power rest on the SRAMs' Liberty power and the locked macro power, so they are
 estimates; *Integration notes*, section "Placement and supply", gives the bumps assumed.
@@ -52,14 +52,14 @@ estimates; *Integration notes*, section "Placement and supply", gives the bumps 
 
 Closed:
 
-- All eight levels of release 1.6 (`b89b435`, run `release-1.6`, 256 minutes from a clean
+- All eight levels of release 1.7 (`54a7bea`, run `release-1.7`, 246 minutes from a clean
   clone with an empty build folder) ended `SIGNOFF PASS` with `--release`, and every other
-  release step passed: own checks, routed equivalence, hand-off views, path excerpts, pictures
-  and tables. The six earlier levels came out with the DEF sums of releases 1.0 to 1.5, and the
-  sram32 levels with those of runs `s32b-1` and `s32e-1`.
-- The sram32 derivative's base and ECO revision closed at their targets with every SRAM fed at
-  every bump offset from 10.368 to 19.818 um and at most 2.23% drop there (runs `s32b-1` and
-  `s32e-1`, *Derivative with 32-bit counter memories*).
+  step passed, with release 1.0 to 1.6's DEF sums and release 1.6's figures.
+- The twelfth bench run, `entries`, brings every bank's coalescing entries into the states
+  that no case reached: all six valid, merges into entry 5, seven records and ends in one
+  entry, `BUSY` for every entry number, losses at a blocked bank and the drain order of every
+  pair. Sign-off's mutant draws with `--seed 1` now pass on the base and sram32 (27 of 30,
+  from 25) and `--seed 2` leaves one survivor, from five and four ([*Coalescing entry states*](runs/entry_states.rst)).
 
 Open:
 
@@ -70,15 +70,17 @@ Open:
 - The compact derivative keeps the bump range by 0.81 um of histogram column position, sram32
   by 0.27 um of each column pair's, and their routers exceed the adjusted capacity on 2,194
   and 1,359 gcell edges, none beyond the real capacity.
-- Two of 30 mutants survive on each level, and a third (21, an entry write address in bank 15)
-  on sram32; the testbench is locked, so no test was added.
-- DRC is sampled: about 265 of the 462 windows of each released level, 196 of the
-  compact levels' 360 and about 250 of sram32's 462 were never drawn.
+- Two of 30 mutants survive each default draw, and on sram32 a third (21) that changes no
+  output; the seeded draws leave five and one, three of which are test gaps (*Top-level
+  testbench*, "Known weaknesses"). A merged sum of 2^14 and eight ends in one entry need
+  counter accesses timed to the cycle, which no case can pin, so they stay untested.
+- DRC is sampled: about 265 of 462 windows (base levels), 196 of 360 (compact) and 250 of
+  462 (sram32) were never drawn.
 - sram32's leakage is 80% and its power 29% above the base's, most of it the 16 more macros.
 - The speed grade's leakage is 2.7% above release 1.3's. Its placed-copy spare trial read 58 ps
   short where the routed base closed, and sign-off cannot count spares taken up, so the own
   check `spare_use` does.
-- The case `hist_drops_carry` takes 15 to 21 s of the bench's 40 s. The equivalence proofs
+- `hist_drops_carry` takes 19 to 25 s of the bench's 40 s (release 1.7). The equivalence proofs
   run with registers free. The SRAM timing rests on typical-only views. Content records cover
   only the files each rule names.
 
@@ -95,8 +97,8 @@ The test command is
 It checks the generated test cases and the reference model, runs sign-off's function checks
 on the base and the speed grade, tests the stage records, runs the flow through placement with
 the floorplan check, early sign-off and equivalence, and runs early sign-off of the other seven
-levels on their placed bases, in four lanes side by side: 659 s on a clean clone with an
-empty HOME (run `ci-1.6b`, `c0a2feb`, 15 cores).
+levels on their placed bases, in four lanes side by side: 828 s on a clean clone with an
+empty HOME (run `ci-1.7b`, `XXXXXXX`, 15 cores).
 
 | Target | Does |
 |---|---|
