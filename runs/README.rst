@@ -554,6 +554,14 @@ estimate.
      - 
      - 
      - 728 s in all (lanes 727, 724, 714 and 418 s)
+   * - ci-1.7b
+     - ``.ci/run`` on a clean clone of ``22e182a`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, 0 failed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 692 s in all (lanes 676, 691, 678 and 412 s)
    * - release-1.4
      - ``make release`` at commit ``051bd66`` from a clean clone: the 850 MHz DEF files equal release 1.0's before the grid stage and release 1.2's after it; the speed grade and its ECO revision equal sgb-1's and sge-1's layouts; all four levels ``SIGNOFF PASS`` with ``--release``; every other step passed, in 97 minutes with the sign-off runs two at a time (``release-1.4.rst``)
      - +58.4 ps (850 MHz), +44.5 ps (both speed grade levels)

@@ -97,8 +97,8 @@ The test command is
 It checks the generated test cases and the reference model, runs sign-off's function checks
 on the base and the speed grade, tests the stage records, runs the flow through placement with
 the floorplan check, early sign-off and equivalence, and runs early sign-off of the other seven
-levels on their placed bases, in four lanes side by side: 828 s on a clean clone with an
-empty HOME (run `ci-1.7b`, `XXXXXXX`, 15 cores).
+levels on their placed bases, in four lanes side by side: 692 s on a clean clone with an
+empty HOME (run `ci-1.7b`, `22e182a`, 15 cores).
 
 | Target | Does |
 |---|---|
