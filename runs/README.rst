@@ -538,6 +538,30 @@ estimate.
      - 
      - 
      - 25/30 and 16/20 (seed 1, fails), 27/30 and 18/20 (base, seed 2), 28/30 and 18/20 (sram32, seed 2)
+   * - mut-mid-base-s0, mut-mid-base-s1, mut-mid-base-s2, mut-mid-s32-s1, mut-mid-s32-s2
+     - ``signoff run --only design,bench,coverage,mutants`` (default draw, ``--seed 1``, ``--seed 2``) with a first ``entries`` case of 8,401 cycles, the entry scenes alone, not committed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - ``--seed 1`` still 25/30 and 16/20 on both levels, so the blocked rounds and scenes per entry number were added before ``1cb5e24``
+   * - eco-bench
+     - ``signoff run signoff/frangipani_pmu_eco.toml --only design,bench`` on the work tree of ``1cb5e24``: twelve runs with ``critical_entries``, 16 of 16 items passed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - RTL bench 23 s
+   * - merge-bound
+     - ``python3 model/merge_bound.py`` at ``b8ecbfd``: ``--no-access --expect 7`` (0.8 s), ``--expect 13`` (56 s), ``--gap 3 --no-replay --expect 15`` (81 s), all exit 0; ``--no-access --rule close-at-write --expect 7`` fails as it must (bound 8, replay diverges)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - at most 7 records per entry with records alone, 13 and 15 with counter accesses (``entry_states.rst``)
    * - mut-post-base-s0, mut-post-base-s1, mut-post-base-s2, mut-post-s32-s1, mut-post-s32-s2
      - ``signoff run --only design,bench,coverage,mutants``, the default draw and ``--seed 1`` and ``--seed 2``, with the bench of ``1cb5e24`` (the ``entries`` run)
      - not timed

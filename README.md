@@ -80,7 +80,8 @@ Open:
 - The speed grade's leakage is 2.7% above release 1.3's. Its placed-copy spare trial read 58 ps
   short where the routed base closed, and sign-off cannot count spares taken up, so the own
   check `spare_use` does.
-- `hist_drops_carry` takes 19 to 25 s of the bench's 40 s (release 1.7). The equivalence proofs
+- `hist_drops_carry` takes 19 to 25 s of the bench's 40 s, and on the final netlist the twelve
+  runs take 437 to 516 s (release 1.7). The equivalence proofs
   run with registers free. The SRAM timing rests on typical-only views. Content records cover
   only the files each rule names.
 
