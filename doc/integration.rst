@@ -408,10 +408,13 @@ Clocks, resets and test
    * - ``clk``
      - main clock, 1.176 ns (850 MHz) at SS
    * - ``cfg_clk``
-     - configuration link clock, 2.5 ns, asynchronous to ``clk``
+     - configuration link clock, 2.5 ns, asynchronous to ``clk``. The ``clk``
+       period must be at least a quarter of the ``cfg_clk`` period.
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous assertion, released inside the block through its own
-       synchronizers, so the top may release them at any time
+       synchronizers, so the top may release them at any time. Each is held low
+       for at least 16 cycles of its own clock, and ``cfg_rst_n`` also for at
+       least 9 ``clk`` cycles (*Frangipani-PMU specification*, section Resets).
    * - ``test_mode``
      - 1 in scan test only: the reset pins then reach the flops directly
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``

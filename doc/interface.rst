@@ -207,7 +207,8 @@ Configuration link
 
 A beat moves at a rising edge of ``cfg_clk`` where valid and ready are both high. A request
 is one header beat, followed by one data beat for ``COUNTER_WRITE``. Every request gets one
-response beat, and responses come in request order.
+response beat, and responses come in request order. ``cfg_out_valid`` and ``cfg_out_data`` hold
+until the beat moves.
 
 Request header
 --------------
@@ -225,7 +226,8 @@ Request header
      - ignored
    * - 11:0
      - address: the key for counter requests, {victim, bin} in bits 7:0 for histogram
-       requests, the register index in bits 4:0 for status requests
+       requests, the register index in bits 4:0 for status requests. Bits 11:8 of a histogram
+       request and bits 11:5 of a status request are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +347,8 @@ cycle. A record is dropped when it finds its port FIFO holding 8 records. A port
 waits at a bank while its stream keeps sending gains one record in its FIFO for each cycle of
 waiting, and loses one in each cycle in which its stream is idle and its head is served. Under a
 stream of one record a cycle a FIFO that never waits already holds one record, so such a port
-can wait 7 cycles in all before a record drops. For example, a burst of one record on each of
-the 8 ports to one bank makes the last-served port wait 7 cycles. Followed by idle cycles the
+can wait 7 cycles in all before a record drops. For example, a burst of one record of one key on
+each of the 8 ports makes the last-served port wait 7 cycles. Followed by idle cycles the
 burst drops nothing, and followed by records on every port in every cycle it drops one.
 
 A bank absorbs a burst of ``COALESCE_ENTRIES`` (6) records with distinct keys without holding
@@ -385,6 +387,16 @@ Where requests meet
    * - A status clear and an increment in one cycle
      - the register reads zero afterwards
 
+A request reaches its target a fixed number of ``clk`` edges after the ``cfg_clk`` edge that
+takes its last beat, give or take one edge with the phase of the two clocks. Number the ``clk``
+edges after that ``cfg_clk`` edge 1, 2, 3 and so on. At the rated clocks (``clk`` at 1.176 ns or
+1.0 ns, ``cfg_clk`` at 2.5 ns), with the controller idle, the sweep over and room in the response
+FIFO, the controller reads or clears a status register in the cycle that ends with edge 6 or 7,
+and a counter or histogram access reaches its bank or the histogram unit in the cycle that ends
+with edge 7 or 8. Records on the pins between that ``cfg_clk`` edge and the arrival may
+therefore fall on either side of the access, and the order between them is free. A request
+queued behind others starts only when they have answered.
+
 Costs and waits
 ---------------
 
@@ -400,21 +412,26 @@ Costs and waits
 Reset
 -----
 
-Each reset is held low for at least 16 cycles of its own clock, with both clocks running.
+Each reset is held low for at least 16 cycles of its own clock, and ``cfg_rst_n`` also for at
+least 9 ``clk`` cycles, with both clocks running and the ``clk`` period at least a quarter of
+the ``cfg_clk`` period. *Frangipani-PMU specification*, section Resets, gives the reasons.
 
-``rst_n``. The ``clk`` domain stops within 8 cycles of ``rst_n`` falling: ``ev_valid`` falls,
-records are ignored, and every counter entry, histogram bin, status register, queued record and
-queued event is cleared. If the first ``clk`` edge with ``rst_n`` high is edge 1 (the end of
-cycle 0), then records on the pins in cycles 10 to 264 are discarded and counted in
-``dropped[P]``, and records from cycle 265 on are processed normally. Records before cycle 10
-are ignored and not counted. ``ev_valid`` stays low until an event is raised after cycle 265.
-The link is reset as for ``cfg_rst_n`` below, and requests accepted during the sweep are served
-after it.
+``rst_n``. The ``clk`` domain resets at the ninth ``clk`` edge after ``rst_n`` falls: from then
+``ev_valid`` is low, records are ignored, and every counter entry, histogram bin, status
+register, queued record and queued event is cleared. If the first ``clk`` edge with ``rst_n``
+high is edge 1 (the end of cycle 0), then records on the pins in cycles 10 to 264 are discarded
+and counted in ``dropped[P]``, and records from cycle 265 on are processed normally. Records
+before cycle 10 are ignored and not counted. ``ev_valid`` stays low until an event is raised
+after cycle 265. The link is reset as for ``cfg_rst_n`` below, and requests accepted during the
+sweep are served after it.
 
 ``cfg_rst_n``. Only the link is reset: requests and responses in flight are lost and
 ``link_reset`` is set. Counters, records and events in the ``clk`` domain are kept.
 
-For either reset, ``cfg_in_ready`` and ``cfg_out_valid`` are low from the second ``cfg_clk``
-edge after the reset falls and stay low until the link is out of reset on both sides. No beat
-is taken or offered in that time. The first request after the reset ends is served normally,
+For either reset, ``cfg_in_ready`` and ``cfg_out_valid`` are cleared at the first ``cfg_clk``
+edge after the reset falls, or at the second when the reset falls too close before the first
+for its flops to take it. They stay low until the link is out of reset on both sides, and no
+beat is taken or offered in that time. The second ``cfg_clk`` edge after the fall is therefore
+the last at which a beat can move. A request beat taken at the first or second edge is lost,
+and its request gets no response. The first request after the reset ends is served normally,
 including one offered in the first cycle in which ``cfg_in_ready`` is high again.

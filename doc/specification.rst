@@ -331,8 +331,9 @@ Event slot
 The event slot holds one event. It has a credit counter for the bank's 2-deep FIFO in the
 event queue, which starts at 2. In a cycle in which the slot is full and the credit is not
 zero, the slot sends its event, which is written into the FIFO at the end of the cycle, and
-the credit falls by one. The event queue returns a credit one cycle after it pops the bank's
-FIFO.
+the credit falls by one. The event queue returns a credit in the cycle after it pops the bank's
+FIFO, as a register of the pop, and the bank counts it at the end of that cycle. A pop at the
+end of cycle m therefore lets the slot send again from cycle m+2.
 
 Event data (32 bits): bits 11:0 the key, bit 12 the critical bit, bits 31:13 the low 19 bits
 of the episode count after the update.
@@ -630,7 +631,24 @@ it resets.
      - ``cfg_clk`` side of both FIFOs, request assembly
 
 Each reset must be held low for at least 16 cycles of its own clock, with both clocks
-running. When ``rst_n`` is first sampled high by the synchronizer at the end of cycle 0, the
+running. The link adds two limits that tie the clocks together:
+
+* ``cfg_rst_n`` must also be low for at least 9 ``clk`` cycles. The link's ``clk`` side resets
+  only at the ninth ``clk`` edge after the fall. Once the ``cfg_clk`` side is out of its own
+  reset, it reopens ``cfg_in_ready`` as soon as its synchronizer reads the ``clk`` side's reset
+  as released, and its response FIFO reads the ``clk`` side's write pointer. The ``clk`` side
+  must therefore have reset before ``cfg_rst_n`` rises. With ``clk`` at 10 ns and ``cfg_clk`` at
+  2.5 ns, a ``cfg_rst_n`` of 17 ``cfg_clk`` cycles ends too early: ``cfg_in_ready`` rises before
+  the ``clk`` side has reset, and an old response is offered.
+* The ``clk`` period must be at least a quarter of the ``cfg_clk`` period. The port can take a
+  beat up to the second ``cfg_clk`` edge after a reset falls, and the link's ``clk`` side,
+  reset at the ninth ``clk`` edge after the fall, must not be in reset before that edge.
+
+At the rated clocks 16 ``cfg_clk`` cycles are 34 ``clk`` cycles at 850 MHz and 40 at 1 GHz, so
+the first rule covers the second, and the ``clk`` period is 0.47 or 0.40 of the ``cfg_clk``
+period.
+
+When ``rst_n`` is first sampled high by the synchronizer at the end of cycle 0, the
 core reset is active up to cycle 9, the sweep runs in cycles 10 to 265, and normal operation
 starts in cycle 266. Records on the pins in cycles 10 to 264 are discarded and counted in
 ``dropped``; records from cycle 265 on are processed.
