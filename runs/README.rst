@@ -594,6 +594,30 @@ estimate.
      - 0
      - 0 beyond stock rules in each default draw
      - 58,246, 58,435, 62,152 and 62,152 cells placed
+   * - link-timing
+     - A zero-delay RTL simulation of the link and reset timing on a scratch testbench beside the clone of ``c1f9f7c``, not committed: request arrival over 24 clock phases, the port as a reset falls, ``ev_valid`` after ``rst_n``, 1,800 reset and clock-ratio cases (``link_timing.rst``)
+     - not timed
+     -
+     -
+     -
+     -
+     - arrival at ``clk`` edge 7 or 8, status read at 6 or 7; every case inside the reset limits passed
+   * - eco-order-cost
+     - Synthesis of scratch copies of the ECO patch module (``eco/pmu_event_critical_patch.sv`` and its budgets) with critical events put ahead inside the event FIFOs, and of the bank with the drain rules that case 3 needs, not committed (``eco_event_order.rst``)
+     - synthesis only
+     -
+     -
+     -
+     -
+     - patch 181-182 cells today, 298-335 with the FIFO reorder
+   * - ci-1.7c
+     - ``.ci/run`` on a clean clone of ``c1f9f7c`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, 0 failed
+     - not timed
+     -
+     -
+     -
+     -
+     - 793 s in all (lanes 782, 792, 760 and 455 s)
 
 Records
 -------
@@ -712,3 +736,5 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``entry_states.rst``: the coalescing entry states that the ``entries`` run reaches, the bound on records per entry, and the mutant draws and coverage before and after it.
 - ``entry_states_mutants.txt``: the mutant check lines of runs mut-pre-* and mut-post-*.
 - ``release-1.7.rst``: the record of release 1.7, all eight levels.
+- ``link_timing.rst``: when a link request reaches its target and how the link's reset rules depend on the reset lengths and the clock ratio (run link-timing).
+- ``eco_event_order.rst``: what putting critical events ahead of normal events of their own bank would cost in the ECO revision (run eco-order-cost).
