@@ -392,9 +392,11 @@ takes its last beat, give or take one edge with the phase of the two clocks. Num
 edges after that ``cfg_clk`` edge 1, 2, 3 and so on. At the rated clocks (``clk`` at 1.176 ns or
 1.0 ns, ``cfg_clk`` at 2.5 ns), with the controller idle, the sweep over and room in the response
 FIFO, the controller reads or clears a status register in the cycle that ends with edge 6 or 7,
-and a counter or histogram access reaches its bank or the histogram unit in the cycle that ends
-with edge 7 or 8. Records on the pins between that ``cfg_clk`` edge and the arrival may
-therefore fall on either side of the access, and the order between them is free. A request
+and a counter or histogram access is pending at its bank or the histogram unit from the cycle
+that ends with edge 8 or 9. The crossbar still grants in the cycle that ends with edge 7 or 8,
+so a ``COUNTER_READ`` returns the preload plus every record of its key granted up to and
+including that cycle. Records on the pins between that ``cfg_clk`` edge and the access may
+therefore fall on either side of it, and the order between them is free. A request
 queued behind others starts only when they have answered.
 
 Costs and waits

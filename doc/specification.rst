@@ -213,8 +213,8 @@ granted port + 1 (modulo 8). A bank with no request or with ``ready`` clear gran
 keeps its pointer.
 
 If the bank's ``blocked`` flag is set in cycle m, every port whose head is for that bank
-pops the head at the end of cycle m and counts it in its ``blocked`` counter. Nothing is
-granted.
+pops the head at the end of cycle m, and its ``blocked`` counter counts it at the end of cycle
+m+1. Nothing is granted.
 
 The switch register sits in the middle of the record pins' span, next to the arbiters. In
 cycle m+1 it drives the long wires north, and at the end of m+1 the bank's transport register
