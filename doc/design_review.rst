@@ -151,10 +151,13 @@ requirements in the same way. It then looked only at the FIFO heads.
        keep a critical head. The critical event of bank 9 waited 179 cycles, against 13 in the
        base revision, and a later non-critical event of bank 1 could leave before it.
      - high
-     - A bank joins the critical group when any valid entry of its FIFO is critical, and the
-       queue pops its head. A critical event now waits at most 15 picks as a head and 31
-       behind another event. Updates still in a bank's event slot or in a blocked entry get no
-       priority, and the plan says so.
+     - While a critical event is queued in any bank FIFO, the queue sends only critical
+       events, each picked bank sending its oldest one. A critical event written behind a lone
+       normal event takes the head of its FIFO. A queued critical event waits at most 15 picks
+       as a head and 31 behind a critical head. A critical update still in its bank's event
+       slot or in a blocked entry gets no priority and waits for the normal events of its bank
+       queued ahead of it, so a steady stream of critical events from other banks can hold it
+       without limit. The plan states that limit.
      - ``critical`` (picks decided by a critical second entry), model tests
    * - DR-14
      - A steady stream of critical events from banks 0 to 3 held every non-critical event of
@@ -166,7 +169,7 @@ requirements in the same way. It then looked only at the FIFO heads.
    * - DR-15
      - The interface description said only that events leave round robin over banks, so a
        bench written from it expected 1, 4, 9, 9 for the plan's own example, where the ECO
-       sends 4, 9, 9, 1.
+       sends 4, 9, 1, 9.
      - medium
      - *Frangipani-PMU interface*, section Event, gives each revision's pick rule, the
        pointers and their reset, and a row for banks that meet at the event output.

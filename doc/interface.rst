@@ -184,23 +184,26 @@ An event moves at a rising edge of ``clk`` where ``ev_valid`` and ``ev_ready`` a
 ``ev_valid`` and ``ev_data`` hold until then. An entry raises an event when an update makes its
 stall count carry out of bit 31 while its arm bit is set, and the update clears arm.
 
-Each bank queues up to two events at the event queue, and events of one bank leave in the order
-in which the bank wrote them. A bank's next update that raises an event waits in the bank while
-its two places are taken. In a cycle in which ``ev_valid`` is low or an event moves, the queue
-picks a bank with an event queued and loads that bank's oldest event at the end of the cycle.
-In the base revision it keeps a 4-bit pointer that ``rst_n`` resets to 0. It picks the first
-bank in the order pointer, pointer+1, ..., pointer+15 (modulo 16) with an event queued and sets
-the pointer to that bank + 1 (modulo 16).
+Each bank queues up to two events at the event queue. A bank's next update that raises an event
+waits in the bank while its two places are taken. In a cycle in which ``ev_valid`` is low or an
+event moves, the queue picks a bank with an event queued and loads one of that bank's events at
+the end of the cycle. In the base revision it keeps a 4-bit pointer that ``rst_n`` resets to 0.
+It picks the first bank in the order pointer, pointer+1, ..., pointer+15 (modulo 16) with an
+event queued, loads that bank's oldest event and sets the pointer to that bank + 1 (modulo 16).
+In this revision events of one bank leave in the order in which the bank wrote them.
 
-The ECO revision serves critical events first. A bank is in the critical group when any of its
-queued events has bit 12 set. While some bank is in the group, the queue picks the first bank
-of the group in the same order from a second 4-bit pointer, ``critical_pointer``, which
-``rst_n`` also resets to 0. It sends that bank's oldest event, which need not be critical, and
-sets ``critical_pointer`` to the bank + 1 (modulo 16), leaving the pointer as it is. While no
-bank is in the group, it picks as the base revision does and leaves ``critical_pointer`` as it
-is. Under a steady stream of critical events a non-critical event can wait without limit.
-*Frangipani-PMU specification*, section ECO revision, gives the longest wait of a critical
-event.
+The ECO revision serves critical events (bit 12 set) ahead of normal ones (bit 12 clear). It
+keeps a second 4-bit pointer, ``critical_pointer``, which ``rst_n`` also resets to 0. While any
+bank has a critical event queued, the queue picks the first such bank in the order
+critical_pointer, critical_pointer+1, ..., critical_pointer+15 (modulo 16). It sends that
+bank's oldest critical event, ahead of a normal event that the bank queued before it, and sets
+``critical_pointer`` to the bank + 1 (modulo 16), leaving the pointer as it is. Normal events
+leave only while no critical event is queued, picked as in the base revision, and
+``critical_pointer`` keeps its value. The critical events of a bank leave in the order in which
+the bank wrote them, and so do its normal events. Under a steady stream of critical events a
+normal event can wait without limit, and so can a critical event that waits in its bank behind
+normal events of the same bank. *Frangipani-PMU specification*, section ECO revision, gives the
+longest wait of a queued critical event and an example.
 
 Configuration link
 ==================
@@ -381,9 +384,10 @@ Where requests meet
    * - ``ev_ready`` low
      - ``ev_valid`` and ``ev_data`` hold; events wait in their banks
    * - Events of several banks queued for ``ev_data``
-     - base revision: round robin from the pointer. ECO revision: banks with a critical event
-       queued go first, round robin from ``critical_pointer``, each sending its oldest event,
-       then the others round robin from the pointer
+     - base revision: round robin from the pointer, each bank sending its oldest event. ECO
+       revision: while a critical event is queued, the banks that hold one send their oldest
+       critical event, round robin from ``critical_pointer``. Normal events leave only when
+       none is queued, round robin from the pointer
    * - A status clear and an increment in one cycle
      - the register reads zero afterwards
 

@@ -394,7 +394,7 @@ is not empty, the queue picks the first bank in the order pointer, pointer+1, ..
 cycle, pops it, and sets the pointer to that bank + 1 (modulo 16).
 
 The base revision serves banks in round-robin order. The critical bit of each event is carried
-into the FIFO, so a revision that serves critical events first changes only this arbiter.
+into the FIFO, so a revision that serves critical events first changes only the event queue.
 The arbiter's pointer flops sit together, next to the output register.
 
 Latency
@@ -433,26 +433,33 @@ when nothing else is in its way. A busy SRAM can add one cycle before the pick. 
 ECO revision
 ------------
 
-The ECO revision serves critical events first. It adds a second 4-bit pointer,
-``critical_pointer``, which resets to 0 with the ``clk`` reset. A bank is in the critical group
-when any valid entry of its FIFO has bit 12 of its event data set. That is the head, or the
-second entry when the FIFO holds two events. The queue sees bit 12 as it was when the event was
-written into the FIFO.
+The ECO revision serves critical events first. An event is critical when bit 12 of its data is
+set, as it was when the event was written into the FIFO, and normal otherwise. The revision
+adds a second 4-bit pointer, ``critical_pointer``, which resets to 0 with the ``clk`` reset.
 
-When the output register can load and at least one bank is in the critical group, the queue
-picks the first bank in the order critical_pointer, critical_pointer+1, ...,
-critical_pointer+15 (modulo 16) that is in the critical group. It loads and pops that bank's
-head and sets critical_pointer to the bank + 1 (modulo 16). The round-robin pointer does not
-change. When no bank is in the critical group, the queue picks as the base revision does, and
-critical_pointer does not change.
+While any critical event is queued, in either entry of any bank's FIFO, the queue sends only
+critical events. When the output register can load, the queue picks the first bank in the
+order critical_pointer, critical_pointer+1, ..., critical_pointer+15 (modulo 16) that holds a
+critical event. It loads that bank's oldest critical event, even when a normal event of the
+bank was queued before it, and sets critical_pointer to the bank + 1 (modulo 16).
+The round-robin pointer does not change. While no critical event is queued, the queue picks as
+the base revision does, and critical_pointer does not change. The critical events of a bank
+leave in the order in which the bank wrote them, and so do its normal events.
 
-Events of one bank keep their order. A critical event behind a non-critical head therefore puts
-its bank into the critical group, and the non-critical head leaves first. The bank stays in the
-group until the critical event has left too.
+The FIFO puts a critical event ahead of a normal one as the event is written. When a critical
+event is written into a FIFO whose only event is normal, the FIFO's read pointer moves to the
+new event's slot, so the critical event becomes the head and no data moves. The write pointer
+then points at the same slot, and the next write lands there once the critical event has left.
+If the normal event leaves in the same cycle, the write pointer points at the slot that it
+frees instead. A bank holds a critical event exactly when its head is critical, so the critical
+group, from which the arbiter picks, is the banks whose FIFO head is critical, and every pick
+pops a head as in the base revision. A write into a FIFO always finds at most one event,
+because the bank holds a credit for each free place.
 
-For example, take both pointers at 0 and events waiting in banks 1 (not critical), 4 (critical)
-and 9 (a head that is not critical, with a critical event behind it). The base revision sends
-them in the order 1, 4, 9, 9. The ECO revision sends 4, 9, 9, 1:
+For example, take both pointers at 0 and events waiting in banks 1 (normal), 4 (critical) and
+9 (a normal event, and a critical event written after it). The base revision sends them in the
+order 1, 4, 9, 9, with the normal event of bank 9 first. The ECO revision sends 4, 9
+(critical), 1, 9 (normal):
 
 .. list-table::
    :header-rows: 1
@@ -472,44 +479,56 @@ them in the order 1, 4, 9, 9. The ECO revision sends 4, 9, 9, 1:
    * - 2
      - 9
      - 9
-     - head of bank 9, not critical
+     - critical, written after the normal event of bank 9
      - 10
      - 0
    * - 3
-     - 9
-     - 9
-     - critical
-     - 10
-     - 0
-   * - 4
      - none
      - 1
-     - not critical
+     - normal
      - 10
      - 2
+   * - 4
+     - none
+     - 9
+     - normal
+     - 10
+     - 10
 
-With ``ev_ready`` high the queue sends one event a cycle, and between two picks of a bank in
-the critical group every other bank of the group is picked at most once. A critical event that
-enters an empty FIFO leaves at its bank's next pick, so it waits for at most one event from
-each other bank in the group. A critical event that enters behind another event leaves at its
-bank's second pick. It then waits for the head of its own bank and for at most two events from
-each other bank in the group, which is 31 events when all 16 banks are critical.
+Between two picks of a bank in the critical group, every other bank of the group is picked at
+most once. A critical event that enters an empty FIFO, or a FIFO whose only event is normal,
+becomes the head and leaves at its bank's next pick. At most one event from each other bank in
+the group, 15 in all, is picked after its write and before it. A critical event that enters
+behind a critical head leaves at its bank's second pick. Ahead of it go that head and at most
+two events from each other bank in the group, 31 events when all 16 banks are critical. The
+counts are of picks, so they hold whatever ``ev_ready`` does. Each cycle with ``ev_valid`` high
+and ``ev_ready`` low adds a cycle to the wait and no event. The event that is already in the
+output register when the critical event is written goes out ahead of it and is not counted.
 
-Non-critical events have strict priority below critical ones. A bank with no critical event in
-its FIFO is served only in a cycle in which no bank is in the critical group, so a steady
-stream of critical events can hold its events back without limit. Its FIFO then fills, its
-event slot cannot send, and its updates that raise events block, so counter requests to those
-entries answer ``BUSY`` (see `Configuration access at the bank`_). Once every entry of the bank
-is blocked, records for the bank count in ``blocked[P]`` (see `Losses`_).
+With ``ev_ready`` high the queue picks an event every cycle. A critical event written into the
+FIFO at the end of cycle w is then loaded into the output register by the end of cycle w+16 as
+a head. Behind a critical head it is loaded by the end of cycle w+31, because the head is
+already queued in cycle w, so the pick in that cycle takes a critical event from another bank
+and at most 30 events are picked after the write.
+
+Normal events have strict priority below critical ones. A normal event leaves only in a cycle
+in which no critical event is queued, so a steady stream of critical events can hold it back
+without limit. Once two normal events fill its bank's FIFO, the bank's event slot cannot send,
+its updates that raise events block, and counter requests to those entries answer ``BUSY``
+(see `Configuration access at the bank`_). Once every entry of the bank is blocked, records for
+the bank count in ``blocked[P]`` (see `Losses`_).
 
 The priority starts when a critical event is written into the FIFO. A critical update that
-waits in the bank's event slot for a credit, or in an entry blocked behind a full event slot,
-is not yet in the FIFO and gets no priority until it enters it. A later write to an entry's
-critical bit does not change events already in the FIFO.
+waits in its bank's event slot for a credit, or in an entry blocked behind a full event slot,
+gets no priority until it enters the FIFO. If normal events of its bank are queued ahead of it,
+it waits for them, and they leave only when no critical event is queued. Under a steady stream
+of critical events from other banks its wait therefore has no bound. A later write to an
+entry's critical bit does not change events already in the FIFO.
 
 FIFO depth, credits, the output register, the ``ev_valid`` and ``ev_ready`` handshake and the
-reset are those of the base revision, so the latency above still holds. The change is confined
-to the arbiter, about 100 gates and the four flops of ``critical_pointer``.
+reset are those of the base revision, so the latency above holds for the ECO revision too. The
+change is the arbiter, the pointer update of each bank's FIFO and the four flops of
+``critical_pointer``. It adds no other flop.
 
 Histogram unit
 ==============

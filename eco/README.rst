@@ -3,16 +3,16 @@ ECO revision
 ============
 
 The ECO revision serves critical events first at the event queue (see *Frangipani-PMU
-specification*, section "Event queue"). Bit 12 of the event data is the critical bit. A bank
-is in the critical group when any valid entry of its 2-deep FIFO has the bit set, be it the
-head or the second entry. When the output register can load and some bank is in the critical
-group, the queue picks the first such bank in round-robin order from a second 4-bit pointer,
-``critical_pointer``, which resets to 0. It pops that bank's head, which may be a normal
-event queued ahead of the critical one, and only ``critical_pointer`` moves. Otherwise the
-queue picks as the base revision does and moves ``pointer``. The change is confined to the
-arbiter in ``pmu_event_queue``. It adds the four flops of ``critical_pointer`` and keeps
-every register of the base under its own name, so the registers still match those of the
-routed design.
+specification*, section "ECO revision"). Bit 12 of the event data is the critical bit. While
+any bank's 2-deep FIFO holds a critical event, the queue sends only critical events. It picks
+the first bank that holds one in round-robin order from a second 4-bit pointer,
+``critical_pointer``, which resets to 0, sends that bank's oldest critical event and moves only
+``critical_pointer``. Otherwise the queue picks as the base revision does and moves
+``pointer``. A critical event written behind a lone normal event takes the head of the FIFO,
+because the FIFO's read pointer moves to its slot. No data moves, and the arbiter picks among
+the banks whose head is critical. The change stays in ``pmu_event_queue``, in the arbiter and in the pointer update of
+each bank's FIFO. It adds the four flops of ``critical_pointer`` and keeps every register of
+the base under its own name, so the registers still match those of the routed design.
 
 The base RTL in ``rtl/`` is never edited. ``make eco-rtl`` copies ``rtl/`` to
 ``$(BUILD_DIR)/eco/rtl``, fresh each time, and applies every patch in ``eco/`` there

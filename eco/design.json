@@ -62,10 +62,10 @@
       "+test=histogram +cases=tests/cases/eco",
       "+test=reset_core +cases=tests/cases/eco",
       "+test=reset_link +cases=tests/cases/eco",
-      "+test=mix4 +cases=tests/cases/eco",
       "+test=dump +cases=tests/cases/eco",
       "+test=critical_entries +cases=tests/cases/eco",
-      "+test=hist_drops_carry"
+      "+test=critical_order +cases=tests/cases/eco",
+      "+test=critical_example +cases=tests/cases/eco"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,11 +7,11 @@ Critical-first event arbitration of the ECO revision
 -// one head a cycle into the output register that drives ev_valid and ev_data. A credit pulse
 -// goes back to the bank one cycle after each pop. The winner is computed from flops only, so
 -// the late ev_ready does nothing but enable the load.
-+// one head a cycle into the output register that drives ev_valid and ev_data. Banks that
-+// hold an event with the critical bit set go first, in a round-robin of their own with a
-+// second pointer, and such a pick still pops the bank's head. A credit pulse goes back to
-+// the bank one cycle after each pop. The winner is computed from flops only, so the late
-+// ev_ready does nothing but enable the load.
++// one head a cycle into the output register that drives ev_valid and ev_data. Critical events
++// go first: one written behind a lone normal event takes the head, and the banks with a
++// critical head are served in a round-robin of their own with a second pointer. A credit
++// pulse goes back to the bank one cycle after each pop. The winner is computed from flops
++// only, so the late ev_ready does nothing but enable the load.
  module pmu_event_queue
    import pmu_pkg::*;
  (
@@ -29,22 +29,49 @@ Critical-first event arbitration of the ECO revision
  
    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_fifo
      logic [EVENT_FIFO_DEPTH-1:0][EVENT_WIDTH-1:0] slot;
-@@ -71,10 +75,28 @@
+@@ -57,6 +61,16 @@
+       assign slot[entry] = stored;
+     end
+ 
++    // critical event behind a normal head
++    // We swap the order by the pointers alone: the read pointer moves to the new event's
++    // slot. The write pointer then points at the head's slot, full, or at the slot that the
++    // old head frees when it leaves in the same cycle. A push finds at most one event here,
++    // because the bank holds a credit for each free slot.
++    logic swap;
++
++    assign swap = event_push[bank] & event_data[bank][EVENT_CRITICAL_BIT] & fifo_ready[bank]
++                & ~fifo_head[bank][EVENT_CRITICAL_BIT];
++
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         count <= '0;
+@@ -64,17 +78,36 @@
+         read_pointer <= 1'b0;
+       end else begin
+         count <= count + COUNT_WIDTH'(event_push[bank]) - COUNT_WIDTH'(fifo_pop[bank]);
+-        write_pointer <= write_pointer ^ event_push[bank];
+-        read_pointer <= read_pointer ^ fifo_pop[bank];
++        if (swap) begin
++          write_pointer <= ~(read_pointer ^ fifo_pop[bank]);
++          read_pointer <= ~read_pointer;
++        end else begin
++          write_pointer <= write_pointer ^ event_push[bank];
++          read_pointer <= read_pointer ^ fifo_pop[bank];
++        end
+       end
+     end
  
      assign fifo_ready[bank] = count != '0;
      assign fifo_head[bank] = slot[read_pointer];
-+
-+    // critical head or second entry
-+    // The count never exceeds 2, so bit 1 marks a full FIFO with both slots valid.
-+    assign fifo_critical[bank] = (fifo_ready[bank] & fifo_head[bank][EVENT_CRITICAL_BIT])
-+                               | (count[1] & (slot[0][EVENT_CRITICAL_BIT] | slot[1][EVENT_CRITICAL_BIT]));
++    assign fifo_critical[bank] = fifo_ready[bank] & fifo_head[bank][EVENT_CRITICAL_BIT];
    end
  
 -  // round-robin winner from flops
 +  // critical banks first
-+  // Both groups share one masked-first selection. Its inputs are switched to the critical
-+  // banks and their own pointer whenever one holds a critical event, which costs far less
-+  // than a second selection.
++  // Both groups share one masked-first selection. Its inputs are switched to the banks with
++  // a critical head and their own pointer whenever there is one, which costs far less than a
++  // second selection.
    logic [POINTER_WIDTH-1:0] pointer;
 +  logic [POINTER_WIDTH-1:0] critical_pointer;
 +  logic                     critical;
@@ -59,7 +86,7 @@ Critical-first event arbitration of the ECO revision
    logic [NUM_BANKS-1:0]     upper_mask;
    logic [NUM_BANKS-1:0]     upper_ready;
    logic [NUM_BANKS-1:0]     upper_first;
-@@ -85,16 +107,16 @@
+@@ -85,16 +118,16 @@
  
    always_comb begin
      for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -79,7 +106,7 @@ Critical-first event arbitration of the ECO revision
      end
    end
  
-@@ -122,11 +144,19 @@
+@@ -122,11 +155,19 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        pointer <= '0;

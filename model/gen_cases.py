@@ -914,26 +914,16 @@ def case_dump():
 
 
 def second_entry_picks(stimulus):
-    """ECO picks that a critical event behind a non-critical head decides: the picked bank's head
-    is not critical, and looking at the heads alone would have picked another bank."""
+    """ECO picks that send a critical second entry ahead of the normal head of its bank."""
     picks = []
 
-    def critical(event):
-        return event >> pm.EVENT_CRITICAL_BIT & 1
-
     class Recorder(pm.PmuModel):
-        def pick_event(self):
-            fifos = [list(fifo) for fifo in self.event_fifos]
-            critical_pointer, pointer = self.critical_pointer, self.event_pointer
-            bank = super().pick_event()
-            if bank is None or critical(fifos[bank][0]):
-                return bank
-            by_heads = pm.first_from([bool(fifo) and critical(fifo[0]) for fifo in fifos], critical_pointer)
-            if by_heads is None:
-                by_heads = pm.first_from([bool(fifo) for fifo in fifos], pointer)
-            if by_heads != bank:
-                picks.append(bank)
-            return bank
+        def pop_event(self, bank_number):
+            head = self.event_fifos[bank_number][0]
+            event = super().pop_event(bank_number)
+            if pm.is_critical(event) and not pm.is_critical(head):
+                picks.append(bank_number)
+            return event
 
     Recorder(revision="eco").run(stimulus)
     return picks
@@ -999,7 +989,7 @@ def case_critical():
                   for revision in REVISION_FOLDERS}
         assert orders["base"] != orders["eco"], "the revisions give the same event order"
         assert sorted(orders["base"]) == sorted(orders["eco"])
-        assert second_entry_picks(case.stimulus), "no ECO pick is decided by a critical second entry"
+        assert second_entry_picks(case.stimulus), "no ECO pick sends a critical second entry first"
     case.checks.append(check)
     case.note("ev_ready is low in cycles %d to %d while every bank fills its event path with three events," % (low, high - 1))
     case.note("critical and not in a fixed pattern. From cycle %d each bank sends %d more events in random" % (start, streamed))
@@ -1227,6 +1217,81 @@ def case_critical_entries():
     return case
 
 
+# The held cases start once the counter writes are done. The lead record's event takes the
+# output register and stays there while ev_ready is low, so the later events wait in their
+# banks' event FIFOs. The lead is a normal event of bank 15, so pointer is 0 again after it.
+HELD_START = 400
+HELD_RELEASE = 40
+LEAD_KEY = 0x1E0
+
+
+def held_queue(stimulus, revision, cycle):
+    """The key in the output register and the keys in each nonempty event FIFO at the end of a
+    cycle."""
+    seen = {}
+
+    def watch(now, model):
+        if now == cycle:
+            out = None if model.event_out is None else model.event_out & 0xFFF
+            fifos = {bank: [event & 0xFFF for event in fifo] for bank, fifo in enumerate(model.event_fifos) if fifo}
+            seen["queue"] = (out, fifos, model.event_pointer, model.critical_pointer)
+
+    pm.PmuModel(revision=revision).run(stimulus, trace=watch)
+    return seen["queue"]
+
+
+def held_case(name, seed, records, queued, order):
+    """Records of stall 1 to entries armed at 2^32 - 1, given as (cycle from HELD_START, port,
+    key, critical). ev_ready is low from HELD_START to the release. queued is the event FIFOs'
+    content just before the release and order the keys in the order the ECO revision sends them."""
+    case = Case(name, "exact", seed)
+    case.power_up()
+    for _, _, key, critical in records:
+        case.write(40, key, pm.make_entry(pm.MASK32, 0, arm=True, critical=critical))
+    case.level("evready", HELD_START, 0)
+    for offset, port, key, _ in records:
+        case.record(HELD_START + offset, port, key, 1)
+    release = HELD_START + HELD_RELEASE
+    case.level("evready", release, 1)
+
+    when = release + 100
+    for _, _, key, _ in records:
+        case.read(when, key)
+
+    def check(result):
+        held = held_queue(case.stimulus, case.revision, release - 1)
+        assert held == (LEAD_KEY, queued, 0, 0), "queue before the release: %s" % (held,)
+        assert [data & 0xFFF for _, data in result.events] == order, result.events
+        assert [cycle for cycle, _ in result.events] == list(range(release, release + len(order)))
+    case.checks.append(check)
+    return case
+
+
+def case_critical_order():
+    records = [(0, 0, LEAD_KEY, False), (12, 1, 0xA80, False), (12, 2, 0xEF1, True), (14, 1, 0x421, True)]
+    case = held_case("critical_order", 115, records, {2: [0xA80, 0x421], 5: [0xEF1]},
+                     [LEAD_KEY, 0x421, 0xEF1, 0xA80])
+    case.note("ev_ready is low in cycles %d to %d. The event of %03x (bank 15) waits in the output register," % (HELD_START, HELD_START + HELD_RELEASE - 1, LEAD_KEY))
+    case.note("bank 2 holds a normal event of a80 ahead of a critical one of 421, and bank 5 a critical")
+    case.note("one of ef1. The critical event of bank 2 goes first, then that of bank 5, then a80.")
+    return case
+
+
+def case_critical_example():
+    normal_key, critical_key = pm.index_key(9, 0x40), pm.index_key(9, 0x41)
+    lone_normal, lone_critical = pm.index_key(1, 0x40), pm.index_key(4, 0x40)
+    records = [(0, 0, LEAD_KEY, False), (12, 1, normal_key, False), (12, 2, lone_normal, False),
+               (12, 3, lone_critical, True), (14, 1, critical_key, True)]
+    queued = {1: [lone_normal], 4: [lone_critical], 9: [normal_key, critical_key]}
+    case = held_case("critical_example", 116, records, queued,
+                     [LEAD_KEY, lone_critical, critical_key, lone_normal, normal_key])
+    case.note("The example of the specification. ev_ready is low in cycles %d to %d, and the event of" % (HELD_START, HELD_START + HELD_RELEASE - 1))
+    case.note("%03x (bank 15) waits in the output register. Bank 1 holds a normal event, bank 4 a critical" % LEAD_KEY)
+    case.note("one and bank 9 a normal one ahead of a critical one. The ECO revision sends bank 4's, then")
+    case.note("bank 9's critical event, then bank 1's and last bank 9's normal event.")
+    return case
+
+
 def reset_preface(case):
     case.power_up()
     armed = []
@@ -1391,7 +1456,20 @@ CASES = [
     case_hist_drops_carry,
     case_entries,
     case_critical_entries,
+    case_critical_order,
+    case_critical_example,
 ]
+
+# Cases of one revision alone. The base cases and the testbench stay as released, so a case for
+# the ECO pick alone is written to tests/cases/eco only.
+CASE_REVISIONS = {
+    "critical_order": ("eco",),
+    "critical_example": ("eco",),
+}
+
+
+def case_revisions(name):
+    return CASE_REVISIONS.get(name, tuple(REVISION_FOLDERS))
 
 
 # running and checking
@@ -1467,13 +1545,13 @@ def run_case(case, timing=None, revision=None):
 def place_end(case):
     """End each run a fixed margin after its last stimulus, response or event.
 
-    The latest revision sets the end, so that every revision runs the same stimulus."""
+    The latest of the case's revisions sets the end, so that they all run the same stimulus."""
     stimulus = case.stimulus
     last_stimulus = max(list(stimulus.records) + [cycle for cycle, _ in stimulus.beats]
                         + [cycle for changes in stimulus.levels.values() for cycle, _ in changes])
     stimulus.finish(last_stimulus + 5000)
     ends = []
-    for revision in REVISION_FOLDERS:
+    for revision in case_revisions(case.name):
         result = run_case(case, revision=revision)
         last = max([last_stimulus] + [int(cycle) for cycle in result.response_cycles]
                    + [cycle for cycle, _ in result.events])
@@ -1547,7 +1625,7 @@ def produce(job):
 
 def generate(folder, names, check_robust, jobs):
     names = names or [build.__name__[len("case_"):] for build in CASES]
-    work = [(name, revision, check_robust) for name in names for revision in REVISION_FOLDERS]
+    work = [(name, revision, check_robust) for name in names for revision in case_revisions(name)]
     if jobs > 1:
         with multiprocessing.Pool(jobs) as pool:
             produced = pool.map(produce, work, chunksize=1)

@@ -65,9 +65,10 @@ READ_HOLDS_READY_FOR_RD_OUT = False
 # rises at the end of cycle q + CREDIT_RETURN_DELAY.
 CREDIT_RETURN_DELAY = 1
 
-# Revisions of the event queue's arbiter. The ECO revision serves first the banks that hold an
-# event with the critical bit (event data bit 12) anywhere in their FIFO, in round-robin order
-# of their own pointer, and pops the head of the bank it picks.
+# Revisions of the event queue's arbiter. While any FIFO entry holds the critical bit (event
+# data bit 12), the ECO revision sends a critical event. It picks among the banks that hold one
+# in round-robin order of critical_pointer and pops that bank's oldest critical event, which may
+# be the second entry behind a normal head. Normal events go as in the base revision.
 REVISIONS = ("base", "eco")
 EVENT_CRITICAL_BIT = 12
 
@@ -151,6 +152,10 @@ def event_data(key, word):
     critical = (word >> CRITICAL_BIT) & 1
     episodes = (word >> 32) & MASK24
     return key | (critical << 12) | ((episodes & 0x7FFFF) << 13)
+
+
+def is_critical(event):
+    return bool(event >> EVENT_CRITICAL_BIT & 1)
 
 
 def saturate_increment(value):
@@ -799,7 +804,7 @@ class PmuModel:
         if can_load:
             bank_number = self.pick_event()
             if bank_number is not None:
-                self.event_out = self.event_fifos[bank_number].popleft()
+                self.event_out = self.pop_event(bank_number)
                 popped.append(bank_number)
 
         # crossbar on the ready and blocked flags of this cycle
@@ -889,9 +894,9 @@ class PmuModel:
         self.sweep_count += 1
 
     def pick_event(self):
-        """Bank whose FIFO head loads the output register, or None. Moves the pointer that served it."""
+        """Bank whose event loads the output register, or None. Moves the pointer that served it."""
         if self.revision == "eco":
-            critical = [any(event >> EVENT_CRITICAL_BIT & 1 for event in fifo) for fifo in self.event_fifos]
+            critical = [any(is_critical(event) for event in fifo) for fifo in self.event_fifos]
             bank_number = first_from(critical, self.critical_pointer)
             if bank_number is not None:
                 self.critical_pointer = (bank_number + 1) % NUM_BANKS
@@ -900,6 +905,17 @@ class PmuModel:
         if bank_number is not None:
             self.event_pointer = (bank_number + 1) % NUM_BANKS
         return bank_number
+
+    def pop_event(self, bank_number):
+        """Take the picked bank's event from its FIFO: the head, or in the ECO revision its oldest
+        critical event."""
+        fifo = self.event_fifos[bank_number]
+        position = 0
+        if self.revision == "eco":
+            position = next((number for number, event in enumerate(fifo) if is_critical(event)), 0)
+        event = fifo[position]
+        del fifo[position]
+        return event
 
     def controller(self, cycle, link, sweep):
         """Start the next request. Returns the status register cleared this cycle, if any."""

@@ -209,7 +209,7 @@ def drain(model):
     order = []
     bank = model.pick_event()
     while bank is not None:
-        order.append(model.event_fifos[bank].popleft())
+        order.append(model.pop_event(bank))
         bank = model.pick_event()
     return order
 
@@ -220,24 +220,42 @@ def test_base_ignores_the_critical_bit():
     assert model.event_pointer == 2
 
 
+def test_base_pops_the_head():
+    model = queue("base", {3: [normal(3), critical(3, 1)], 8: [critical(8)]}, pointer=2)
+    assert drain(model) == [normal(3), critical(8), critical(3, 1)]
+    assert (model.event_pointer, model.critical_pointer) == (4, 0)
+
+
 def test_eco_serves_a_critical_head_first():
     model = queue("eco", {1: [normal(1)], 4: [critical(4)]})
     assert model.pick_event() == 4
     assert (model.event_pointer, model.critical_pointer) == (0, 5)
 
 
-def test_eco_critical_second_entry_promotes_its_bank():
+def test_eco_specification_example():
     model = queue("eco", {1: [normal(1)], 4: [critical(4)], 9: [normal(9), critical(9, 1)]})
-    assert drain(model) == [critical(4), normal(9), critical(9, 1), normal(1)]
-    assert (model.event_pointer, model.critical_pointer) == (2, 10)
+    assert drain(model) == [critical(4), critical(9, 1), normal(1), normal(9)]
+    assert (model.event_pointer, model.critical_pointer) == (10, 10)
 
 
-def test_eco_promoted_bank_keeps_its_order():
+def test_eco_critical_second_entry_passes_its_head():
     model = queue("eco", {5: [normal(5), critical(5, 1)]}, pointer=5, critical_pointer=6)
     assert model.pick_event() == 5
-    assert model.event_fifos[5].popleft() == normal(5)
-    assert model.event_fifos[5] == collections.deque([critical(5, 1)])
+    assert model.pop_event(5) == critical(5, 1)
+    assert model.event_fifos[5] == collections.deque([normal(5)])
     assert (model.event_pointer, model.critical_pointer) == (5, 6)
+
+
+def test_eco_normal_heads_wait_for_every_critical_event():
+    model = queue("eco", {2: [normal(2), critical(2, 1)], 5: [critical(5)]})
+    assert drain(model) == [critical(2, 1), critical(5), normal(2)]
+    assert (model.event_pointer, model.critical_pointer) == (3, 6)
+
+
+def test_eco_two_critical_events_of_a_bank_keep_their_order():
+    model = queue("eco", {7: [critical(7), critical(7, 1)], 3: [normal(3)]}, critical_pointer=8)
+    assert drain(model) == [critical(7), critical(7, 1), normal(3)]
+    assert (model.event_pointer, model.critical_pointer) == (4, 8)
 
 
 def test_eco_bank_leaves_the_group_with_its_last_critical_event():
@@ -255,23 +273,23 @@ def test_eco_round_robin_within_the_critical_group():
 def test_eco_round_robin_counts_second_entries():
     model = queue("eco", {0: [normal(0), critical(0, 1)], 6: [critical(6)], 11: [normal(11), critical(11, 1)]},
                   critical_pointer=7)
-    assert [model.pick_event() for _ in range(3)] == [11, 0, 6]
-    assert model.critical_pointer == 7
+    assert drain(model) == [critical(11, 1), critical(0, 1), critical(6), normal(0), normal(11)]
+    assert (model.event_pointer, model.critical_pointer) == (12, 7)
 
 
 def test_eco_critical_grants_leave_the_pointer():
     model = queue("eco", {3: [normal(3)], 7: [critical(7)], 12: [normal(12)]}, pointer=10, critical_pointer=8)
     assert model.pick_event() == 7
     assert (model.event_pointer, model.critical_pointer) == (10, 8)
-    model.event_fifos[7].popleft()
+    assert model.pop_event(7) == critical(7)
     assert drain(model) == [normal(12), normal(3)]
     assert (model.event_pointer, model.critical_pointer) == (4, 8)
 
 
-def test_eco_promoted_grants_leave_the_pointer():
+def test_eco_second_entry_grants_leave_the_pointer():
     model = queue("eco", {3: [normal(3), critical(3, 1)], 10: [normal(10)], 14: [critical(14)]}, pointer=5)
-    assert drain(model) == [normal(3), critical(14), critical(3, 1), normal(10)]
-    assert (model.event_pointer, model.critical_pointer) == (11, 4)
+    assert drain(model) == [critical(3, 1), critical(14), normal(10), normal(3)]
+    assert (model.event_pointer, model.critical_pointer) == (4, 15)
 
 
 def test_eco_normal_grants_leave_the_critical_pointer():
@@ -309,6 +327,28 @@ def test_eco_reorders_held_events_at_the_port():
         orders[revision] = [data & 0xFFF for _, data in events]
     assert orders["base"] == keys
     assert orders["eco"] == [keys[2], keys[0], keys[1]]
+
+
+def test_eco_critical_event_behind_a_waiting_normal_one():
+    stimulus = powered_up()
+    lead, first, second, other = 0x1E0, 0xA80, 0x421, 0xEF1
+    for tag, key in enumerate((lead, first, other, second)):
+        word = pm.make_entry(pm.MASK32, arm=True, critical=key in (second, other))
+        stimulus.request(40, pm.OP_COUNTER_WRITE, tag, key, word)
+    stimulus.level("evready", 400, 0)
+    stimulus.record(400, 0, pm.make_record(lead, 1))
+    stimulus.record(412, 1, pm.make_record(first, 1))
+    stimulus.record(412, 2, pm.make_record(other, 1))
+    stimulus.record(414, 1, pm.make_record(second, 1))
+    stimulus.level("evready", 440, 1)
+    stimulus.finish(600)
+    orders = {}
+    for revision in pm.REVISIONS:
+        events = pm.PmuModel(revision=revision).run(stimulus).events
+        assert [cycle for cycle, _ in events] == [440, 441, 442, 443]
+        orders[revision] = [data & 0xFFF for _, data in events]
+    assert orders["base"] == [lead, first, other, second]
+    assert orders["eco"] == [lead, second, other, first]
 
 
 # constants shared with the RTL package
