@@ -277,10 +277,12 @@ $(ECO_LAYOUT_DIR)/eco_patch.tcl: $(RESULTS_DIR)/6_final.odb $(ECO_PATCH_NETLIST)
 	        --reference $(ECO_SYNTH_NETLIST) --liberty $(ASAP7_SLOW_LIBS) --tcl $@ --report $(ECO_LAYOUT_DIR)/eco_patch.rpt; \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
+# The flow's cone margin is for the base's repair only, so the ECO's repair and reports time
+# the true constraints, and its buffers do not count against the ECO's cells for a margin.
 $(ECO_LAYOUT_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/eco_patch.tcl flow/functional_eco.tcl \
     flow/layout_sdc.tcl flow/stage_report.tcl $(LAYOUT_INPUTS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
-	    ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_LAYOUT_DIR)/eco_patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+	    CONE_REGISTERS= ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_LAYOUT_DIR)/eco_patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
 	        REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports $(call run_layout,flow/functional_eco.tcl,6_final,$(ECO_LAYOUT_DIR)); \
 	    grep -E '^(eco cells|fill cells|router violations)' $(ECO_LAYOUT_DIR)/6_final.log; \
 	    head -3 $(ECO_LAYOUT_DIR)/reports/6_final_timing.rpt; \

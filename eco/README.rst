@@ -28,18 +28,25 @@ Layout
 
 The ECO is a scripted stage on the base's routed database, so the base itself is rebuilt
 by ``make`` unchanged. The base arbiter stays as it is. ``pmu_event_critical_patch.sv`` adds
-a second round-robin over the banks in the critical group, from ``critical_pointer``, whose
-winner replaces the base winner while any bank is in the group and holds ``pointer`` then.
-It is synthesized alone for speed against the budgets in ``pmu_event_critical_patch.sdc``,
-which come from the base's routed arrival times. A shared arbiter, as the RTL patch writes
-it, put the new logic in front of the base arbiter and missed ``ev_data`` by 137 ps.
+a second round-robin over the banks whose FIFO head is critical, from ``critical_pointer``,
+whose winner replaces the base winner while there is one and holds ``pointer`` then. It also
+takes over the next state of each bank FIFO's two pointers, which differs from the base's only
+when a critical event is pushed behind a normal head. The patch is synthesized alone for speed
+against the budgets in ``pmu_event_critical_patch.sdc``, which come from the base's routed
+arrival times. A shared arbiter, as the RTL patch writes it, put the new logic in front of the
+base arbiter and missed ``ev_data`` by 137 ps.
 
-``flow/eco_patch.py`` finds the patch's inputs in the routed base netlist (the 16 winner
-nets, ``take`` and the reset) by random simulation, and before it writes anything it checks
-the patched netlist against the whole ECO RTL's synthesized netlist at every register over
-1,024 random states. ``flow/functional_eco.tcl`` then adds the cells, clocks the four new
-flops from the leaf that clocks ``pointer`` and puts them after ``pointer[3]`` in its scan
-chain, places them with every base cell locked, reroutes the nets it touched and fills
+``flow/eco_patch.py`` finds the patch's inputs in the routed base netlist by random
+simulation: the 16 winner nets, ``take``, the reset, each FIFO's push and its ready flag in
+both polarities. The pushed critical bit is the data input of the slots' bit 12, which reset
+clears. Every winner net keeps its polarity, because the patch gives each bank's winner in
+both, and only the cells behind the outputs in use go in. A ready flag that the base carries
+only far down a buffer chain is made from the count flops instead. Before it writes anything,
+the script checks the patched netlist against the whole ECO RTL's synthesized netlist at
+every register over 1,024 random states. ``flow/functional_eco.tcl`` then adds the cells,
+clocks the four new flops from the leaf that clocks ``pointer`` and puts them after
+``pointer[3]`` in its scan chain, places them with every base cell locked, sizes them
+against the true constraints without adding buffers, reroutes the nets it touched and fills
 again.
 
 .. list-table::

@@ -17,6 +17,7 @@ POINTER_BITS = 4
 QUEUE = 'u_event_queue.'
 FLOP_MASTER = 'SDFHx1_ASAP7_75t_R'
 INVERTER_MASTER = 'INVx1_ASAP7_75t_R'
+READY_MASTERS = {'ready': 'NAND2x1_ASAP7_75t_R', 'ready_n': 'AND2x2_ASAP7_75t_R'}
 PREFIX = 'eco_'
 
 
@@ -241,6 +242,72 @@ def reference_functions(simulator):
     synchronized = q('u_core_reset.g_delay.delay_line[7]$_DFF_P_')
     reset = ((test_mode & simulator.value('rst_n')) | (~test_mode & synchronized)) & MASK
     return winner, take, reset
+
+
+def logic_depth(netlist, net, limit=8):
+    """Gates between a net and the nearest register or port behind it."""
+    depth = 0
+    frontier = {net}
+    while depth < limit:
+        following = set()
+        for current in frontier:
+            driver = netlist.driver.get(current)
+            if driver is None or netlist.sequential(netlist.instances[driver[0]][0]):
+                return depth
+            master, pins = netlist.instances[driver[0]]
+            following.update(input for pin, input in pins.items() if netlist.direction(master, pin) == 'input')
+        frontier = following
+        depth += 1
+    return depth
+
+
+def fifo_taps(netlist, simulator, reset, matches):
+    """Each bank FIFO's push, the critical bit of the pushed event, its ready flag in both
+    polarities, and the pointers' flops.
+
+    The push is the net in the write pointer's next-state cone that flips the pointer out of
+    reset, or its complement, found by random simulation. The slots' data input of bit 12
+    carries the pushed event's critical bit, and the patch relies on reset clearing it. Each
+    polarity of the ready flag comes from a base net of that function, or of its complement,
+    which then needs an inverter. A bank with no such net near its flops gets None,
+    and a gate on the flops then makes the function.
+    """
+    taps = []
+    for bank in range(BANKS):
+        fifo = QUEUE + 'g_fifo[%d].' % bank
+        read_flop = fifo + 'read_pointer$_DFF_P_'
+        write_flop = fifo + 'write_pointer$_DFF_P_'
+        write_d = netlist.instances[write_flop][1]['D']
+        target = (simulator.value(write_d) ^ simulator.flop_q(write_flop)) & reset
+        cone = [net for net in sorted(fan_in(netlist, [write_d], 4)) if net != write_d and simulator.gate(net)]
+        found = [(net, True) for net in cone if simulator.value(net) & reset == target]
+        found += [(net, False) for net in cone if ~simulator.value(net) & reset == target]
+        if not found:
+            raise SystemExit('no net of the base carries push[%d]' % bank)
+        push_critical = netlist.instances[fifo + 'g_slot[0].stored[12]$_DFF_P_'][1]['D']
+        if simulator.value(push_critical) & ~reset & MASK:
+            raise SystemExit('the critical bit into bank %d FIFO is not cleared in reset' % bank)
+        count = [simulator.flop_q(fifo + 'count[%d]$_DFF_P_' % bit) for bit in range(2)]
+        ready = count[0] | count[1]
+        states = {}
+        for label, function in (('ready', ready), ('ready_n', ~ready & MASK)):
+            # Repair's buffer chains carry copies far from the flops, so the nearest net wins,
+            # an inverter of our own counts as one more level, and beyond two levels a gate
+            # on the flops does better.
+            positive, negative = matches(function)
+            candidates = [(logic_depth(netlist, net), 0, net, True) for net in positive]
+            candidates += [(logic_depth(netlist, net) + 1, 1, net, False) for net in negative]
+            states[label] = min(candidates)[2:] if candidates and min(candidates)[0] <= 2 else None
+        taps.append({
+            'ready': states['ready'],
+            'ready_n': states['ready_n'],
+            'push': found[0][0],
+            'push_positive': found[0][1],
+            'push_critical': push_critical,
+            'read_flop': read_flop,
+            'write_flop': write_flop,
+        })
+    return taps
 
 
 def fan_in(netlist, nets, depth):
@@ -490,48 +557,83 @@ def main():
 
     for bank in range(BANKS):
         fifo = QUEUE + 'g_fifo[%d].' % bank
-        inputs['count_low_n[%d]' % bank] = flop_qn(fifo + 'count[0]$_DFF_P_')
-        inputs['count_high_n[%d]' % bank] = flop_qn(fifo + 'count[1]$_DFF_P_')
         inputs['read_pointer_n[%d]' % bank] = flop_qn(fifo + 'read_pointer$_DFF_P_')
         inputs['slot0_critical_n[%d]' % bank] = flop_qn(fifo + 'g_slot[0].stored[12]$_DFF_P_')
         inputs['slot1_critical_n[%d]' % bank] = flop_qn(fifo + 'g_slot[1].stored[12]$_DFF_P_')
+    taps = fifo_taps(base, simulator, reset, matches)
+    for bank, tap in enumerate(taps):
+        inputs['push[%d]' % bank] = tap['push'] if tap['push_positive'] else edits.inverted(tap['push'], 'push_%d' % bank)
+        fifo = QUEUE + 'g_fifo[%d].' % bank
+        for label in ('ready', 'ready_n'):
+            if tap[label] is None:
+                inputs['%s[%d]' % (label, bank)] = PREFIX + '%s_%d' % (label, bank)
+                edits.add(PREFIX + '%s_gate_%d' % (label, bank), READY_MASTERS[label], {
+                    'A': flop_qn(fifo + 'count[0]$_DFF_P_'), 'B': flop_qn(fifo + 'count[1]$_DFF_P_'),
+                    'Y': PREFIX + '%s_%d' % (label, bank)})
+                continue
+            net, positive = tap[label]
+            inputs['%s[%d]' % (label, bank)] = net if positive else edits.inverted(net, '%s_%d' % (label, bank))
+        inputs['push_critical[%d]' % bank] = tap['push_critical']
+        inputs['base_read_pointer_d[%d]' % bank] = base.instances[tap['read_flop']][1]['D']
+        inputs['base_write_pointer_d[%d]' % bank] = base.instances[tap['write_flop']][1]['D']
+        note('fifo %d: push %s, push_critical %s' % (bank, tap['push'], tap['push_critical']))
     for bit in range(POINTER_BITS):
         inputs['pointer_n[%d]' % bit] = flop_qn(pointer_flops[bit])
         inputs['critical_pointer_n[%d]' % bit] = critical_qn[bit]
         inputs['base_pointer_d[%d]' % bit] = pointer_d[bit]
 
     # Base winner as patch input
-    # It is a positive root, else a positive copy of a root, whose driver then stays.
+    # The loads of a positive root take the new winner, and those of a negative root its
+    # complement, winner_n, which the patch makes from that root itself, so no inverter goes
+    # into the path. A copy of a root is one of its loads and follows it.
     moved_nets = []
-    kept_cells = set()
+    used_outputs = set()
     for bank in range(BANKS):
         nets = winner_nets[bank]
         roots = [net for net, (_, source) in sorted(nets.items()) if source is None]
-        positive_roots = [net for net in roots if nets[net][0]]
-        positive_copies = [net for net, (polarity, source) in sorted(nets.items()) if polarity and source in roots]
-        if positive_roots:
-            inputs['base_winner[%d]' % bank] = positive_roots[0]
-            moved_nets.append((bank, roots))
-        elif positive_copies:
-            inputs['base_winner[%d]' % bank] = positive_copies[0]
-            kept_cells.add(base.driver[positive_copies[0]][0])
-            moved_nets.append((bank, roots + positive_copies[:1]))
-        else:
-            inputs['base_winner[%d]' % bank] = edits.inverted(roots[0], 'base_winner_%d' % bank)
-            moved_nets.append((bank, roots))
+        for label, polarity in (('winner', True), ('winner_n', False)):
+            same = [net for net in roots if nets[net][0] == polarity]
+            if same:
+                inputs['base_%s[%d]' % (label, bank)] = same[0]
+                used_outputs.add('%s[%d]' % (label, bank))
+        moved_nets.append((bank, roots))
 
     outputs = {}
     for bank in range(BANKS):
-        outputs['winner[%d]' % bank] = PREFIX + 'winner_%d' % bank
+        for label in ('winner', 'winner_n'):
+            if '%s[%d]' % (label, bank) in used_outputs:
+                outputs['%s[%d]' % (label, bank)] = PREFIX + '%s_%d' % (label, bank)
+        outputs['read_pointer_d[%d]' % bank] = PREFIX + 'read_pointer_d_%d' % bank
+        outputs['write_pointer_d[%d]' % bank] = PREFIX + 'write_pointer_d_%d' % bank
     for bit in range(POINTER_BITS):
         outputs['pointer_d[%d]' % bit] = PREFIX + 'pointer_d_%d' % bit
         outputs['critical_pointer_d[%d]' % bit] = PREFIX + 'critical_pointer_d_%d' % bit
 
     # Patch cells
-    unknown = [port for port in patch.ports if port not in inputs and port not in outputs]
-    if unknown:
-        raise SystemExit('patch ports without a net of the base: %s' % ' '.join(unknown))
+    # Only the cells behind the outputs in use go in: a bank's winner of the polarity that
+    # none of its roots has is left out.
+    needed = set()
+    seen = set()
+    stack = [port for port in outputs]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = patch.driver.get(net)
+        if driver is None:
+            continue
+        needed.add(driver[0])
+        master, pins = patch.instances[driver[0]]
+        stack.extend(input for pin, input in pins.items() if patch.direction(master, pin) == 'input')
+    missing = [port for port in patch.ports if port not in outputs and patch.ports[port] == 'output'
+               and port.split('[')[0] not in ('winner', 'winner_n')]
+    unknown = [port for port in patch.ports if patch.ports[port] == 'input' and port in seen and port not in inputs]
+    if missing or unknown:
+        raise SystemExit('patch ports without a net of the base: %s' % ' '.join(missing + unknown))
     for name, (master, pins) in patch.instances.items():
+        if name not in needed:
+            continue
         connections = {pin: inputs.get(net, outputs.get(net, PREFIX + net)) for pin, net in pins.items()}
         edits.add(PREFIX + name, master, connections)
     for port, net in outputs.items():
@@ -540,17 +642,19 @@ def main():
 
     # Winner loads
     for bank, nets in moved_nets:
-        new_winner = outputs['winner[%d]' % bank]
         for net in nets:
-            polarity = winner_nets[bank][net][0]
+            label = 'winner' if winner_nets[bank][net][0] else 'winner_n'
             for load in sorted(base.loads.get(net, [])):
-                if load[0] in edits.added or load[0] in kept_cells:
+                if load[0] in edits.added:
                     continue
-                edits.move(load, new_winner if polarity else edits.inverted(new_winner, 'winner_n_%d' % bank))
+                edits.move(load, outputs['%s[%d]' % (label, bank)])
 
-    # Pointer next state
+    # Pointer next states
     for bit in range(POINTER_BITS):
         edits.move((pointer_flops[bit], 'D'), outputs['pointer_d[%d]' % bit])
+    for bank, tap in enumerate(taps):
+        edits.move((tap['read_flop'], 'D'), outputs['read_pointer_d[%d]' % bank])
+        edits.move((tap['write_flop'], 'D'), outputs['write_pointer_d[%d]' % bank])
 
     # New flops, on the pointer's clock leaf and right after it in its scan chain
     template = base.instances[pointer_flops[-1]][1]
@@ -566,8 +670,9 @@ def main():
                                                         successor[0], successor[1]))
 
     edits.sweep()
-    note('cells added: %d (patch %d, inverters %d, flops %d), cells removed: %d, pins moved: %d' % (
-        len(edits.added), len(patch.instances), len(edits.inverters), POINTER_BITS, len(edits.removed),
+    note('cells added: %d (patch %d of %d, inverters %d, ready gates %d, flops %d), cells removed: %d, pins moved: %d' % (
+        len(edits.added), len(needed), len(patch.instances), len(edits.inverters),
+        sum((tap['ready'] is None) + (tap['ready_n'] is None) for tap in taps), POINTER_BITS, len(edits.removed),
         len(edits.moves)))
 
     # Check

@@ -88,7 +88,10 @@ puts "eco cells added: [llength $eco_cells], nets touched: [array size touched]"
 # Start places
 # Each new cell goes to the mean of the cells it shares a net with, repeated so that the
 # patch's inner cells follow their neighbours. Nets of more than 16 pins (clock leaf, scan
-# enable, reset) say nothing about place and are skipped.
+# enable, reset) say nothing about place and are skipped. A base cell weighs four times a new
+# one, so that the cells at the cut sit by the base nets that they take over, where the
+# winner's path is short, and not in the middle of the patch.
+set base_weight 4
 for {set round 0} {$round < 10} {incr round} {
     foreach inst $eco_cells {
         set sum_x 0
@@ -100,10 +103,11 @@ for {set round 0} {$round < 10} {incr round} {
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                set weight [expr {[info exists base_cells([$neighbour getName])] ? $base_weight : 1}]
                 set box [$neighbour getBBox]
-                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-                incr count
+                incr sum_x [expr {$weight * ([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {$weight * ([$box yMin] + [$box yMax]) / 2}]
+                incr count $weight
             }
         }
         if {$count} {
@@ -171,9 +175,8 @@ puts "fill cells removed: $fill_removed"
 
 # Legal places and sizes
 # Only the new cells may move: every other placed cell is locked for the legalizer. Repair
-# may size the new gates and buffer the nets that they drive, nothing else, so every other
-# cell and net is dont_touch for it. Base nets keep their extracted wires, and the timer
-# estimates the ones that changed.
+# may size the new gates, nothing else, so every other cell and net is dont_touch for it.
+# Base nets keep their extracted wires, and the timer estimates the ones that changed.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [info exists base_cells([$inst getName])]} {
@@ -204,7 +207,9 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_cells $fixed_insts]
 set_dont_touch [get_nets $fixed_nets]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+# It adds no buffer or copy, because every new cell counts against the ECO's cells, and
+# before the routes the estimate of the new nets misses by far more than the routed layout.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_buffering -skip_gate_cloning
 unset_dont_touch [get_cells $fixed_insts]
 unset_dont_touch [get_nets $fixed_nets]
 if {[info exists room_group]} {

@@ -53,13 +53,23 @@ speed-grade-spare-trial-budgets:
 	    --wire-margin $(SPARE_TRIAL_WIRE_MARGIN) --parasitics $(SPARE_TRIAL_WIRES) --sdc $(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc
 
 # The patch alone against those budgets, and the whole ECO RTL as the reference
-# Only the functions of the free spares are allowed.
+# Only the functions of the free spares are allowed. Where the patch needs more gates of a
+# function than the spares of it and of wider functions hold, that function is barred too and
+# the patch synthesized again, up to three more times.
 speed-grade-spare-trial-synth: speed-grade-spare-trial-budgets
 	mkdir -p $(dir $(SPARE_TRIAL_PATCH))
 	$(SPARE_TRIAL) dont-use --netlist $(SPARE_TRIAL_COPY).v --placement $(SPARE_TRIAL_COPY).def \
 	    --liberty $(ASAP7_SLOW_LIBS) --output $(SPARE_TRIAL_DIR)/dont_use.txt
-	$(call run_module_synthesis,$(ECO_PATCH),$(SPARE_TRIAL_PATCH),$(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv,$(SPARE_TRIAL_DIR)/dont_use.txt)
-	grep -h 'cells$$' $(basename $(SPARE_TRIAL_PATCH)).cells
+	for round in 1 2 3 4; do \
+	    $(call run_module_synthesis,$(ECO_PATCH),$(SPARE_TRIAL_PATCH),$(SPARE_TRIAL_DIR)/$(ECO_PATCH).sdc,eco/$(ECO_PATCH).sv,$(SPARE_TRIAL_DIR)/dont_use.txt) \
+	        || exit 1; \
+	    grep -h 'cells$$' $(basename $(SPARE_TRIAL_PATCH)).cells; \
+	    $(SPARE_TRIAL) overflow --netlist $(SPARE_TRIAL_COPY).v --placement $(SPARE_TRIAL_COPY).def \
+	        --liberty $(ASAP7_SLOW_LIBS) --patch $(SPARE_TRIAL_PATCH) --dont-use $(SPARE_TRIAL_DIR)/dont_use.txt \
+	        --output $(SPARE_TRIAL_DIR)/dont_use_fit.txt || exit 1; \
+	    cmp -s $(SPARE_TRIAL_DIR)/dont_use.txt $(SPARE_TRIAL_DIR)/dont_use_fit.txt && break; \
+	    mv $(SPARE_TRIAL_DIR)/dont_use_fit.txt $(SPARE_TRIAL_DIR)/dont_use.txt; \
+	done
 	$(MAKE) eco-synth BUILD_DIR=$(SPARE_TRIAL_DIR)
 
 # Connection points, spare mapping and its check

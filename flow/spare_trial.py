@@ -22,6 +22,30 @@ LARGE_NET = 16
 SLOW_SPARE_PENALTY = {'L': 10.0, 'R': 40.0}
 
 
+# Wider spares that can take a gate, with the spare's extra pins tied to the gate's own:
+# an AO22 on an AO32 with A3 on A2's net, for example. The mapper prefers a spare of the
+# gate's own function and takes these where those run out.
+WIDER = {
+    'AND2': [('AND3', {'C': 'B'})],
+    'AND3': [('AND4', {'D': 'C'}), ('AND5', {'D': 'C', 'E': 'C'})],
+    'AND4': [('AND5', {'E': 'D'})],
+    'OR2': [('OR3', {'C': 'B'})],
+    'OR3': [('OR4', {'D': 'C'}), ('OR5', {'D': 'C', 'E': 'C'})],
+    'OR4': [('OR5', {'E': 'D'})],
+    'AO21': [('AO32', {'A3': 'A2', 'B1': 'B', 'B2': 'B'}), ('AO221', {'B1': 'A1', 'B2': 'A2', 'C': 'B'})],
+    'AO22': [('AO32', {'A3': 'A2'}), ('AO222', {'C1': 'A1', 'C2': 'A2'})],
+}
+WIDER_PENALTY = 10.0
+
+
+def extra_pins(function, spare_function):
+    """The spare's pins beyond the gate's, each with the gate pin whose net it takes, or None
+    where the spare is not of the gate's function or a wider one that can take it."""
+    if function == spare_function:
+        return {}
+    return dict(WIDER.get(function, [])).get(spare_function)
+
+
 def function_of(master):
     """AO32x1_ASAP7_75t_L gives AO32, BUFx6f gives BUF, HB1xp67 gives HB1."""
     match = MASTER.match(master)
@@ -86,13 +110,14 @@ def cut_nets(base, seed):
         if not inside:
             raise SystemExit('no net of the pointer update carries %s' % label)
         picked[label] = inside[0]
-    return roots, picked, pointer_flops
+    taps = eco_patch.fifo_taps(base, simulator, reset, matches)
+    return roots, picked, pointer_flops, taps
 
 
 def command_cuts(arguments):
     cells = eco_patch.read_liberty(arguments.liberty)
     base = eco_patch.Netlist(arguments.netlist, cells)
-    roots, picked, pointer_flops = cut_nets(base, arguments.seed)
+    roots, picked, pointer_flops, taps = cut_nets(base, arguments.seed)
 
     def driver_pin(net):
         name, pin = base.driver[net]
@@ -101,14 +126,24 @@ def command_cuts(arguments):
     rows = []
     for bank in range(BANKS):
         fifo = QUEUE + 'g_fifo[%d].' % bank
-        for port, flop in (('count_low_n', 'count[0]$_DFF_P_'), ('count_high_n', 'count[1]$_DFF_P_'),
-                           ('read_pointer_n', 'read_pointer$_DFF_P_'),
+        for port, flop in (('read_pointer_n', 'read_pointer$_DFF_P_'),
                            ('slot0_critical_n', 'g_slot[0].stored[12]$_DFF_P_'),
                            ('slot1_critical_n', 'g_slot[1].stored[12]$_DFF_P_')):
             rows.append(('flop', '%s[%d]' % (port, bank), fifo + flop + '/QN'))
         for net in roots[bank]:
             rows.append(('base_winner', 'base_winner[%d]' % bank, driver_pin(net)))
             rows.append(('winner', 'winner[%d]' % bank, driver_pin(net)))
+        tap = taps[bank]
+        rows.append(('push', 'push[%d]' % bank, driver_pin(tap['push'])))
+        for label in ('ready', 'ready_n'):
+            if tap[label] is None:
+                rows.append(('flop', '%s_flop[%d]' % (label, bank), fifo + 'count[1]$_DFF_P_/QN'))
+            else:
+                rows.append(('state', '%s[%d]' % (label, bank), driver_pin(tap[label][0])))
+        rows.append(('push_critical', 'push_critical[%d]' % bank, driver_pin(tap['push_critical'])))
+        for port, flop in (('read_pointer_d', tap['read_flop']), ('write_pointer_d', tap['write_flop'])):
+            rows.append(('base_fifo_pointer_d', 'base_%s[%d]' % (port, bank), flop + '/D'))
+            rows.append(('fifo_pointer_d', '%s[%d]' % (port, bank), flop + '/D'))
     for bit in range(POINTER_BITS):
         rows.append(('flop', 'pointer_n[%d]' % bit, pointer_flops[bit] + '/QN'))
         rows.append(('base_pointer_d', 'base_pointer_d[%d]' % bit, pointer_flops[bit] + '/D'))
@@ -170,6 +205,11 @@ def command_budgets(arguments):
         'set_input_delay %.0f -clock clk [get_ports rst_n]' % math.ceil(latest('rst_n')),
         'set_input_delay %.0f -clock clk [get_ports take]' % math.ceil(latest('take')),
         'set_input_delay %.0f -clock clk [get_ports {base_pointer_d[*]}]' % math.ceil(latest('base_pointer_d')),
+        'set_input_delay %.0f -clock clk [get_ports {ready[*] ready_n[*]}]' % math.ceil(latest('state')),
+        'set_input_delay %.0f -clock clk [get_ports {push[*]}]' % math.ceil(latest('push')),
+        'set_input_delay %.0f -clock clk [get_ports {push_critical[*]}]' % math.ceil(latest('push_critical')),
+        'set_input_delay %.0f -clock clk [get_ports {base_read_pointer_d[*] base_write_pointer_d[*]}]' % math.ceil(
+            latest('base_fifo_pointer_d')),
         '',
         '# Winner by bank',
         '# Each new winner must arrive %.0f ps before its base net is needed, for the wires from' % margin,
@@ -177,23 +217,27 @@ def command_budgets(arguments):
             tightest, spans[tightest]),
     ]
     for port in order:
-        lines.append('set_input_delay %.0f -clock clk [get_ports {base_%s}]' % (
-            math.ceil(banks[port]['arrival']), port))
+        lines.append('set_input_delay %.0f -clock clk [get_ports {base_%s base_%s}]' % (
+            math.ceil(banks[port]['arrival']), port, port.replace('winner', 'winner_n')))
     for port in order:
-        lines.append('set_output_delay %.0f -clock clk [get_ports {%s}]' % (
-            math.ceil(output_delay(banks[port]['required'] - margin)), port))
+        lines.append('set_output_delay %.0f -clock clk [get_ports {%s %s}]' % (
+            math.ceil(output_delay(banks[port]['required'] - margin)), port, port.replace('winner', 'winner_n')))
     lines += [
-        'set_load %.1f [get_ports {winner[*]}]' % max(bank['load'] for bank in banks.values()),
+        'set_load %.1f [get_ports {winner[*] winner_n[*]}]' % max(bank['load'] for bank in banks.values()),
         '',
         '# Pointer updates',
         '# The new flops are spares on leaves near pointer, so they take its required time.',
         'set_output_delay %.0f -clock clk [get_ports {pointer_d[*] critical_pointer_d[*]}]' % math.ceil(
             output_delay(earliest_required('pointer_d'))),
+        'set_output_delay %.0f -clock clk [get_ports {read_pointer_d[*] write_pointer_d[*]}]' % math.ceil(
+            output_delay(earliest_required('fifo_pointer_d'))),
     ]
     with open(arguments.sdc, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
     print('flop outputs %.0f, take %.0f, rst_n %.0f, base pointer %.0f ps, pointer needed at %.0f ps' % (
         latest('flop'), latest('take'), latest('rst_n'), latest('base_pointer_d'), earliest_required('pointer_d')))
+    print('ready %.0f, push %.0f, push_critical %.0f, base FIFO pointers %.0f ps, FIFO pointers needed at %.0f ps' % (
+        latest('state'), latest('push'), latest('push_critical'), latest('base_fifo_pointer_d'), earliest_required('fifo_pointer_d')))
     for port in order:
         print('%-11s base arrives %.0f, needed at %.0f, left for the patch %.0f ps' % (
             port, banks[port]['arrival'], banks[port]['required'], spans[port]))
@@ -318,10 +362,11 @@ def command_map(arguments):
         x, y = spots[name]
         function = function_of(master)
         for spare, record in spares.items():
-            if record['function'] == function:
+            extra = extra_pins(function, record['function'])
+            if extra is not None:
                 distance = abs(record['x'] - x) + abs(record['y'] - y)
-                pairs.append((distance + SLOW_SPARE_PENALTY.get(threshold_of(record['master']), 0), name, spare,
-                              distance))
+                pairs.append((distance + SLOW_SPARE_PENALTY.get(threshold_of(record['master']), 0)
+                              + (WIDER_PENALTY if extra else 0), name, spare, distance))
     pairs.sort()
     chosen, taken = {}, set()
     for _, name, spare, distance in pairs:
@@ -400,15 +445,20 @@ def mapped_edits(base, mapping, added, moves):
         elif master.startswith('SDFH'):
             connects.append((spare, 'D', pins['D']))
         else:
-            for pin, net in sorted(pins.items()):
+            connections = dict(pins)
+            extra = extra_pins(function_of(master), function_of(base.instances[spare][0]))
+            for pin, source in extra.items():
+                connections[pin] = pins[source]
+            for pin, net in sorted(connections.items()):
                 connects.append((spare, pin, rename.get(net, net)))
     kept_moves = [(name, pin, net) for name, pin, net in moves if net not in rename]
     return connects, new_cells, kept_moves, rename
 
 
 def command_check(arguments):
-    """The mapping uses each free spare once, of the patch cell's own function and pins, and
-    the mapped netlist equals the ECO RTL's netlist at every register over random states."""
+    """The mapping uses each free spare once, of the patch cell's own function and pins or a
+    wider one that takes it, and the mapped netlist equals the ECO RTL's netlist at every
+    register over random states."""
     cells = eco_patch.read_liberty(arguments.liberty)
     base = eco_patch.Netlist(arguments.netlist, cells)
     places = read_placement(arguments.placement)
@@ -433,7 +483,7 @@ def command_check(arguments):
             faults.append('%s is on %s, which is no free spare' % (name, row['spare']))
             continue
         spare_master = base.instances[row['spare']][0]
-        if function_of(spare_master) != function_of(master):
+        if extra_pins(function_of(master), function_of(spare_master)) is None:
             faults.append('%s (%s) is on %s of another function (%s)' % (name, master, row['spare'], spare_master))
         elif set(cells[spare_master]) < set(pins):
             faults.append('%s has pins that %s lacks' % (name, spare_master))
@@ -543,6 +593,40 @@ def command_dont_use(arguments):
     print('spare functions: %s; %d library cells barred from the patch' % (' '.join(sorted(functions)), len(barred)))
 
 
+def command_overflow(arguments):
+    """The barred cells of dont-use, and those of every function that the synthesized patch
+    needs more often than the free spares of that function and the wider ones left over hold,
+    counting only the clusters near the queue. A spare far away costs more wire than the gates
+    that a barred function takes to rebuild."""
+    cells = eco_patch.read_liberty(arguments.liberty)
+    base = eco_patch.Netlist(arguments.netlist, cells)
+    patch = eco_patch.Netlist(arguments.patch, cells)
+    free = collections.Counter(record['function'] for record in
+                               free_spares(base, read_placement(arguments.placement)).values()
+                               if record['cluster'].startswith(tuple(arguments.near)))
+    need = collections.Counter(function_of(master) for master, _ in patch.instances.values())
+    left = {function: free[function] - need[function] for function in set(free) | set(need)}
+    short = []
+    for function in sorted(need):
+        for wider, _ in WIDER.get(function, []):
+            if left[function] >= 0:
+                break
+            taken = min(-left[function], max(left.get(wider, 0), 0))
+            left[function] += taken
+            left[wider] -= taken
+        if left[function] < 0:
+            short.append(function)
+    barred = [line.strip() for line in open(arguments.dont_use) if line.strip()]
+    for name in sorted(cells):
+        if name.endswith(('_R', '_L', '_SL')) and MASTER.match(name) and function_of(name) in short \
+                and name not in barred:
+            barred.append(name)
+    with open(arguments.output, 'w') as stream:
+        stream.write(''.join(name + '\n' for name in barred))
+    print('functions short of free spares: %s' % (' '.join('%s (%d of %d)' % (function, need[function], free[function])
+                                                          for function in short) or 'none'))
+
+
 def command_calibrate(arguments):
     """The trial's estimated slack of each endpoint that the patch changes, against the routed
     and extracted ECO's, and the offset that brings the estimate onto the extraction."""
@@ -586,7 +670,7 @@ def command_spoil(arguments):
         if row['spare'] == '-' or row['master'].startswith('SDFH'):
             continue
         other = sorted(spare for spare, record in spares.items()
-                       if spare not in used and record['function'] != row['function']
+                       if spare not in used and extra_pins(row['function'], record['function']) is None
                        and not record['master'].startswith('SDFH'))[0]
         print('spoiled: %s moved from %s to %s' % (row['cell'], row['spare'], other))
         row['spare'], row['spare_master'] = other, spares[other]['master']
@@ -640,6 +724,15 @@ def main():
     dont_use.add_argument('--liberty', nargs='+', required=True)
     dont_use.add_argument('--output', required=True)
 
+    overflow = commands.add_parser('overflow', help='dont-use with the functions that the patch runs short of')
+    overflow.add_argument('--netlist', required=True)
+    overflow.add_argument('--placement', required=True)
+    overflow.add_argument('--liberty', nargs='+', required=True)
+    overflow.add_argument('--patch', required=True, help='synthesized patch')
+    overflow.add_argument('--dont-use', required=True)
+    overflow.add_argument('--near', nargs='+', default=['arbiter', 'queue'], help='clusters whose spares count')
+    overflow.add_argument('--output', required=True)
+
     masters = commands.add_parser('masters', help='what-if masters of the used spares')
     masters.add_argument('--mapping', required=True)
     masters.add_argument('--kind', choices=('synthesized', 'slvt', 'strong'), required=True)
@@ -651,7 +744,7 @@ def main():
     eco_patch.set_vectors(arguments.vectors)
     {'cuts': command_cuts, 'budgets': command_budgets, 'map': command_map, 'check': command_check,
      'masters': command_masters, 'spoil': command_spoil, 'dont-use': command_dont_use,
-     'calibrate': command_calibrate}[arguments.command](arguments)
+     'overflow': command_overflow, 'calibrate': command_calibrate}[arguments.command](arguments)
 
 
 if __name__ == '__main__':
