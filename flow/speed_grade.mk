@@ -59,12 +59,15 @@ RELEASE_PINS = speed_grade/release-1.0.pins
 
 # Spare cells for a metal-only ECO (flow/spare_cells.tcl), placed after global placement
 # Small clusters over the strip and the channels hold the common gate functions, buffers of
-# three strengths, hold delay cells and one scan flop. The arbiter's cluster holds, for each
-# gate function, at least twice the count of the critical-first patch synthesized with the
-# spares' functions alone against this base's arrivals (the spare trial), and 16 scan flops,
-# all in SLVT, because the patch runs in series with the base's winner logic. Queue clusters
-# among the event FIFOs hold the gates that each bank's part of the patch needs next to its
-# FIFO, in SLVT too.
+# three strengths, hold delay cells and one scan flop. The arbiter's cluster holds 16 scan
+# flops and, for each gate function, at least twice the count of the critical-first patch
+# synthesized with the spares' functions alone against this base's arrivals (the spare
+# trial) on the cluster before it, all in SLVT, because the patch runs in series with the
+# base's winner logic. The patch that sends a critical event ahead of its bank's normal
+# events ran short of AND4, AO22, NAND2, NOR2, OA21, OR2 and inverters on the cluster sized
+# for the released one, and took them from the strip 80 to 97 um away. Queue clusters among
+# the event FIFOs hold the gates that each bank's part of the patch needs next to its FIFO,
+# in SLVT too.
 export SPARE_CELLS = 1
 export SPARE_PITCH_X = 36
 export SPARE_PITCH_Y = 18
@@ -80,9 +83,9 @@ export SPARE_CLUSTER_VT = R
 export SPARE_CLUSTER = INVx1:2 NAND2x1:1 NOR2x1:1 AND2x2:1 OR2x2:1 AO21x1:1 OA21x2:1 AO32x1:1 AO222x2:1 \
     BUFx2:1 BUFx4:1 BUFx6f:1 HB1xp67:1 HB3xp67:1 SDFHx1:1
 export SPARE_ARBITER_VT = SL
-export SPARE_ARBITER = INVx1:120 AND2x2:28 AND3x1:26 AND4x1:20 AND5x1:4 AO21x1:24 AO21x2:32 AO22x1:20 \
-    AO221x1:14 AO222x2:30 AO32x1:72 AO33x2:6 AO332x1:6 OA33x2:2 NAND2x1:4 NOR2x1:6 OA211x2:16 OA21x2:8 OA331x1:12 \
-    OAI21x1:2 OR2x2:18 OR3x1:14 OR4x1:10 OR5x1:6 BUFx2:4 BUFx4:4 BUFx6f:2 HB1xp67_R:4 HB2xp67_R:4 HB3xp67_R:4 SDFHx1:16
+export SPARE_ARBITER = INVx1:208 AND2x2:28 AND3x1:36 AND4x1:54 AND5x1:4 AO21x1:24 AO21x2:32 AO22x1:86 \
+    AO221x1:14 AO222x2:30 AO32x1:72 AO33x2:6 AO332x1:6 OA33x2:2 NAND2x1:20 NOR2x1:42 OA211x2:16 OA21x2:42 OA331x1:12 \
+    OAI21x1:8 OR2x2:46 OR3x1:14 OR4x1:10 OR5x1:6 BUFx2:4 BUFx4:4 BUFx6f:2 HB1xp67_R:4 HB2xp67_R:4 HB3xp67_R:4 SDFHx1:16
 export SPARE_QUEUE_ANCHOR = u_event_queue.g_fifo*
 export SPARE_QUEUE_PITCH = 12
 export SPARE_QUEUE_MIN = 40
