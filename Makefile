@@ -181,7 +181,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/def2gds.py $(FLOW_SE
 # M8 straps
 # A metal-only change of a routed layout: flow/grid_repair.tcl adds M8 straps and their cuts
 # to M9 and nothing else, and flow/m8_regions.py counts the M8 of each region from the DEF.
-# It runs on the released routed layouts of both 850 MHz revisions alike.
+# It runs on the routed layouts of both 850 MHz revisions alike.
 M8_REGIONS = python3 flow/m8_regions.py --lef $(PLATFORM_LEFS)
 
 define grid_repair
@@ -293,7 +293,7 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb flow/def2gds.py $(F
 	    python3 flow/def2gds.py --def $(ECO_LAYOUT_DIR)/6_final.def $(GDS_VIEWS) --output $@; \
 	    $(call record,$@,$(STAGE_INPUTS)); }
 
-# The same M8 straps on the ECO revision's own released layout. The ECO is not redone on the
+# The same M8 straps on the ECO revision's own routed layout. The ECO is not redone on the
 # repaired base, because its patch would then be sized and routed again.
 $(ECO_LAYOUT_DIR)/7_grid.odb: $(ECO_LAYOUT_DIR)/6_final.odb flow/grid_repair.tcl flow/m8_regions.py flow/grid.mk $(FLOW_SETTINGS) FORCE
 	$(call unchanged,$@,$(STAGE_INPUTS)) || { set -e; \
@@ -321,8 +321,8 @@ doc/layout_eco.png: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).odb flow/unit_picture.py
 eco-signoff: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds eco-equivalence unpack-cases
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
-# The ECO revision's grid repair against its own release 1.0 layout: the metal-only proof
-# that the base level's sign-off gives in its [frozen] table
+# The ECO revision's grid repair against its own routed layout before it: the metal-only
+# proof that the base level's sign-off gives in its [frozen] table
 .PHONY: eco-metal-frozen
 eco-metal-frozen: $(ECO_LAYOUT_DIR)/$(FINAL_STAGE).gds
 	signoff run signoff/$(DESIGN)_eco_metal.toml --only frozen -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN)_eco_metal

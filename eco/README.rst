@@ -56,7 +56,7 @@ again.
      - Result
    * - ``make eco-layout``, ``make eco-gds``
      - ``$(BUILD_DIR)/eco/layout/6_final.{odb,def,v}`` from the base's ``6_final.odb``, the
-       released ECO layout, and ``7_grid.{odb,def,v,gds}`` with the M8 straps of the grid
+       routed ECO layout, and ``7_grid.{odb,def,v,gds}`` with the M8 straps of the grid
        repair added to it
    * - ``make eco-equivalence``
      - the routed ECO netlist proved equal to the ECO RTL in functional mode

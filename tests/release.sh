@@ -45,25 +45,26 @@ step() {
 }
 
 # Layouts
-# The 850 MHz revisions must come out as release 1.0's routed layouts before their grid
-# repair, and as release 1.2's after it. Release 1.2's speed grade was replaced in release
-# 1.4, so both speed grade revisions are held to release 1.4's sums instead, both compact
-# revisions to release 1.5's and both revisions with 32-bit counter memories to release 1.6's.
-# The sums name the files from the build folder.
+# The 850 MHz base must come out as release 1.0's routed layout before its grid repair, and
+# as release 1.2's after it, the compact base as release 1.5's and the base with 32-bit
+# counter memories as release 1.6's. The ECO revisions that send a bank's critical event
+# ahead of its normal ones, and the speed grade base with the spare cluster that their
+# metal-only patch needs, are held to runs/critical_order_layouts.sha256 instead. The sums
+# name the files from the build folder.
 step layout make --no-print-directory gds check-power-sources
 step eco-layout make --no-print-directory eco-gds
-step layouts-1.0 bash -c "sed 's|  |  $build/|' runs/release-1.0_layouts.sha256 | sha256sum -c -"
-step layouts-1.2 bash -c "grep -v speed_grade/ runs/release-1.2_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
+step layouts-1.0 bash -c "grep -v eco/ runs/release-1.0_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
+step layouts-1.2 bash -c "grep -v -e speed_grade/ -e eco/ runs/release-1.2_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
 step eco-metal-frozen make --no-print-directory eco-metal-frozen
 step speed-grade-layout make --no-print-directory speed-grade-gds speed-grade-check-power-sources
 step speed-grade-eco-layout make --no-print-directory speed-grade-eco-gds
-step layouts-1.4 bash -c "sed 's|  |  $build/|' runs/release-1.4_layouts.sha256 | sha256sum -c -"
 step compact-layout make --no-print-directory compact-gds compact-check-power-sources
 step compact-eco-layout make --no-print-directory compact-eco-gds
-step layouts-1.5 bash -c "sed 's|  |  $build/|' runs/release-1.5_layouts.sha256 | sha256sum -c -"
+step layouts-1.5 bash -c "grep -v eco/ runs/release-1.5_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
 step sram32-layout make --no-print-directory sram32-gds sram32-check-power-sources
 step sram32-eco-layout make --no-print-directory sram32-eco-gds
-step layouts-1.6 bash -c "sed 's|  |  $build/|' runs/release-1.6_layouts.sha256 | sha256sum -c -"
+step layouts-1.6 bash -c "grep -v eco/ runs/release-1.6_layouts.sha256 | sed 's|  |  $build/|' | sha256sum -c -"
+step layouts-critical-order bash -c "sed 's|  |  $build/|' runs/critical_order_layouts.sha256 | sha256sum -c -"
 step unpack-cases make --no-print-directory unpack-cases
 step entry-probe make --no-print-directory entry-probe
 step eco-entry-probe make --no-print-directory entry-probe DESIGN_JSON=eco/design.json PROBE_CASES=tests/cases/eco \

@@ -238,11 +238,11 @@ def main():
              "with 32-bit counter memories against the files of ``sram32/design.json``, which take "
              "``rtl/pmu_counter_ram_split.sv`` for the counter memory, and each ECO revision against its base's "
              "sources with the patches of ``eco/``. Only exit status 0 counts as equal. Steps ``layouts-1.0`` and "
-             "``layouts-1.2`` compare the 850 MHz DEF files with release 1.0's routed layouts and release 1.2's "
-             "repaired ones by their SHA-256 sums, step ``layouts-1.4`` compares both speed grade revisions' "
-             "DEF files with release 1.4's, step ``layouts-1.5`` compares both compact revisions' DEF files "
-             "with release 1.5's, and step ``layouts-1.6`` compares both revisions with 32-bit counter memories "
-             "with release 1.6's.", ""]
+             "``layouts-1.2`` compare the 850 MHz base's DEF files with release 1.0's routed layout and release "
+             "1.2's repaired one by their SHA-256 sums, step ``layouts-1.5`` compares the compact base's with "
+             "release 1.5's, step ``layouts-1.6`` the base with 32-bit counter memories with release 1.6's, and "
+             "step ``layouts-critical-order`` the four ECO revisions and the speed grade base with the sums in "
+             "``runs/critical_order_layouts.sha256``.", ""]
 
     args.output.write_text("\n".join(text))
     print(f"{args.output}: {'released' if not failures else 'not released: ' + ', '.join(failures)}")
