@@ -261,7 +261,13 @@ def logic_depth(netlist, net, limit=8):
     return depth
 
 
-def fifo_taps(netlist, simulator, reset, matches):
+def drive(master):
+    """Drive strength in the cell name: INVx4 gives 4, HB1xp67 gives 0."""
+    match = re.search(r'x(\d+)(?!p)', master)
+    return int(match.group(1)) if match else 0
+
+
+def fifo_taps(netlist, simulator, reset, matches, strong=False):
     """Each bank FIFO's push, the critical bit of the pushed event, its ready flag in both
     polarities, and the pointers' flops.
 
@@ -284,6 +290,11 @@ def fifo_taps(netlist, simulator, reset, matches):
         found += [(net, False) for net in cone if ~simulator.value(net) & reset == target]
         if not found:
             raise SystemExit('no net of the base carries push[%d]' % bank)
+        if strong:
+            # A spare that takes the push may sit far off, so the strongest driver of the
+            # function wins, then the one with the fewest loads.
+            found.sort(key=lambda item: (not item[1], -drive(netlist.instances[netlist.driver[item[0]][0]][0]),
+                                         len(netlist.loads[item[0]])))
         push_critical = netlist.instances[fifo + 'g_slot[0].stored[12]$_DFF_P_'][1]['D']
         if simulator.value(push_critical) & ~reset & MASK:
             raise SystemExit('the critical bit into bank %d FIFO is not cleared in reset' % bank)
@@ -484,6 +495,7 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--vectors', type=int, default=WIDTH, help='random states of each simulation')
+    parser.add_argument('--strong-taps', action='store_true', help='take each push from its strongest driver')
     arguments = parser.parse_args()
     set_vectors(arguments.vectors)
 
@@ -560,7 +572,7 @@ def main():
         inputs['read_pointer_n[%d]' % bank] = flop_qn(fifo + 'read_pointer$_DFF_P_')
         inputs['slot0_critical_n[%d]' % bank] = flop_qn(fifo + 'g_slot[0].stored[12]$_DFF_P_')
         inputs['slot1_critical_n[%d]' % bank] = flop_qn(fifo + 'g_slot[1].stored[12]$_DFF_P_')
-    taps = fifo_taps(base, simulator, reset, matches)
+    taps = fifo_taps(base, simulator, reset, matches, arguments.strong_taps)
     for bank, tap in enumerate(taps):
         inputs['push[%d]' % bank] = tap['push'] if tap['push_positive'] else edits.inverted(tap['push'], 'push_%d' % bank)
         fifo = QUEUE + 'g_fifo[%d].' % bank

@@ -13,8 +13,9 @@ SPARE_TRIAL_WIRES ?= extracted
 SPARE_TRIAL_WIRE_MARGIN ?= 45
 
 # Random states of the simulations that find the patch's taps and check the mapping. At 1,024
-# one net matched a bank's winner and yet differed from it in a rare state.
-SPARE_TRIAL_VECTORS ?= 16384
+# one net matched a bank's winner and yet differed from it in a rare state, and at 16,384
+# another did (5 states in 262,144), which sign-off's equivalence check then found.
+SPARE_TRIAL_VECTORS ?= 262144
 SPARE_TRIAL = python3 flow/spare_trial.py --vectors $(SPARE_TRIAL_VECTORS)
 SPARE_TRIAL_COPY = $(SPARE_TRIAL_DIR)/layout/$(notdir $(SPARE_TRIAL_LAYOUT))
 SPARE_TRIAL_PATCH = $(SPARE_TRIAL_DIR)/patch/$(ECO_PATCH).v
@@ -76,7 +77,7 @@ speed-grade-spare-trial-synth: speed-grade-spare-trial-budgets
 # The spoiled mapping puts one gate on a spare of another function, and its check must fail
 # for that reason.
 speed-grade-spare-trial-map: speed-grade-spare-trial-synth
-	python3 flow/eco_patch.py --vectors $(SPARE_TRIAL_VECTORS) --netlist $(SPARE_TRIAL_COPY).v --patch $(SPARE_TRIAL_PATCH) \
+	python3 flow/eco_patch.py --vectors $(SPARE_TRIAL_VECTORS) --strong-taps --netlist $(SPARE_TRIAL_COPY).v --patch $(SPARE_TRIAL_PATCH) \
 	    --reference $(SPARE_TRIAL_REFERENCE) --liberty $(ASAP7_SLOW_LIBS) --tcl $(SPARE_TRIAL_DIR)/eco_patch.tcl \
 	    --report $(SPARE_TRIAL_DIR)/eco_patch.rpt
 	$(SPARE_TRIAL) map $(SPARE_TRIAL_MAP_INPUTS) --patch-tcl $(SPARE_TRIAL_DIR)/eco_patch.tcl \

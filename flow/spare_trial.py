@@ -110,7 +110,7 @@ def cut_nets(base, seed):
         if not inside:
             raise SystemExit('no net of the pointer update carries %s' % label)
         picked[label] = inside[0]
-    taps = eco_patch.fifo_taps(base, simulator, reset, matches)
+    taps = eco_patch.fifo_taps(base, simulator, reset, matches, strong=True)
     return roots, picked, pointer_flops, taps
 
 
