@@ -158,7 +158,8 @@ requirements in the same way. It then looked only at the FIFO heads.
        slot or in a blocked entry gets no priority and waits for the normal events of its bank
        queued ahead of it, so a steady stream of critical events from other banks can hold it
        without limit. The plan states that limit.
-     - ``critical`` (picks decided by a critical second entry), model tests
+     - ``critical``, ``critical_order``, ``critical_example`` (critical events written
+       behind a normal head), model tests
    * - DR-14
      - A steady stream of critical events from banks 0 to 3 held every non-critical event of
        bank 9 for 180 cycles, its entries blocked, and 55 records were removed from port 4.
