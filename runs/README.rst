@@ -618,6 +618,68 @@ estimate.
      -
      -
      - 793 s in all (lanes 782, 792, 760 and 455 s)
+   * - eco-2
+     - ``make eco-signoff SIGNOFF_FLAGS=--record`` with the files of ``3d2e392``: the ECO revision that sends a bank's critical events ahead of its normal ones, on release 1.7's routed base (``critical_order.rst``); an earlier run of the same layout failed ``record`` alone
+     - ``SIGNOFF PASS``
+     - +58.5 ps
+     - 0
+     - +15.4 ps (FF)
+     - 0
+     - 0 beyond stock rules in the default draw
+     - 290 cells added, 58,536 placed
+   * - sgb-2a
+     - The speed grade base with an arbiter spare cluster of twice the new patch's needs (OAI21 at 2) and its metal-only ECO, in a scratch build folder
+     - ECO layout
+     - +34.1 ps (flow)
+     - 0
+     - +18.4 ps (flow)
+     - 0
+     - not drawn
+     - 325 spares taken up
+   * - sgb-2
+     - ``make speed-grade-signoff SIGNOFF_FLAGS=--record`` with the files of ``3d2e392``: the speed grade base with the larger arbiter spare cluster (OAI21 at 8)
+     - ``SIGNOFF PASS``
+     - +42.3 ps
+     - 0
+     - +16.1 ps (FF)
+     - 0
+     - 0 beyond stock rules in the default draw
+     - 62,626 cells placed
+   * - sge-2
+     - ``make speed-grade-eco-signoff SIGNOFF_FLAGS=--record`` with the files of ``5682c0c``: the metal-only ECO on sgb-2's spares, taps over 262,144 random states; the run before it on ``3d2e392`` failed ``equiv`` (bank 10) and ``electrical`` (4 pins over the slew limit)
+     - ``SIGNOFF PASS``
+     - +8.2 ps
+     - 0
+     - +16.1 ps (FF)
+     - 0
+     - 0 beyond stock rules in the default draw
+     - 294 spares taken up (286 gates, 4 flops, 4 tie cells)
+   * - cpe-2
+     - ``make compact-eco-signoff SIGNOFF_FLAGS=--record`` with the files of ``3d2e392`` on release 1.7's compact base; an earlier run of the same layout failed ``record`` alone
+     - ``SIGNOFF PASS``
+     - +15.5 ps
+     - 0
+     - +10.1 ps (FF)
+     - 0
+     - 0 beyond stock rules in the default draw
+     - 291 cells added, 59,736 placed
+   * - s32e-2
+     - ``make sram32-eco-signoff SIGNOFF_FLAGS=--record`` with the files of ``3d2e392`` on release 1.7's sram32 base
+     - ``SIGNOFF PASS``
+     - +61.3 ps
+     - 0
+     - +17.6 ps (FF)
+     - 0
+     - 0 beyond stock rules in the default draw
+     - 295 cells added, 59,933 placed
+   * - ci-2
+     - ``.ci/run`` on a clean clone of ``c373b49`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, 0 failed
+     - not timed
+     -
+     -
+     -
+     -
+     - 867 s in all (lanes 866, 835, 828 and 505 s)
 
 Records
 -------
@@ -738,3 +800,6 @@ see). The flow uses ``extract_parasitics -for_timing``.
 - ``release-1.7.rst``: the record of release 1.7, all eight levels.
 - ``link_timing.rst``: when a link request reaches its target and how the link's reset rules depend on the reset lengths and the clock ratio (run link-timing).
 - ``eco_event_order.rst``: what putting critical events ahead of normal events of their own bank would cost in the ECO revision (run eco-order-cost).
+- ``critical_order.rst``: the ECO revision that sends a bank's critical events ahead of its normal ones, the patch and spare steps that led to it, and runs eco-2, sgb-2, sge-2, cpe-2 and s32e-2.
+- ``critical_order_signoff.txt``: the verdict lines and own checks of those runs.
+- ``critical_order_layouts.sha256``: SHA-256 sums of their routed DEF files (``sha256sum`` in the build folder of those runs), which the release checks in step ``layouts-critical-order``.

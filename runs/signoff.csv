@@ -34,21 +34,21 @@ frangipani_pmu_1ghz,wire_length_um,575901
 frangipani_pmu_1ghz_eco,bench_dump_dropped_records,80
 frangipani_pmu_1ghz_eco,bench_event_latency_cycles,9
 frangipani_pmu_1ghz_eco,bench_records_per_kcycle,8000
-frangipani_pmu_1ghz_eco,cell_area_um2,9212.74
+frangipani_pmu_1ghz_eco,cell_area_um2,9231.41
 frangipani_pmu_1ghz_eco,core_area_um2,40519.8
 frangipani_pmu_1ghz_eco,die_area_um2,42462.6
 frangipani_pmu_1ghz_eco,eco_cells_changed,0
 frangipani_pmu_1ghz_eco,eco_registers_added,4
 frangipani_pmu_1ghz_eco,excepted_endpoints,26162
 frangipani_pmu_1ghz_eco,exceptions,10
-frangipani_pmu_1ghz_eco,hold_slack_ns,0.002824
+frangipani_pmu_1ghz_eco,hold_slack_ns,0.016065
 frangipani_pmu_1ghz_eco,max_delays_ns,11
 frangipani_pmu_1ghz_eco,period_ns,1
-frangipani_pmu_1ghz_eco,power_mw,160.528
-frangipani_pmu_1ghz_eco,setup_slack_ns,0.044518
-frangipani_pmu_1ghz_eco,synth_cells,49748
+frangipani_pmu_1ghz_eco,power_mw,160.437
+frangipani_pmu_1ghz_eco,setup_slack_ns,0.008216
+frangipani_pmu_1ghz_eco,synth_cells,49810
 frangipani_pmu_1ghz_eco,timed_endpoints,51053
-frangipani_pmu_1ghz_eco,wire_length_um,575516
+frangipani_pmu_1ghz_eco,wire_length_um,580995
 frangipani_pmu_compact,bench_dump_dropped_records,80
 frangipani_pmu_compact,bench_event_latency_cycles,9
 frangipani_pmu_compact,bench_records_per_kcycle,8000
