@@ -680,6 +680,14 @@ estimate.
      -
      -
      - 867 s in all (lanes 866, 835, 828 and 505 s)
+   * - ci-3
+     - ``.ci/run`` on a clean clone of ``fce49dd`` with an empty HOME, ``tests/ci.sh`` in four lanes: 14 steps passed, 0 failed
+     - not timed
+     -
+     -
+     -
+     -
+     - 959 s in all (lanes 958, 944, 898 and 570 s)
 
 Records
 -------
